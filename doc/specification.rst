@@ -1,0 +1,375 @@
+Atyrau-XBAR specification
+=========================
+
+Atyrau-XBAR is the switch core of a four-port SpaceFibre router for a
+spacecraft, built on sky130 with the ``sky130_fd_sc_hd`` cells. It is a
+buffered crossbar with input queues. Each input keeps four virtual output
+queues (VOQs) of 128 words in a pair of SRAM macros, and each output owns a
+column of four crosspoint buffers of ``XP_DEPTH`` words. The core runs on one
+clock, ``clk``, at 82.5 MHz (12.121 ns). An APB register slave runs on its own
+asynchronous clock, ``pclk``, at 25 MHz. What is seen at the ports and
+registers is given in the interface document, *Atyrau-XBAR interface*.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - content
+   * - top
+     - ``xbar_top``
+     - four slices, spine stations, route table, four queue memories of two
+       SRAM macros each, scrubber, error counters, APB slave, reset
+       synchronizers
+   * - partition
+     - ``xbar_slice`` (``u_slice0`` to ``u_slice3``)
+     - ingress, VOQ control, scheduler of input ``i``; crosspoints, arbiter
+       and egress of output ``i``; root clock gate and activity detector
+
+One hardened partition is placed four times. A slice holds no index of its
+own, so all four copies are the same netlist. The top hands each slice the
+fault map bits, lock summaries and fault injection strobes that concern it.
+
+Parameters are constants of ``xbar_pkg`` and are never overridden at an
+instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``XP_DEPTH``
+     - 16 (12 to 24)
+     - crosspoint depth in words
+   * - ``VOQ_DEPTH``
+     - 128
+     - VOQ depth in words
+   * - ``REPORT_PERIOD``
+     - 64
+     - cycles between free-count reports of a crosspoint
+   * - ``ROUTE_LATENCY``
+     - 3
+     - cycles from a route request at a slice output to its answer at the
+       slice input
+   * - ``SCRUB_INTERVAL`` (register)
+     - 256
+     - cycles between scrub visits
+
+Code
+----
+
+Every word is coded into a 43-bit codeword by a Hsiao SEC-DED (43,36) code:
+codeword bits ``[35:0]`` are the word and ``[42:36]`` the seven check bits.
+Every column of the parity check matrix has odd weight, so an even non-zero
+syndrome is a double error. The all-zero codeword is valid. Encoder and
+decoder are the modules ``xbar_ecc_encode`` and ``xbar_ecc_decode``; the
+matrix is defined once in ``xbar_pkg``.
+
+Data path
+---------
+
+Receive and route
+~~~~~~~~~~~~~~~~~
+
+The rx register takes a word whenever ``rx_valid`` and ``rx_ready`` are high.
+It sits on the free-running clock branch. A word taken while the ingress is
+between packets is a header, and its address is sent to the top as a route
+request in the next cycle. Every word then passes a delay line of
+``ROUTE_LATENCY`` stages, so a header meets its answer at the end of the line,
+and both enter the lookup FIFO. The FIFO decouples the fixed-latency lookup
+from VOQ back-pressure. ``rx_ready`` is high only while the FIFO can take
+every word in flight, so back-to-back one-word packets stream without a
+bubble.
+
+The enqueue stage takes the FIFO head, encodes it, and writes it into VOQ
+``j`` of the current packet through SRAM port 0. The answer of a header gives
+``j`` for the whole packet. A word whose VOQ is full waits in the FIFO.
+Words of a route miss, and words routed to ``j`` while the fault map marks
+the crosspoint from this input to ``j`` failed, are taken and dropped.
+
+Queue memory
+~~~~~~~~~~~~
+
+The pair of macros of input ``i`` is addressed ``{queue[1:0], pointer[6:0]}``.
+Macro ``a`` holds codeword bits ``[31:0]`` and macro ``b`` bits ``[42:32]`` in
+its two low bytes, with its two high bytes masked off on write. The macro
+registers its inputs at the rising edge and drives read data after the
+falling edge. An entry written at edge ``n`` can be read at edge ``n+1``, and
+the scheduler never reads an entry in the cycle in which it is written,
+because a VOQ's count includes a word only after its write edge.
+
+Port 0 serves ingress writes first and the scrubber in cycles without an
+ingress write. Port 1 serves the scheduler, whose read data goes straight to
+the slice's output register, a half-cycle path.
+
+Schedule and cross
+~~~~~~~~~~~~~~~~~~
+
+Scheduler ``i`` keeps a credit counter ``C[j]`` for each crosspoint it feeds.
+Each cycle it picks, in round-robin order, one VOQ ``j`` that holds a word,
+has ``C[j]`` above zero and is not marked failed. The grant register drives
+the port 1 read; the read data and the grant's valid and destination are
+registered in the slice output register one cycle later. Valid and
+destination leave the slice in three copies.
+
+The spine station registers each slice's output word once. The station
+decodes each copy of the destination into a valid for each output, and each
+output slice takes the majority of the three. A single upset in a station or
+on the wires is therefore corrected, and counted as ``PARITY`` at the
+receiving output.
+
+Crosspoints and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Crosspoint ``XP[i][j]``, in slice ``j``, is a register FIFO of ``XP_DEPTH``
+codewords. Its head word is held in a register. When a word leaves, the
+crosspoint sends one credit pulse to scheduler ``i``.
+
+The arbiter of output ``j`` is locked to one crosspoint from a header until
+that packet's last word. The end flag is corrected from the head word's
+syndrome in the arbitration cycle. When the output is free, the arbiter picks
+in round-robin order, after the last owner:
+
+#. a non-empty crosspoint that has already been passed over three times
+   while non-empty (the bounded preference);
+#. otherwise a non-empty crosspoint whose input holds no other output;
+#. otherwise any non-empty crosspoint.
+
+Each output broadcasts ``{locked, owner}`` through the stations, and the top
+hands each output ``held_elsewhere[i]``: input ``i`` is the owner of another
+locked output. The arbiter is built three times (``xbar_arbiter_copy``), the
+copies are kept separate through synthesis, and a majority vote of their next
+state closes in the same cycle. A cycle in which the copies differ is counted
+as ``VOTE``, and the voted state is written back into all three.
+
+Egress
+~~~~~~
+
+The egress corrects the granted head word and writes it into the tx register,
+behind which a two-entry skid buffer absorbs ``tx_ready``. A single error is
+corrected and counted. A double error leaves with an error end, as the
+interface document states.
+
+Credit protocol
+---------------
+
+Every message on the credit path travels in a fixed-latency pipeline with no
+stall. A crosspoint sends a credit pulse for each word that leaves. Every
+``REPORT_PERIOD`` cycles of its slice's gated clock, each crosspoint sends its
+free count ``F`` with even parity on ``{F}``. A report and a pulse of one
+cycle travel together. At its arrival the scheduler loads ``C[j] = F - G``,
+where ``G`` counts the grants to ``j`` made in the last ``RTT`` cycles, the
+grants that ``F`` cannot yet reflect. ``RTT`` is the fixed round trip from a
+grant to the arrival of a report sampled when that grant's word has arrived;
+the RTL derives it from the pipeline depths. A difference from the running
+count is counted as ``RESYNC``. ``C[j]`` never exceeds ``XP_DEPTH``.
+
+While VOQ ``j`` holds a word and ``C[j]`` is zero, scheduler ``i`` raises
+``credit_want[j]``. The top wakes slice ``j`` with it, so that a sleeping
+output still sends the report that restores a lost credit.
+
+Latency
+-------
+
+.. list-table:: Idle first word in to first word out
+   :header-rows: 1
+
+   * - step
+     - edges
+   * - rx register
+     - 1
+   * - route request station, table, answer station
+     - 3
+   * - lookup FIFO and enqueue register, SRAM write
+     - 2
+   * - grant register, SRAM read into the output register
+     - 2
+   * - spine station, crosspoint head register
+     - 2
+   * - tx register
+     - 1
+   * - total, against the limit of 15
+     - 11
+
+The credit loop runs from the edge at which a grant decrements ``C[j]`` to
+the edge at which its returned credit increments it: read (2), station (1),
+crosspoint and arbitration (1), credit pulse register (1), station (1),
+counter (1), about 7 to 8 cycles against the limit of 12.
+
+Slice ports
+-----------
+
+The table gives the partition's ports. ``i`` is this slice's index as an
+input and as an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock; reset from the top's reset pipeline, asserted asynchronously
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - scan shift enable; test mode, opens the root gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - four scan chains; the RTL ties ``scan_out`` low until stitching
+   * - ``rx_data``, ``rx_valid``, ``rx_ready``
+     - in, in, out
+     - 36, 1, 1
+     - lane receive
+   * - ``tx_data``, ``tx_valid``, ``tx_ready``
+     - out, out, in
+     - 36, 1, 1
+     - lane transmit
+   * - ``init_done``
+     - in
+     - 1
+     - queue memories initialized; ``rx_ready`` stays low until it is high
+   * - ``route_req_valid``, ``route_req_addr``
+     - out
+     - 1, 8
+     - route request, registered
+   * - ``route_ans_valid``, ``route_ans_miss``, ``route_ans_port``
+     - in
+     - 1, 1, 2
+     - answer, ``ROUTE_LATENCY`` cycles after the request
+   * - ``voq_wr_en``, ``voq_wr_addr``, ``voq_wr_data``
+     - out
+     - 1, 9, 43
+     - VOQ write, registered, sampled by SRAM port 0 at the next edge
+   * - ``voq_rd_en``, ``voq_rd_addr``
+     - out
+     - 1, 9
+     - VOQ read, registered, sampled by SRAM port 1 at the next edge
+   * - ``voq_rd_data``
+     - in
+     - 43
+     - SRAM port 1 read data, valid before the edge after the sampling edge
+   * - ``xo_valid``, ``xo_dest``, ``xo_code``
+     - out
+     - 3, 6, 43
+     - outgoing word: three copies of valid and of ``dest[1:0]``, codeword
+   * - ``xi_valid``, ``xi_code``
+     - in
+     - 12, 172
+     - incoming words from inputs 0 to 3: three valid copies each (bits
+       ``3i+2:3i``), codewords (bits ``43i+42:43i``)
+   * - ``lock_valid``, ``lock_owner``
+     - out
+     - 1, 2
+     - this output's lock, registered
+   * - ``held_elsewhere``
+     - in
+     - 4
+     - input ``i`` owns another locked output
+   * - ``credit_pulse``
+     - out
+     - 4
+     - a word left ``XP[i][this]``, for scheduler ``i``, registered
+   * - ``report_valid``, ``report_count``, ``report_parity``
+     - out
+     - 1, 20, 4
+     - free counts of the four crosspoints (bits ``5i+4:5i``) with parity
+   * - ``credit_in_pulse``
+     - in
+     - 4
+     - credit from output ``j`` for this scheduler
+   * - ``report_in_valid``, ``report_in_count``, ``report_in_parity``
+     - in
+     - 4, 20, 4
+     - reports from output ``j`` for this scheduler
+   * - ``credit_want``
+     - out
+     - 4
+     - VOQ ``j`` waits for credit
+   * - ``wake``
+     - in
+     - 1
+     - the top has or will have something for this slice, or an input
+       waits for credit from it
+   * - ``fault_row``, ``fault_col``
+     - in
+     - 4, 4
+     - fault map: ``XP[this][j]`` and ``XP[i][this]`` marked failed
+   * - ``inject_arm``, ``inject_kind``, ``inject_peer``, ``inject_copy``,
+       ``inject_bit_a``, ``inject_bit_b``, ``inject_double``
+     - in
+     - 1, 3, 2, 2, 6, 6, 1
+     - fault to apply in this slice; ``inject_peer`` is the other index
+       (``DEST`` for kind 0, ``SOURCE`` for kinds 1, 3, 4, 5)
+   * - ``inject_fired``
+     - out
+     - 1
+     - the armed fault has been applied, one-cycle pulse
+   * - ``peak_clear``, ``credit_peak``
+     - in, out
+     - 1, 5
+     - clear and read of the outstanding credit peak
+   * - ``ev_corrected``, ``ev_uncorrectable``, ``ev_vote``,
+       ``ev_route_miss``
+     - out
+     - 1 each
+     - event pulses for counters 0, 1, 2 and 4
+   * - ``ev_resync``, ``ev_parity``, ``ev_overflow``
+     - out
+     - 3, 4, 3
+     - number of events in the cycle for counters 3, 5 and 6
+   * - ``ev_discard``
+     - out
+     - 8
+     - number of words discarded in the cycle, counter 7
+
+Fault injection at the top: kind 0 goes to slice ``SOURCE`` with peer
+``DEST``; kinds 1 to 5 go to slice ``DEST`` with peer ``SOURCE``; kind 6 is
+applied in the station. Only the slice concerned sees ``inject_arm`` high.
+
+Clocks
+------
+
+One ``clk`` domain holds four slice trees, sixteen macro clock pins and the
+top's stations and registers. The top tree delivers each slice's clock pin
+early by the slice's insertion, so slice flops, top flops and macro pins
+arrive together.
+
+Each slice has a root clock gate, ``xbar_clock_gate`` around
+``sky130_fd_sc_hd__sdlclkp_4``, right after its clock pin. Its test enable is
+``scan_en`` or ``scan_mode``. The rx register and the activity detector sit
+on a small free-running branch. The gate is enabled by ``wake`` from the top,
+by a valid rx register, or by the slice's own activity: any word in the
+ingress pipeline or FIFO, an outstanding route lookup, a non-empty VOQ or
+crosspoint, a word in the arbiter, tx register or skid buffer, a grant in the
+last credit round trip, a raised ``credit_want`` or an outgoing pulse not yet
+cleared. It stays enabled for 16 cycles after the last activity. The report
+timer runs on the gated clock, so it does not keep the gate open.
+
+Resets
+------
+
+``rst_n`` is synchronized into ``clk`` by ``xbar_reset_sync`` (asserted
+asynchronously, released after two edges) and passes one more register stage
+per slice. ``presetn`` is synchronized into ``pclk``. ``rst_n`` is also
+synchronized into ``pclk`` so that the APB side sees the core in reset. In
+``scan_mode`` every reset synchronizer is bypassed, and the reset ports drive
+the flops directly.
+
+APB handshake
+-------------
+
+The APB side latches a transfer and raises a request level. The core side
+synchronizes it with ``xbar_sync``, performs the access, and raises an
+acknowledge level with the read data and error held. The APB side
+synchronizes the acknowledge, ends the transfer with ``apb_ready``, and drops
+the request. The core drops the acknowledge when the request falls. The APB
+side starts a new request only while its synchronized acknowledge is low.
