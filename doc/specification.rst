@@ -373,3 +373,249 @@ acknowledge level with the read data and error held. The APB side
 synchronizes the acknowledge, ends the transfer with ``apb_ready``, and drops
 the request. The core drops the acknowledge when the request falls. The APB
 side starts a new request only while its synchronized acknowledge is low.
+
+Floorplan
+---------
+
+The eight queue macros set the size of the die. They stand in two rows of
+two pairs. The slices lie outside the rows, the spine runs between the pairs
+of a row, and the middle channel runs between the rows. Figures marked as
+estimates rest on the cell budget and are replaced by the first placed run.
+
+::
+
+                                 north edge: lanes 0 and 1
+    +---------------------------------------+ +---------------------------------------+
+    | u_slice0 (R0)                overhang | | overhang                u_slice1 (MY) |
+    +---------------------------------------+ +---------------------------------------+
+    +------------+ +------------+          spine          +------------+ +------------+
+    | M0a (R0)   | | M0b (R0)   |  station 0  station 1   | M1b (MY)   | | M1a (MY)   |
+    +------------+ +------------+                         +------------+ +------------+
+              qmem mux                  route table                 qmem mux
+    APB slave                scrubber
+    +------------+ +------------+                         +------------+ +------------+
+    | M2a (MX)   | | M2b (MX)   |  station 2  station 3   | M3b (R180) | | M3a (R180) |
+    +------------+ +------------+          spine          +------------+ +------------+
+    +---------------------------------------+ +---------------------------------------+
+    | u_slice2 (MX)                overhang | | overhang              u_slice3 (R180) |
+    +---------------------------------------+ +---------------------------------------+
+                                 south edge: lanes 2 and 3
+
+    west edge: clock, resets, APB, scan
+
+Macros
+~~~~~~
+
+The queue macro ``sky130_sram_2kbyte_1rw1r_32x512_8`` measures 683.1 x
+416.5 um. Its read port (``dout1``, ``addr1[1:0]``, ``clk1``) is on the top
+edge, and its write port (``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``) on
+the bottom edge. Most of the remaining address and select pins lie low on the
+side edges, port 0 on the left and port 1 on the right. The macro blocks met1
+to met4, so only met5 crosses it.
+
+The read edge of each macro faces its slice, because the read data has half a
+cycle. The write edge faces the middle channel, since a write is a full-cycle
+path and can take the longer way. Macro ``a`` of a pair stands on the outside
+and macro ``b`` next to the spine. The macros keep R0, MX, MY or R180, so that
+their met4 supply rings stay vertical.
+
+Slices
+~~~~~~
+
+A slice spans the two macros of its pair and the 35 um gap between them
+(1,401.2 um) and overhangs the spine by 150 um, which makes it 1,551.2 um
+wide. The cell budget gives a slice about 180,000 um2 of cells (estimate). At
+50% utilization this needs 360,000 um2, or 232 um of height, which is rounded
+up to 86 rows of 2.72 um. The slice is then 233.9 um high (estimate) and
+starts at 49.6% utilization.
+
+A slice has 575 pins. The 76 lane pins are on its outer edge and the rest on
+its inner edge, which faces the macros. The 309 pins that go to the spine
+(outgoing and incoming crossbar words, locks, credits, reports,
+``credit_want`` and ``wake``) sit on the overhang and drop straight into the
+spine. With a pin on each met4 track and on alternate met2 tracks, one pin
+per 0.46 um, they need 142 um of edge, which sets the overhang at 150 um.
+Without the overhang they would have to pass the 35 um gap above the macros,
+whose 164 horizontal tracks (met1, met3, met5) are too few. The read port
+pins stand above the macros' ``dout1`` pins, the write bus at the gap between
+the two macros, and the 72 route, configuration and event pins over macro
+``b`` next to the overhang.
+
+The slice is placed mirrored so that its overhang always faces the spine and
+its inner edge the macros.
+
+Gaps, spine and middle channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two slices of a row stand 35 um apart, the limit between partitions. The
+same 35 um separates a slice from its macros and the two macros of a pair.
+The gap within a pair carries the pair's write bus and part of its read
+address, about 70 wires on 114 vertical tracks.
+
+The spine is as wide as two overhangs and the gap between the slices,
+2 x 150 + 35 = 335 um. The station registers of each slice stand in the spine below
+its overhang, and the route table, the error counters and the registers stand
+at the spine's centre. The spine has about 1,090 vertical tracks (met2 at 0.46
+um and met4 at 0.92 um pitch). About 290 wires run its full length (crossbar
+words between the rows, credits, reports, locks, ``wake`` and
+``credit_want``), and about 140 more run from the two slices of a row to the
+centre. The busiest section therefore uses about 40% of the tracks (estimate).
+
+The middle channel holds the queue memory muxes at the foot of each pair's
+gap, the scrubber beside the spine and the APB slave at the west end. Its
+height is set by the east-west wires under macro ``b``, between the spine and
+the pair's gap. These are the scrubber's buses to the two pairs on that side
+(about 200), the APB handshake from the west end (about 80) and the write
+port pins of the macros above and below (about 60), about 330 in all
+(estimate). Horizontal tracks (met1 at 0.34 um, met3 at 0.68 um and met5 at
+3.4 um pitch) give 4.7 per micron. Half of them are planned for these wires,
+because the channel also holds cells, which gives a height of 140 um.
+
+Die
+~~~
+
+The west and east margins are 35 um. They carry the side pins of the outer
+macros and the ends of the met5 supply straps. The north and south margins
+are 10 um, because the lane pins enter the slices directly. The die is then
+
+* 35 + 1,551.2 + 35 + 1,551.2 + 35 = 3,207.4 um wide, and
+* 10 + 233.9 + 35 + 416.5 + 140 + 416.5 + 35 + 233.9 + 10, about 1,531 um
+  high (estimate).
+
+.. list-table:: Placement
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - place
+   * - ``u_slice0``, macros of input 0
+     - R0
+     - north-west
+   * - ``u_slice1``, macros of input 1
+     - MY
+     - north-east
+   * - ``u_slice2``, macros of input 2
+     - MX
+     - south-west
+   * - ``u_slice3``, macros of input 3
+     - R180
+     - south-east
+   * - spine stations
+     -
+     - spine, below the overhang of their slice
+   * - route table, error counters, registers, core side of the APB
+       handshake
+     -
+     - spine, centre
+   * - scrubber
+     -
+     - middle channel, beside the spine
+   * - queue memory muxes
+     -
+     - middle channel, at the foot of each pair's gap
+   * - APB slave
+     -
+     - middle channel, west end
+
+.. list-table:: Sizes and margins
+   :header-rows: 1
+
+   * - item
+     - size
+     - limit or need
+     - basis
+   * - macro
+     - 683.1 x 416.5 um
+     -
+     - macro LEF
+   * - slice
+     - 1,551.2 x 233.9 um
+     - 50% starting utilization, 49.6% planned
+     - height is an estimate
+   * - overhang
+     - 150 um
+     - 142 um for 309 pins
+     - derived
+   * - gap between slices of a row, slice to macros, within a pair
+     - 35 um
+     - at most 35 um between partitions
+     - derived
+   * - spine
+     - 335 um
+     - about 40% of its vertical tracks used
+     - use is an estimate
+   * - middle channel
+     - 140 um
+     - about 330 wires on half the horizontal tracks
+     - estimate
+   * - margins
+     - 35 um west and east, 10 um north and south
+     -
+     - derived
+   * - die
+     - 3,207.4 x 1,531 um, 4.91 mm2
+     -
+     - height is an estimate
+
+Cell budget
+-----------
+
+The budget counts standard cells after synthesis, without clock tree or hold
+buffers. It follows the requirements' estimates of 14,000 cells per slice and
+10,000 at the top, about 66,000 in all. Every figure is an estimate except
+the counts of storage flops, and the first synthesis replaces them.
+
+.. list-table:: Slice
+   :header-rows: 1
+
+   * - unit
+     - cells (estimate)
+   * - four crosspoints at ``XP_DEPTH`` 16 (storage, head registers, read
+       selection)
+     - 6,500
+   * - ingress, lookup FIFO, encoder, VOQ control
+     - 2,500
+   * - scheduler, credit counters, resynchronization, ``credit_want``
+     - 1,500
+   * - arbiter (three copies and vote), egress, decoder, skid buffer
+     - 2,000
+   * - root clock gate, activity detector, event outputs
+     - 1,500
+   * - slice total
+     - 14,000
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - unit
+     - cells (estimate)
+   * - route table (1,280 flops, four lookup ports)
+     - 4,000
+   * - spine stations, queue memory muxes, scrubber
+     - 3,500
+   * - APB slave, registers, error counters, synchronizers
+     - 2,500
+   * - top total
+     - 10,000
+   * - design, four slices and the top
+     - 66,000
+
+A slice has about 3,900 flops. The crosspoints hold 4 x 16 x 43 = 2,752
+storage flops, and the rest of the slice about 1,150 (estimate). All flops
+are scan flops, so each of the four chains of a slice holds about 980 flops.
+A scan flop takes 26.3 um2 without reset (``sdfxtp_1``) and 31.3 um2 with
+reset (``sdfrtp_1``). With about 7 um2 for each other cell (estimate), a
+slice has about 180,000 um2 of cells, the figure that sizes the slice above.
+
+The top has about 2,500 flops. The route table holds 256 x 5 = 1,280 of them,
+and the 34 error counters of 16 bits hold 544. Its cells take about 130,000 um2
+(estimate), about 11% of the area left between the slices and the macros, so
+the top is sized by its wires and not by its cells.
+
+Crosspoint depth moves the size most. Each word of ``XP_DEPTH`` adds 172
+storage flops and about 172 cells of read selection to a slice, about 344
+cells and 6,500 um2, or 8.3 um of slice height at 50% utilization
+(estimate). Over the accepted range the design spans about 60,500 cells at a
+depth of 12 and 77,000 at 24. After the first synthesis, ``XP_DEPTH`` is set
+within 12 to 24 to bring the total nearest 66,000, and the slice height
+follows.

@@ -1,0 +1,202 @@
+Atyrau-XBAR design review
+=========================
+
+The plan was reviewed before design work began, by engineers who had no part
+in it and worked from the requirements and the plan alone. Each row gives a
+case that they worked through the plan and that failed, with the fix taken
+into the specification and the test or run that covers it. Rows C1 to C5 come
+from a second reading of the plan after the first fixes. A row stays open
+until its test or run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 19 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R1
+     - A one-word packet enters an idle router. The VOQ is still empty during
+       the route lookup, so the root clock gate closes and the route answer
+       arrives at a stopped clock. The word stays in the ingress.
+     - high
+     - The rx register and the activity detector run on a free-running
+       branch. The detector counts each valid in the ingress pipeline and
+       each outstanding lookup.
+     - testbench: a one-word packet into an idle router, delivered within
+       15 cycles
+     - open
+   * - R2
+     - An idle destination slice misses the first crossbar word, because the
+       word path cannot stall and a registered detector wakes the slice one
+       edge late. Credit pulses and reports to a sleeping scheduler are lost
+       in the same way. A gate that closes while ``tx_valid`` or a pulse is
+       high repeats it in each cycle.
+     - high
+     - The top raises ``wake`` one cycle ahead of each word, pulse, report
+       and route answer for a slice. The gate stays open while the slice
+       holds a word, a pulse or a recent grant, and for 16 cycles after.
+     - testbench: from idle, a one-word packet for each of the 16 input and
+       output pairs, one copy out within 15 cycles and no credit lost
+     - open
+   * - R3
+     - Outputs locked per packet, fed by schedulers that interleave words,
+       fall short of 3.6 words per cycle. With packets much longer than a
+       crosspoint, two outputs locked on one input share its one word per
+       cycle while another input idles. Random locks give about 2.7 words per
+       cycle.
+     - high
+     - Each output broadcasts its lock, and a free arbiter prefers inputs
+       that hold no other output (bounded by C1). The uniform workload has
+       packets of mean length at least twice ``XP_DEPTH``, and the reference
+       model measures 3.6 on it before the RTL.
+     - reference model on the uniform workload, and the testbench workload
+       run (``bench_sustained_words_per_cycle``)
+     - open
+   * - R4
+     - The output lock is released on the raw end flag. An upset that clears
+       the end flag of a queued last word keeps the output locked and stalls
+       three lanes, and one that sets it on a middle word interleaves another
+       packet. Waiting for the corrected flag costs a cycle per packet, and
+       discard state kept per output drops another input's packet.
+     - high
+     - The crosspoint head is a register, and the arbiter corrects the end
+       flag from its syndrome in the arbitration cycle. Discard state is kept
+       per crosspoint.
+     - testbench with ``ERR_INJECT`` kinds 0 and 1: the end flag flipped on
+       a last and on a middle word, in a VOQ and in a crosspoint, and a
+       double error on a last word
+     - open
+   * - R5
+     - Single upsets in control bits outside the code overflow a crosspoint.
+       A spurious credit while ``XP[i][j]`` is full and its output stalled
+       sends a word into the full buffer about 5 cycles later, up to 64
+       cycles before the next report. A flipped bit in a report, a
+       destination or a valid does the same.
+     - medium
+     - ``C[j]`` is clamped at ``XP_DEPTH``. Reports carry parity, and bad
+       ones are dropped and counted. Valid and destination travel in three
+       copies (C2). A word that reaches a full crosspoint is dropped and
+       counted, and its packet is closed with an error end.
+     - testbench with ``ERR_INJECT`` kinds 4 and 5: a spurious credit with
+       the output stalled and a corrupted report, with no stored word
+       overwritten and the counters matching
+     - open
+   * - R6
+     - A scrubber write-back can meet a scheduler read of the same entry in
+       one cycle. The macro leaves that case undefined, so a correctable
+       error becomes a lost packet.
+     - medium
+     - ``xbar_qmem`` defers a write-back whose address equals the port 1
+       read address, and cancels one whose entry was read or written since
+       the scrub read.
+     - testbench: a write-back forced onto a read of the same entry
+     - open
+   * - R7
+     - Marking a crosspoint failed does not move the traffic already queued
+       for it. A packet half received towards the crosspoint fills VOQ
+       ``j``, the ingress blocks at its next word, and the lane stops for
+       all outputs.
+     - medium
+     - While the mark is set, scheduler ``i`` grants nothing to ``j``, VOQ
+       ``j`` and the packet in progress are discarded and counted, the
+       crosspoint is emptied, and a lock on it ends with an error end
+       (extended by C5).
+     - testbench: a crosspoint marked failed in mid-packet with its credits
+       stuck, while the other outputs keep flowing
+     - open
+   * - R8
+     - The pins that a slice sends to the spine cannot reach it. With the
+       slice ending at the spine's edge, about 300 pins must pass the 35 um
+       gap above the macros, which has about 164 horizontal tracks.
+     - high
+     - Each slice overhangs the spine by 150 um, so these pins drop straight
+       into it. The spine is 335 um wide.
+     - top global route with no overflow in the spine, and the pin placement
+       report
+     - open
+   * - R9
+     - The first floorplan left 200 um between the two slices of a row,
+       against the limit of 35 um between partitions.
+     - high
+     - With the overhang, the slices of a row stand 35 um apart, and the
+       wide spine runs only between the macro pairs.
+     - floorplan check in CI of the gaps between partitions
+     - open
+   * - R10
+     - The detector flops on the free-running branch are clocked about
+       1.7 ns before the gated sinks. This breaks the skew limit of 0.7 ns
+       and the spread of the port registers at the rx ports.
+     - medium
+     - The free-running branch is balanced to the common arrival and counted
+       in the slice's clock budget.
+     - flat clock report of insertion and skew, and the sign-off clock check
+       at the rx ports
+     - open
+   * - R11
+     - One source latency in the slice SDC cannot match the flat value at
+       both corners. The slice clock pin is reached at about 2.5 ns at ss
+       and 1.1 ns at ff, so one figure is about 1.4 ns off at ff, where
+       hold at the slice boundary binds.
+     - medium
+     - The slice SDC states its source latency for each corner. Agreement
+       within 0.3 ns is checked at ss and ff, and the partition budgets give
+       the clock for each corner.
+     - flat latency comparison at ss and ff
+     - open
+   * - C1
+     - The arbiter's preference can starve a waiting packet. Output 2 is
+       locked on input 3, which has a backlog of 64-word packets. Input 0
+       sends an 8-word packet to output 2 and then a stream to output 1, so
+       it holds another output at each release of output 2, and output 2
+       takes input 3 again. The 8-word packet waits without bound.
+     - high
+     - The preference is bounded. A non-empty crosspoint that has been passed
+       over three times is served in plain round-robin order.
+     - testbench run ``test=starvation``, and the model check
+     - open
+   * - C2
+     - A word dropped at the station for bad parity on valid and destination
+       can be the last of its packet. Its output then does not see the end flag
+       and stays locked.
+     - high
+     - Valid and destination travel in three copies from the slice output
+       register through the station and are voted at the receiving output,
+       so a single upset is corrected. ``ERR_INJECT`` kind 6 flips one copy.
+     - testbench run ``test=errors``
+     - open
+   * - C3
+     - A credit lost to an upset is restored only by a report, and a
+       sleeping destination slice sends none. A VOQ whose credit counter is
+       at zero then waits without bound.
+     - high
+     - Scheduler ``i`` raises ``credit_want[j]`` while VOQ ``j`` holds a word
+       and ``C[j]`` is zero. It wakes slice ``j`` and holds its gate open
+       until a report has restored the credit.
+     - testbench run ``test=sleep``
+     - open
+   * - C4
+     - A core reset in mid-packet turns the cut packets into wrong packets
+       that look valid. The rest of a cut receive packet is taken as a new
+       packet with a data word for its header, and a cut transmit packet is
+       continued by the words of the next one.
+     - medium
+     - The interface states the lane contract. The lane PCS discards the
+       rest of a receive packet that the reset cut, and closes a cut
+       transmit packet with an error end.
+     - testbench run ``test=resets``, whose lane models follow the contract
+     - open
+   * - C5
+     - A route answer given just before a crosspoint is marked failed sends
+       the rest of its packet to VOQ ``j``. The discard acted once, on the
+       new mark, and the scheduler no longer grants to ``j``, so the VOQ
+       fills and the input stops.
+     - medium
+     - The discard is a level. While ``XP[i][j]`` is marked, input ``i``
+       discards every word routed to ``j``, through the last word of each
+       such packet.
+     - testbench run ``test=faults``
+     - open

@@ -1,0 +1,353 @@
+Atyrau-XBAR integration notes
+=============================
+
+Atyrau-XBAR is handed to the chip as one hard block, ``xbar_top``, of about
+3,207 x 1,531 um (the height is an estimate) on sky130 with the
+``sky130_fd_sc_hd`` cells. It contains four placed copies of the slice
+partition ``xbar_slice``, eight queue SRAM macros and the top's logic. Its
+ports, registers and behaviour are given in *Atyrau-XBAR interface*, and its
+structure and floorplan in *Atyrau-XBAR specification*.
+
+Neighbours
+----------
+
+Lane PCS
+~~~~~~~~
+
+Each lane PCS connects to one slice through ``rxN`` and ``txN``, with 36-bit
+words on valid and ready. A word moves in a cycle in which both are high, and
+the sender holds the word and its valid until then. Lanes 0 and 1 enter on
+the north edge (lane 0 on the west half) and lanes 2 and 3 on the south edge
+(lane 2 on the west half).
+
+The lane ports are constrained with 4.8 ns of input and output delay in the
+``func`` mode. The delay is counted from the mean arrival of ``clk`` at the
+block's port registers, not from its ``clk`` pin (see Clock).
+
+While the core is in reset, ``rxN_ready`` and ``txN_valid`` are low. After
+``rst_n`` is released, ``rxN_ready`` stays low for a further 512 cycles while
+the queue memories are initialized, until ``STATUS.INIT_DONE`` is set.
+
+The block keeps no packet state through ``rst_n``. After a core reset it
+takes the next received word as a header and starts its transmit side between
+packets. The PCS must therefore discard the rest of a receive packet that the
+reset cut, and close a transmit packet that the reset cut with an error end
+(flags ``0b0011``), before it transfers a new word. A reset of the APB side
+alone stops no traffic.
+
+APB master
+~~~~~~~~~~
+
+The block is an APB slave on ``pclk``, 25 MHz and asynchronous to ``clk``. It
+takes single transfers of whole words on a 12-bit byte address, inserts wait
+states through ``apb_ready`` and reports errors on ``apb_slverr``. A transfer
+crosses into ``clk`` and back, so it takes several ``pclk`` cycles. The ports
+are constrained with 22 ns of input and output delay. While the core is in
+reset, a transfer ends at once with ``apb_slverr`` and has no effect.
+While ``presetn`` is asserted, ``apb_ready`` is low.
+
+Clock and reset sources
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ``func``
+     - ``shift``
+     - requirement
+   * - ``clk``
+     - 82.5 MHz (12.121 ns)
+     - 20 MHz (50 ns)
+     - free-running while traffic is expected
+   * - ``pclk``
+     - 25 MHz (40 ns)
+     - 20 MHz (50 ns)
+     - asynchronous to ``clk``
+   * - ``rst_n``
+     - active low
+     -
+     - asserted for at least 8 ``pclk`` periods and 16 ``clk`` cycles, both
+       clocks running
+   * - ``presetn``
+     - active low
+     -
+     - asserted for at least 8 ``pclk`` periods, both clocks running
+
+Both resets may be asserted and released at any time. They are synchronized
+inside the block, and the minimum lengths cover the synchronizers, the reset
+pipeline into the slices and the handshake between the clocks. The first
+access after a reset may start in the next cycle of its clock.
+
+Scan
+~~~~
+
+Every flop of the block is a scan flop. The queue macros are not on the
+chains. ``scan_mode`` bypasses the reset synchronizers and opens the clock
+gates, and ``scan_en`` selects shift. Both are low in functional operation.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 12.121 ns, ``pclk`` 40 ns
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` and ``pclk`` 50 ns
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - chains
+     - clock
+     - length
+   * - 0 to 15
+     - four in each slice, slice ``s`` on bits ``4s`` to ``4s+3``
+     - ``clk``
+     - about 980 flops (estimate)
+   * - 16, 17
+     - top core chains
+     - ``clk``
+     - from scan insertion
+   * - 18
+     - APB chain
+     - ``pclk``
+     - from scan insertion
+
+Each chain is shifted by its domain's clock. In ``scan_mode`` the
+reset ports drive the flops directly, so ``rst_n`` and ``presetn`` must be
+held high while the chains shift.
+
+Hand-off views
+--------------
+
+The Makefile builds the views of ``xbar_top`` from its final routed
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+     - one for each
+   * - GDS
+     - full layout, slices and macros merged
+     -
+   * - LEF
+     - outline, pins, supply pins, obstruction of met1 to met5 over the
+       outline
+     -
+   * - Liberty
+     - timing model of the ports, from the extracted layout
+     - corner: ``ss_100C_1v60``, ``tt_025C_1v80``, ``ff_n40C_1v95``
+   * - netlist
+     - gate-level Verilog of the top, with the slice as a separate module
+     -
+   * - SPEF
+     - extracted parasitics
+     - corner: ss with maximum RC, tt with nominal RC, ff with minimum RC
+   * - SDC
+     - clocks and port constraints
+     - mode: ``func``, ``shift``
+
+Each Liberty view is written in a separate OpenROAD session with one corner
+loaded, because with several corners loaded each view gets the slow
+corner's clock-to-output. The views are written from an SDC that sets no
+driving cell on ``clk``, since the timing model would otherwise add that
+cell's delay to each arc.
+
+The queue macro has a typical Liberty view only, which is used with a 10%
+derate at all corners. Figures in the views that rest on its paths are
+estimates.
+
+With the views go the partition budgets below and the clock report, which
+gives the insertion and skew of each slice and of each macro clock pin at ss
+and ff.
+
+Partition budgets
+-----------------
+
+The slice is hardened once and placed four times, so one set of budgets
+serves all copies. Its port budgets are the delays outside the slice that its
+SDC assumes, and its clock budget is the source latency at its clock pin. The
+limits are the specification's. The figures come from the first placed run
+of the top with the four slices and are entered here.
+
+.. list-table:: Size and supply
+   :header-rows: 1
+
+   * - item
+     - limit
+     - slice
+     - top
+   * - cells
+     -
+     -
+     -
+   * - cell area, um2
+     -
+     -
+     -
+   * - starting utilization
+     - 50%
+     -
+     -
+   * - static IR drop, % of supply
+     - share of 3%, see Power grid
+     -
+     -
+
+.. list-table:: Clock
+   :header-rows: 1
+
+   * - item
+     - limit
+     - ss
+     - ff
+   * - source latency at the slice clock pin, in the slice SDC
+     -
+     -
+     -
+   * - flat extracted latency at the slice clock pin
+     - within 0.3 ns of the SDC
+     -
+     -
+   * - slice insertion, clock pin to sinks
+     -
+     -
+     -
+
+.. list-table:: Slice port budgets, delay outside the slice in ns
+   :header-rows: 1
+
+   * - group
+     - ports
+     - ss
+     - ff
+   * - lane receive
+     - ``rx_data``, ``rx_valid``, ``rx_ready``
+     -
+     -
+   * - lane transmit
+     - ``tx_data``, ``tx_valid``, ``tx_ready``
+     -
+     -
+   * - outgoing word
+     - ``xo_valid``, ``xo_dest``, ``xo_code``
+     -
+     -
+   * - incoming words
+     - ``xi_valid``, ``xi_code``
+     -
+     -
+   * - locks
+     - ``lock_valid``, ``lock_owner``, ``held_elsewhere``
+     -
+     -
+   * - credits and reports out
+     - ``credit_pulse``, ``report_valid``, ``report_count``,
+       ``report_parity``
+     -
+     -
+   * - credits and reports in
+     - ``credit_in_pulse``, ``report_in_valid``, ``report_in_count``,
+       ``report_in_parity``
+     -
+     -
+   * - wake
+     - ``credit_want``, ``wake``
+     -
+     -
+   * - route
+     - ``route_req_valid``, ``route_req_addr``, ``route_ans_valid``,
+       ``route_ans_miss``, ``route_ans_port``
+     -
+     -
+   * - VOQ write
+     - ``voq_wr_en``, ``voq_wr_addr``, ``voq_wr_data``
+     -
+     -
+   * - VOQ read address
+     - ``voq_rd_en``, ``voq_rd_addr``
+     -
+     -
+   * - VOQ read data (half a cycle)
+     - ``voq_rd_data``
+     -
+     -
+   * - fault map and injection
+     - ``fault_row``, ``fault_col``, ``inject_*``
+     -
+     -
+   * - counters
+     - ``ev_*``, ``peak_clear``, ``credit_peak``
+     -
+     -
+   * - reset and initialization
+     - ``rst_n``, ``init_done``
+     -
+     -
+
+Power grid
+----------
+
+The block has one supply and one ground. The top's met5 straps run east to
+west over the whole block and end at its west and east edges, where the
+chip's ring must join each strap at both ends. A strap fed at one end only
+has four times the drop at its far end, and the drop limits below assume both
+ends.
+
+Inside the block, the top has met4 straps in its channels and met5 straps
+over everything. Each slice has met1 rails and met4 straps, with its supply
+pins on met4 under the top's met5 straps. The queue macros have vertical met4
+supply rings (``vccd1`` and ``vssd1``), which the met5 straps cross, so the
+macros are placed only in R0, MX, MY and R180.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The top takes 2.0% and each slice 1.0%. Each queue macro is
+taken at 5 mW.
+
+Clock
+-----
+
+The block has one ``clk`` domain. It holds four slice trees, sixteen macro
+clock pins (``clk0`` and ``clk1`` of eight macros) and the top's stations and
+registers. The root is the ``clk`` pin on the west edge. The top's tree
+delivers each slice's clock pin early by the slice's insertion, so that
+slice flops, top flops and macro pins are reached together. Each slice has a
+root clock gate right after its clock pin, which closes while the slice is
+idle. The chip therefore adds no clock gate for the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - plan (estimate)
+   * - insertion from ``clk`` to every flop and macro clock pin
+     - at most 6.0 ns
+     - 4.5 ns
+   * - skew across the domain, measured flat
+     - at most 0.7 ns
+     -
+   * - arrival at a slice clock pin, ss
+     -
+     - 2.5 ns
+   * - slice insertion with its root gate, ss
+     -
+     - 2.0 ns
+
+The lane budgets count from the mean arrival at the block's port registers.
+The chip's tree should therefore reach the PCS registers at the same time as
+the block's sinks, whose arrival the clock report gives for each corner.
+
+``pclk`` has a separate tree in the APB slave and is not balanced with
+``clk``.
