@@ -175,6 +175,12 @@ output still sends the report that restores a lost credit.
 Latency
 -------
 
+Latencies are counted in clock edges. The idle latency starts at the edge
+that transfers the word at ``rx``. The lookup FIFO is bypassed while it is
+empty, and a VOQ counts a word from the edge that loads the VOQ write
+register. The grant register can therefore load at the edge at which the
+macro writes the word, and the macro reads it one edge later.
+
 .. list-table:: Idle first word in to first word out
    :header-rows: 1
 
@@ -182,23 +188,65 @@ Latency
      - edges
    * - rx register
      - 1
-   * - route request station, table, answer station
+   * - route request register
+     - 1
+   * - request station, route table, answer station
      - 3
-   * - lookup FIFO and enqueue register, SRAM write
+   * - VOQ write register
+     - 1
+   * - grant register, with the macro write
+     - 1
+   * - macro read, slice output register
      - 2
-   * - grant register, SRAM read into the output register
-     - 2
-   * - spine station, crosspoint head register
-     - 2
+   * - spine station
+     - 1
+   * - crosspoint head register
+     - 1
    * - tx register
      - 1
    * - total, against the limit of 15
-     - 11
+     - 12
+
+The lane takes the word 12 cycles after the cycle in which it was accepted.
+No clock gate adds a cycle. The rx register is on the free-running branch and
+opens the root gate for the next edge, and the spine station wakes the
+destination slice one cycle ahead of the word.
 
 The credit loop runs from the edge at which a grant decrements ``C[j]`` to
-the edge at which its returned credit increments it: read (2), station (1),
-crosspoint and arbitration (1), credit pulse register (1), station (1),
-counter (1), about 7 to 8 cycles against the limit of 12.
+the edge at which the returned credit increments it.
+
+.. list-table:: Credit loop
+   :header-rows: 1
+
+   * - step
+     - edges
+   * - macro read, slice output register
+     - 2
+   * - spine station
+     - 1
+   * - crosspoint write
+     - 1
+   * - arbitration and tx register
+     - 1
+   * - credit pulse register
+     - 1
+   * - spine station
+     - 1
+   * - credit counter
+     - 1
+   * - total, against the limit of 12
+     - 8
+
+While one flow streams into an output that never stalls, eight credits are
+outstanding, and ``CREDIT_PEAK`` reads 8.
+
+The report round trip ``RTT`` is 7. A word reaches its crosspoint 4 edges
+after its grant. A report register takes the free count held before its own
+edge, and the report reaches the counter 2 edges after that edge (station and
+counter). The credit pulse is registered one edge after its word leaves, so
+the pulse that travels with a report belongs to a word that the report
+already counts, and it is not added again. ``G`` therefore counts the grants
+to ``j`` at the loading edge and the 6 edges before it.
 
 Slice ports
 -----------

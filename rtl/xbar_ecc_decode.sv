@@ -14,7 +14,7 @@ module xbar_ecc_decode
   // syndrome
   always_comb begin
     for (int r = 0; r < CHECK_W; r++) begin
-      syndrome[r] = code[WORD_W + r] ^ ^(code[WORD_W-1:0] & ROW_MASK[r]);
+      syndrome[r] = code[WORD_W + r] ^ ^(code[WORD_W-1:0] & ROW_MASK[r*WORD_W +: WORD_W]);
     end
   end
 
@@ -23,13 +23,13 @@ module xbar_ecc_decode
     for (int b = 0; b < WORD_W; b++) begin
       logic [CHECK_W-1:0] column;
       for (int r = 0; r < CHECK_W; r++) begin
-        column[r] = ROW_MASK[r][b];
+        column[r] = ROW_MASK[r*WORD_W + b];
       end
       flip[b] = (syndrome == column);
     end
   end
 
-  assign check_bit_error = $onehot(syndrome);
+  assign check_bit_error = (syndrome != '0) & ((syndrome & (syndrome - 1'b1)) == '0);
   assign word = code[WORD_W-1:0] ^ flip;
   assign corrected = (|flip) | check_bit_error;
   assign uncorrectable = (syndrome != '0) & ~corrected;

@@ -9,7 +9,7 @@ module xbar_ecc_encode
 
   always_comb begin
     for (int r = 0; r < CHECK_W; r++) begin
-      check[r] = ^(word & ROW_MASK[r]);
+      check[r] = ^(word & ROW_MASK[r*WORD_W +: WORD_W]);
     end
   end
 

@@ -19,16 +19,16 @@ package xbar_pkg;
   localparam int FLAG_END = 32;
   localparam int FLAG_ERROR = 33;
 
-  // hsiao (43,36): check bit r covers the word bits set in ROW_MASK[r]
+  // hsiao (43,36): check bit r covers the word bits set in ROW_MASK[36r +: 36]
   // 35 data columns of weight three and one of weight five, rows of 15 or 16
-  localparam logic [WORD_W-1:0] ROW_MASK [CHECK_W] = '{
-    36'h800007fff,
-    36'h801ff801f,
-    36'h87e0781e1,
-    36'hb8e388e22,
-    36'hdb2c93244,
+  localparam logic [CHECK_W*WORD_W-1:0] ROW_MASK = {
+    36'h769a46910,
     36'h6d5525488,
-    36'h769a46910
+    36'hdb2c93244,
+    36'hb8e388e22,
+    36'h87e0781e1,
+    36'h801ff801f,
+    36'h800007fff
   };
 
 endpackage

@@ -1,0 +1,317 @@
+module xbar_scheduler
+  import xbar_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic [3:0]                    voq_push,
+  output logic [3:0][VOQ_PTR_W-1:0]     voq_wr_ptr,
+  output logic [3:0]                    voq_full,
+
+  output logic                          voq_rd_en,
+  output logic [VOQ_ADDR_W-1:0]         voq_rd_addr,
+  input  logic [CODE_W-1:0]             voq_rd_data,
+
+  output logic [2:0]                    xo_valid,
+  output logic [5:0]                    xo_dest,
+  output logic [CODE_W-1:0]             xo_code,
+
+  input  logic [3:0]                    credit_in_pulse,
+  input  logic [3:0]                    report_in_valid,
+  input  logic [19:0]                   report_in_count,
+  input  logic [3:0]                    report_in_parity,
+  output logic [3:0]                    credit_want,
+
+  input  logic [3:0]                    fault_row,
+
+  input  logic                          peak_clear,
+  output logic [4:0]                    credit_peak,
+
+  output logic [2:0]                    ev_resync,
+  output logic [2:0]                    ev_parity,
+  output logic [7:0]                    ev_flush,
+  output logic                          busy
+);
+
+  localparam int POINTER_W = VOQ_PTR_W + 1;
+
+  // loop depths in clock edges, counted from the grant
+  localparam int READ_EDGES = 2;
+  localparam int STATION_EDGES = 1;
+  localparam int WORD_EDGES = READ_EDGES + STATION_EDGES + 1;
+
+  // the output side registers a credit pulse one edge after its word
+  // leaves, and a report carries the free count held before its edge, so
+  // the pulse that travels with a report is already counted in it
+  localparam int PULSE_EDGES = 2 + STATION_EDGES + 1;
+  localparam int LOOP_EDGES = WORD_EDGES + PULSE_EDGES;
+  localparam int REPORT_EDGES = 1 + STATION_EDGES + 1;
+
+  // a loaded report misses the grants of the last WINDOW edges, the
+  // loading edge included
+  localparam int WINDOW = WORD_EDGES + REPORT_EDGES;
+  localparam int HISTORY = WINDOW - 1;
+
+  localparam int SUM_W = COUNT_W + 3;
+  localparam int TIMER_W = $clog2(LOOP_EDGES + 1);
+
+  logic [3:0][POINTER_W-1:0] write_pointer;
+  logic [3:0][POINTER_W-1:0] read_pointer;
+  logic [3:0][POINTER_W-1:0] fill;
+  logic [3:0]                nonempty;
+
+  logic [3:0][COUNT_W-1:0] credit;
+  logic [3:0][COUNT_W-1:0] credit_next;
+  logic [3:0]              eligible;
+  logic                    grant_any;
+  logic [1:0]              grant_dest;
+  logic [VOQ_PTR_W-1:0]    grant_pointer;
+  logic [1:0]              last_dest;
+  logic [3:0]              take;
+
+  logic [HISTORY-1:0]      history_valid;
+  logic [HISTORY-1:0][1:0] history_dest;
+
+  logic [3:0]              report_good;
+  logic [3:0]              report_bad;
+  logic [3:0]              resync;
+  logic [2:0]              resync_count;
+  logic [2:0]              bad_count;
+
+  logic                    flush_any;
+  logic [1:0]              flush_queue;
+
+  logic                    read_valid;
+  logic [1:0]              read_dest;
+  logic [TIMER_W-1:0]      loop_timer;
+
+  logic [COUNT_W-1:0]      credit_low;
+  logic [COUNT_W-1:0]      credit_low_next;
+  logic [COUNT_W-1:0]      outstanding;
+
+  // voq state
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [POINTER_W-1:0] writes;
+      logic [POINTER_W-1:0] reads;
+      writes = write_pointer[j];
+      reads = read_pointer[j];
+      fill[j] = writes - reads;
+      nonempty[j] = writes != reads;
+      voq_full[j] = (writes[VOQ_PTR_W] != reads[VOQ_PTR_W])
+                  & (writes[VOQ_PTR_W-1:0] == reads[VOQ_PTR_W-1:0]);
+      voq_wr_ptr[j] = writes[VOQ_PTR_W-1:0];
+    end
+  end
+
+  // round robin after the last grant
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      eligible[j] = nonempty[j] & (credit[j] != '0) & ~fault_row[j];
+    end
+    grant_any = 1'b0;
+    grant_dest = last_dest;
+    for (int k = 1; k <= 4; k++) begin
+      logic [1:0] candidate;
+      candidate = last_dest + 2'(k);
+      if (!grant_any && eligible[candidate]) begin
+        grant_any = 1'b1;
+        grant_dest = candidate;
+      end
+    end
+    take = '0;
+    take[grant_dest] = grant_any;
+  end
+
+  assign grant_pointer = VOQ_PTR_W'(read_pointer[grant_dest]);
+
+  // one marked queue emptied per cycle, to bound the event count
+  always_comb begin
+    flush_any = 1'b0;
+    flush_queue = '0;
+    for (int j = 3; j >= 0; j--) begin
+      if (fault_row[j] & nonempty[j]) begin
+        flush_any = 1'b1;
+        flush_queue = 2'(j);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      last_dest <= '0;
+      ev_flush <= '0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        write_pointer[j] <= write_pointer[j] + POINTER_W'(voq_push[j]);
+        if (flush_any && flush_queue == 2'(j)) begin
+          read_pointer[j] <= write_pointer[j];
+        end else begin
+          read_pointer[j] <= read_pointer[j] + POINTER_W'(take[j]);
+        end
+      end
+      if (grant_any) begin
+        last_dest <= grant_dest;
+      end
+      ev_flush <= flush_any ? 8'(fill[flush_queue]) : '0;
+    end
+  end
+
+  // read and slice output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      voq_rd_en <= 1'b0;
+      voq_rd_addr <= '0;
+      read_valid <= 1'b0;
+      read_dest <= '0;
+      xo_code <= '0;
+    end else begin
+      voq_rd_en <= grant_any;
+      if (grant_any) begin
+        voq_rd_addr <= {grant_dest, grant_pointer};
+      end
+      read_valid <= voq_rd_en;
+      read_dest <= voq_rd_addr[VOQ_ADDR_W-1 -: 2];
+      if (read_valid) begin
+        xo_code <= voq_rd_data;
+      end
+    end
+  end
+
+  // kept apart through synthesis, voted at the receiving output
+  for (genvar c = 0; c < 3; c++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        xo_valid[c] <= 1'b0;
+        xo_dest[2*c +: 2] <= '0;
+      end else begin
+        xo_valid[c] <= read_valid;
+        xo_dest[2*c +: 2] <= read_dest;
+      end
+    end
+  end
+
+  // grants not yet seen by a report
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_valid <= '0;
+      history_dest <= '0;
+    end else begin
+      history_valid <= {history_valid[HISTORY-2:0], grant_any};
+      history_dest <= {history_dest[HISTORY-2:0], grant_dest};
+    end
+  end
+
+  // credit counters, with both outcomes of the grant formed ahead of it
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [SUM_W-1:0]   in_flight;
+      logic [SUM_W-1:0]   free;
+      logic [SUM_W-1:0]   running;
+      logic [COUNT_W-1:0] loaded_clamped [2];
+      logic [COUNT_W-1:0] running_clamped [2];
+      logic [COUNT_W-1:0] next [2];
+      logic [1:0]         changed;
+
+      report_good[j] = report_in_valid[j] & ~^{report_in_count[5*j +: 5], report_in_parity[j]};
+      report_bad[j] = report_in_valid[j] & ^{report_in_count[5*j +: 5], report_in_parity[j]};
+
+      // free count less the grants in flight, in two's complement
+      in_flight = '0;
+      for (int k = 0; k < HISTORY; k++) begin
+        in_flight = in_flight + SUM_W'(history_valid[k] && history_dest[k] == 2'(j));
+      end
+      free = SUM_W'(report_in_count[5*j +: COUNT_W]) - in_flight;
+      running = SUM_W'(credit[j]) + SUM_W'(credit_in_pulse[j]);
+
+      for (int t = 0; t < 2; t++) begin
+        logic [SUM_W-1:0] loaded;
+        logic [SUM_W-1:0] counted;
+        loaded = free - SUM_W'(t);
+        counted = running - SUM_W'(t);
+        if (loaded[SUM_W-1]) begin
+          loaded_clamped[t] = '0;
+        end else if (loaded > SUM_W'(XP_DEPTH)) begin
+          loaded_clamped[t] = COUNT_W'(XP_DEPTH);
+        end else begin
+          loaded_clamped[t] = loaded[COUNT_W-1:0];
+        end
+        running_clamped[t] = counted > SUM_W'(XP_DEPTH) ? COUNT_W'(XP_DEPTH) : counted[COUNT_W-1:0];
+        changed[t] = loaded_clamped[t] != running_clamped[t];
+        if (fault_row[j]) begin
+          next[t] = COUNT_W'(XP_DEPTH);
+        end else if (report_good[j]) begin
+          next[t] = loaded_clamped[t];
+        end else begin
+          next[t] = running_clamped[t];
+        end
+      end
+
+      resync[j] = report_good[j] & ~fault_row[j] & changed[take[j]];
+      credit_next[j] = next[take[j]];
+    end
+  end
+
+  always_comb begin
+    resync_count = '0;
+    bad_count = '0;
+    for (int j = 0; j < 4; j++) begin
+      resync_count = resync_count + 3'(resync[j]);
+      bad_count = bad_count + 3'(report_bad[j]);
+    end
+  end
+
+  // lowest credit, a cycle behind, for the peak
+  always_comb begin
+    logic [COUNT_W-1:0] low01;
+    logic [COUNT_W-1:0] low23;
+    low01 = credit[1] < credit[0] ? credit[1] : credit[0];
+    low23 = credit[3] < credit[2] ? credit[3] : credit[2];
+    credit_low_next = low23 < low01 ? low23 : low01;
+  end
+
+  assign outstanding = COUNT_W'(XP_DEPTH) - credit_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 4; j++) begin
+        credit[j] <= COUNT_W'(XP_DEPTH);
+      end
+      credit_want <= '0;
+      credit_low <= COUNT_W'(XP_DEPTH);
+      credit_peak <= '0;
+      ev_resync <= '0;
+      ev_parity <= '0;
+    end else begin
+      credit <= credit_next;
+      for (int j = 0; j < 4; j++) begin
+        credit_want[j] <= nonempty[j] & (credit[j] == '0) & ~fault_row[j];
+      end
+      credit_low <= credit_low_next;
+      if (peak_clear) begin
+        credit_peak <= '0;
+      end else if (5'(outstanding) > credit_peak) begin
+        credit_peak <= 5'(outstanding);
+      end
+      ev_resync <= resync_count;
+      ev_parity <= bad_count;
+    end
+  end
+
+  // grant within the last credit round trip
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_timer <= '0;
+    end else if (grant_any) begin
+      loop_timer <= TIMER_W'(LOOP_EDGES);
+    end else if (loop_timer != '0) begin
+      loop_timer <= loop_timer - 1'b1;
+    end
+  end
+
+  assign busy = (|nonempty) | (loop_timer != '0);
+
+endmodule
