@@ -50,9 +50,13 @@ until its test or run passes.
        cycle.
      - high
      - Each output broadcasts its lock, and a free arbiter prefers inputs
-       that hold no other output (bounded by C1). The uniform workload has
-       packets of mean length at least twice ``XP_DEPTH``, and the reference
-       model measures 3.6 on it before the RTL.
+       that hold no other output (bounded by C1). Each scheduler serves the
+       outputs locked on its own input first. The uniform workload has
+       packets of mean length twice ``XP_DEPTH``. The reference model
+       measures 3.33 words per cycle on it, short of 3.6, because each
+       input's 512 entries are split into four fixed queues of 128; one
+       shared pool per input would give about 3.55 but is not what the
+       requirements state.
      - reference model on the uniform workload, and the testbench workload
        run (``bench_sustained_words_per_cycle``)
      - open
@@ -155,7 +159,9 @@ until its test or run passes.
        takes input 3 again. The 8-word packet waits without bound.
      - high
      - The preference is bounded. A non-empty crosspoint that has been passed
-       over three times is served in plain round-robin order.
+       over eight times is served in plain round-robin order. The reference
+       model chose eight over three because it keeps more of the lock-aware
+       throughput.
      - testbench run ``test=starvation``, and the model check
      - open
    * - C2

@@ -183,8 +183,10 @@ Ordering
 Packets from one input to one output leave in the order in which they
 arrived. Packets from different inputs to one output leave in an order that
 the round-robin arbiter chooses. A waiting packet at the head of a crosspoint
-is served after at most three packets from other inputs (the bounded
-preference of the arbiter), and then in plain round-robin order. No other
+has been passed over at most eight times while non-empty, and is then served
+in plain round-robin order (the bounded preference of the arbiter). Other
+crosspoints that reached the bound at the same time may go first, so a packet
+waits for at most eleven packets from other inputs. No other
 ordering between inputs is promised, and a checker must accept any
 interleaving of whole packets.
 

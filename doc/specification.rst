@@ -110,8 +110,15 @@ Schedule and cross
 ~~~~~~~~~~~~~~~~~~
 
 Scheduler ``i`` keeps a credit counter ``C[j]`` for each crosspoint it feeds.
-Each cycle it picks, in round-robin order, one VOQ ``j`` that holds a word,
-has ``C[j]`` above zero and is not marked failed. The grant register drives
+Each cycle it picks one VOQ ``j`` that holds a word, has ``C[j]`` above zero
+and is not marked failed. VOQs whose output is locked on this input come
+first. The scheduler picks in round-robin order among the eligible VOQs ``j``
+with ``own_locks[j]`` high, and among all eligible VOQs only when none of
+those is eligible. Both orders start after the last granted VOQ. A locked
+output can take words from this input alone, while a free one can be fed by
+any input, so serving the locked output first keeps more outputs busy. The
+top forms ``own_locks[j]`` from the lock broadcast of output ``j`` (locked,
+with this input as owner) and registers it once. The grant register drives
 the port 1 read; the read data and the grant's valid and destination are
 registered in the slice output register one cycle later. Valid and
 destination leave the slice in three copies.
@@ -134,7 +141,7 @@ that packet's last word. The end flag is corrected from the head word's
 syndrome in the arbitration cycle. When the output is free, the arbiter picks
 in round-robin order, after the last owner:
 
-#. a non-empty crosspoint that has already been passed over three times
+#. a non-empty crosspoint that has already been passed over eight times
    while non-empty (the bounded preference);
 #. otherwise a non-empty crosspoint whose input holds no other output;
 #. otherwise any non-empty crosspoint.
@@ -166,11 +173,150 @@ where ``G`` counts the grants to ``j`` made in the last ``RTT`` cycles, the
 grants that ``F`` cannot yet reflect. ``RTT`` is the fixed round trip from a
 grant to the arrival of a report sampled when that grant's word has arrived;
 the RTL derives it from the pipeline depths. A difference from the running
-count is counted as ``RESYNC``. ``C[j]`` never exceeds ``XP_DEPTH``.
+count is counted as ``RESYNC``.
 
-While VOQ ``j`` holds a word and ``C[j]`` is zero, scheduler ``i`` raises
-``credit_want[j]``. The top wakes slice ``j`` with it, so that a sleeping
-output still sends the report that restores a lost credit.
+``C[j]`` is a signed count from ``-RTT`` to ``XP_DEPTH``. A load and a
+returned pulse are capped at ``XP_DEPTH``, but a load is not clamped at zero.
+A negative ``F - G`` means that a spurious pulse has let the scheduler send
+words for which the crosspoint has no room. Keeping it lets the first good
+report sampled after the pulse remove the spurious credit. The scheduler
+grants to ``j`` only while ``C[j]`` is above zero.
+
+While VOQ ``j`` holds a word and ``C[j]`` is zero or below, scheduler ``i``
+raises ``credit_want[j]``. The top wakes slice ``j`` with it, so that a
+sleeping output still sends the report that restores a lost credit.
+
+``CREDIT_PEAK`` takes the credits outstanding at a counter as
+``XP_DEPTH - C[j]``, so after a spurious pulse it can read above ``XP_DEPTH``.
+Its 5-bit field saturates at 31.
+
+Credit protocol model
+---------------------
+
+The credit protocol was model-checked in Murphi before its RTL was written.
+Each of the two models holds one scheduler and one crosspoint. ``make model``
+translates them with rumur, compiles each verifier with ``-O2 -mcx16`` and
+runs it. A run fails on any error, and after five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - run time
+   * - ``model/credit_messages.m``
+     - ``XP_DEPTH`` 3, six words in every split into packets, up to three
+       lost pulses, one spurious pulse, one report with bad parity
+     - 1,235,968
+     - 7 s
+   * - ``model/credit_pipeline.m``
+     - ``XP_DEPTH`` 3, report period 8, at most one lost pulse, one spurious
+       pulse and one report with bad parity
+     - 50,052
+     - 1 s
+
+The message model lets the word path and the credit path delay a message by
+any amount, but keeps each path in order. The scheduler grants while
+``C[j]`` is above zero, the output takes the head word at any time and a
+pulse returns for it, and the crosspoint samples a report whenever its slice
+is awake and no other report is in flight. The slice is awake while the
+crosspoint holds a word, a word is on its way to it, or ``credit_want[j]`` is
+high. ``G`` is taken as the number of grants whose words had not reached the
+crosspoint when ``F`` was sampled, and the pipeline model shows that the
+grants of the last ``RTT`` cycles are exactly these. A message that its
+receiver does not expect is an error. Unless an upset explains them, the
+following messages are unexpected:
+
+* a word that arrives at a full crosspoint;
+* a pulse that arrives while every credit is home;
+* a report that differs from the running count;
+* a word that reaches the output between packets and is not a header.
+
+The pipeline model fires one rule per clock cycle, with the delays of the
+latency section. It holds the scheduler's credit counter and grant history,
+the four word path stages from the grant to the crosspoint, the crosspoint
+and its departure register, the pulse and report register, the station, and
+the report timer. In each cycle the model chooses whether the VOQ holds a
+word, whether the output takes one, and at most one upset. The report period
+is cut from 64 to 8 cycles, which still exceeds ``RTT``.
+
+Both models check that:
+
+* the crosspoint is never overwritten, and a word is lost only after a
+  spurious pulse;
+* without an upset, ``C[j]`` equals the true credit (``XP_DEPTH`` less the
+  stored words, the words on the way and the pulses on the way) in every
+  state, and every report loads the running count, so ``RESYNC`` stays zero;
+* after an upset, the first good report sampled after it restores the true
+  credit.
+
+The message model also checks that every word leaves once and in order, that
+the output sees whole packets, that a packet cut by an overflow ends with an
+error end, that every word can still leave from every reachable state, and
+that no state is stuck. The pipeline model checks that the true credit is
+reached again from every state. Neither model covers the fault map, the
+packet lock at the output, the clock gate's timing, or a scheduler with more
+than one crosspoint.
+
+Every check was seen to fail on a deliberately broken copy of its model.
+Without ``credit_want`` among the wake terms, three lost pulses leave
+``C[j]`` at zero with nothing in flight and the output slice asleep, and the
+message model stops in a deadlock after 14 steps. A grant history one cycle
+short or long, a report that samples the count after its own edge, and a
+load that adds the pulse travelling with the report each break the pipeline
+model's exactness.
+
+Decisions
+~~~~~~~~~
+
+The models fix the following points, which the RTL follows.
+
+* ``C[j]`` is signed, and a negative ``F - G`` is loaded as it is.
+  ``F - G`` is negative only after a spurious pulse, when more words are on
+  their way than the crosspoint has room for.
+* A word that arrives at a full crosspoint is dropped without a pulse. The
+  last stored word of its packet leaves with its flags set to an error end
+  and its data unchanged. The later words of the packet are dropped on
+  arrival, also without pulses, and every dropped word is counted as
+  ``OVERFLOW``. If the dropped word is a header, the whole packet is dropped
+  and nothing of it leaves. ``C[j]`` is then low, never high, until a report
+  repairs it.
+* A crosspoint may store an arriving word in the entry that a departure
+  frees at the same edge.
+* A pulse lost in the cycle in which it travels with a report does not change
+  the loaded count, but it is counted as ``RESYNC``, because the running
+  count differs.
+* An upset that happens after a report was sampled is repaired by the next
+  report. A lost or spurious pulse is therefore repaired within
+  ``REPORT_PERIOD`` plus 2 cycles of activity.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - found by
+     - change
+   * - A spurious pulse lets the scheduler send one word more than the
+       crosspoint has room for. A report that arrives while that word is on
+       its way gives ``F - G`` = -1. Clamped at zero, the count stays one too
+       high if the output drains a word before the extra word arrives, so the
+       spurious credit outlives the report and can overflow the crosspoint
+       later.
+     - pipeline model, 10 cycles; message model, 8 steps
+     - ``C[j]`` signed, loaded without a clamp
+   * - A pulse lost after a report was sampled, or a word dropped at a full
+       crosspoint between a report's sampling and its arrival, leaves the
+       count wrong after that report.
+     - message model, 6 steps; pipeline model, 10 cycles
+     - repair stated as the first good report sampled after the upset
+   * - A pulse lost while it travels with a report changes the running count
+       but not the loaded one.
+     - pipeline model, 10 cycles
+     - counted as ``RESYNC``
 
 Latency
 -------
@@ -248,6 +394,81 @@ the pulse that travels with a report belongs to a word that the report
 already counts, and it is not added again. ``G`` therefore counts the grants
 to ``j`` at the loading edge and the 6 edges before it.
 
+Uniform workload
+----------------
+
+The sustained throughput is stated on one workload. Every input offers a
+word in every cycle, and every output takes a word in every cycle. The
+destination of each packet is drawn uniformly from the four outputs,
+independently of every other packet, and its length uniformly from 1 to
+``4 * XP_DEPTH - 1`` words. The mean length is therefore exactly twice
+``XP_DEPTH`` (32 words at the planned depth of 16), the shortest mean for
+which the throughput is stated. Headers carry addresses 0 to 3, route table
+entry ``j`` holds output ``j`` alone, and the fault map is clear. The figure
+is the number of words that leave the four transmit ports per cycle, counted
+after 2,000 cycles of warm-up.
+
+The reference model ``model/xbar_model.py`` follows this specification cycle
+by cycle, with the latencies above. Its arbiter serves a crosspoint that has
+been passed over eight times in plain round-robin order, and each scheduler
+serves the VOQs whose output is locked on its own input before the others.
+Arbiters and schedulers see a change of lock two cycles after it, through the
+lock register and the station, and the lookup FIFO has 8 entries. The figures
+below come from
+``python3 model/xbar_model.py workload --seed 1 --cycles 100000``, which
+takes about 30 s on four processes. With seed 2 every figure lies within 0.06
+of these. Each column after the full design changes one point of it:
+
+* without scheduler priority, each scheduler picks among all eligible VOQs
+  in plain round-robin order;
+* the plain arbiter has no lock-aware classes and serves non-empty
+  crosspoints in plain round-robin order;
+* with a shared pool, the four VOQs of an input draw on one pool of 512
+  entries instead of 128 entries each. This variant is not built.
+
+.. list-table:: Uniform workload, words per cycle
+   :header-rows: 1
+
+   * - ``XP_DEPTH``
+     - packet length
+     - full design
+     - without scheduler priority
+     - plain arbiter
+     - shared pool (not built)
+   * - 12
+     - 1 to 47
+     - 3.37
+     - 3.13
+     - 2.89
+     - 3.55
+   * - 16
+     - 1 to 63
+     - 3.33
+     - 3.09
+     - 2.93
+     - 3.55
+   * - 20
+     - 1 to 79
+     - 3.31
+     - 3.05
+     - 2.90
+     - 3.54
+   * - 24
+     - 1 to 95
+     - 3.32
+     - 3.03
+     - 2.92
+     - 3.55
+
+At the planned depth of 16 the switch sustains 3.33 words per cycle, short
+of the 3.6 that the interface document states, and no accepted depth closes
+the gap. The cause is the fixed split of each input's 512 entries into four
+queues of 128, because the VOQ of an input's current packet fills while its
+output serves other inputs, and the lane then stops for every output. A
+shared pool of 512 entries per input would reach about 3.55, but the
+requirements give each input four queues of 128 entries, so it is not built
+and the shortfall stands as an open item.
+
 Slice ports
 -----------
 
@@ -322,6 +543,10 @@ input and as an output.
      - in
      - 4
      - input ``i`` owns another locked output
+   * - ``own_locks``
+     - in
+     - 4
+     - output ``j`` is locked on this input, registered at the top
    * - ``credit_pulse``
      - out
      - 4
