@@ -6,6 +6,7 @@ package xbar_pkg;
   localparam int REPORT_PERIOD = 64;
   localparam int ROUTE_LATENCY = 3;
   localparam int SCRUB_INTERVAL_RESET = 256;
+  localparam int PASS_LIMIT = 8;
 
   // widths
   localparam int WORD_W = 36;
@@ -14,6 +15,7 @@ package xbar_pkg;
   localparam int COUNT_W = $clog2(XP_DEPTH + 1);
   localparam int VOQ_PTR_W = $clog2(VOQ_DEPTH);
   localparam int VOQ_ADDR_W = VOQ_PTR_W + 2;
+  localparam int PASS_W = $clog2(PASS_LIMIT + 1);
 
   // word flags
   localparam int FLAG_END = 32;
