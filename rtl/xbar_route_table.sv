@@ -1,0 +1,77 @@
+module xbar_route_table
+  import xbar_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        wr_en,
+  input  logic [7:0]  index,
+  input  logic [4:0]  wr_data,
+  output logic [4:0]  rd_data,
+
+  input  logic [3:0]  lookup_valid,
+  input  logic [31:0] lookup_addr,
+  input  logic [15:0] fault_map,
+  output logic [3:0]  answer_valid,
+  output logic [3:0]  answer_miss,
+  output logic [7:0]  answer_port
+);
+
+  logic [255:0] entry_valid;
+  logic [3:0]   entry_mask [256];
+  logic [3:0]   found_valid;
+  logic [3:0]   found_mask [4];
+  logic [3:0]   healthy [4];
+  logic [3:0]   next_miss;
+  logic [1:0]   next_port [4];
+
+  // storage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else if (wr_en) begin
+      entry_valid[index] <= wr_data[4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_en) begin
+      entry_mask[index] <= wr_data[3:0];
+    end
+  end
+
+  assign rd_data = {entry_valid[index], entry_mask[index]};
+
+  // lowest healthy port of the group
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      found_valid[i] = entry_valid[lookup_addr[8*i +: 8]];
+      found_mask[i] = entry_mask[lookup_addr[8*i +: 8]];
+      healthy[i] = found_mask[i] & ~fault_map[4*i +: 4];
+      next_miss[i] = ~found_valid[i] | (healthy[i] == 4'b0000);
+      next_port[i] = 2'd3;
+      for (int j = 2; j >= 0; j--) begin
+        if (healthy[i][j]) begin
+          next_port[i] = 2'(j);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_valid <= '0;
+      answer_miss <= '0;
+      answer_port <= '0;
+    end else begin
+      answer_valid <= lookup_valid;
+      for (int i = 0; i < 4; i++) begin
+        if (lookup_valid[i]) begin
+          answer_miss[i] <= next_miss[i];
+          answer_port[2*i +: 2] <= next_port[i];
+        end
+      end
+    end
+  end
+
+endmodule
