@@ -376,18 +376,23 @@ Error handling
 
 Every word is protected by a SEC-DED code from the ingress to the egress. A
 single error is corrected at the output and counted. A word with a double
-error leaves with its flags set to an error end (end and error high), its data
-as received, the packet is closed there, the rest of that packet is discarded
-at that crosspoint up to and including its last word, and the words are
+error leaves as an error end: its data as received, its flags ``0b0011``
+(end and error high, user bits zero). The packet is closed there. If that
+word was not the last of its packet, the rest of the packet is discarded at
+that crosspoint up to and including its last word, and those words are
 counted as ``DISCARD``.
 
-A word that reaches a full crosspoint is dropped and counted as ``OVERFLOW``.
-The packet is closed with an error end and its remaining words are dropped up
-to its last word. Stored words are never overwritten.
+A word that reaches a full crosspoint is dropped. The last word of that
+packet already stored leaves as an error end, with its data unchanged and
+flags ``0b0011``, and the remaining words of the packet are dropped up to
+its last word. Every dropped word is counted as ``OVERFLOW``. If the dropped
+word is a header, nothing of the packet leaves. Stored words are never
+overwritten.
 
 A bad free-count report is dropped and counted. A credit lost or added by an
-upset is repaired by the next good report, within 64 cycles of activity, and
-counted as ``RESYNC``.
+upset is repaired by the next good report, within 66 cycles of activity
+(the report period and the report's two-cycle path), and counted as
+``RESYNC``.
 
 Fault map
 ---------

@@ -99,12 +99,32 @@ Macro ``a`` holds codeword bits ``[31:0]`` and macro ``b`` bits ``[42:32]`` in
 its two low bytes, with its two high bytes masked off on write. The macro
 registers its inputs at the rising edge and drives read data after the
 falling edge. An entry written at edge ``n`` can be read at edge ``n+1``, and
-the scheduler never reads an entry in the cycle in which it is written,
-because a VOQ's count includes a word only after its write edge.
+the scheduler never reads an entry in the cycle in which it is written. A
+VOQ counts a word from the edge that loads the slice's write register, one
+edge before the macro stores it, and the scheduler's read reaches the macro
+one edge after its grant, so a read always follows its write.
 
 Port 0 serves ingress writes first and the scrubber in cycles without an
 ingress write. Port 1 serves the scheduler, whose read data goes straight to
 the slice's output register, a half-cycle path.
+
+Scrubbing
+~~~~~~~~~
+
+After ``rst_n`` the scrubber writes the zero codeword into every entry of all
+four pairs at once and raises ``INIT_DONE`` 513 cycles after the synchronized
+reset is released. It then reads one entry every ``SCRUB_INTERVAL`` cycles,
+in a port-0 cycle without an ingress write. The pair changes fastest: visit
+``4e + p`` reads entry ``e`` of pair ``p``, so a sweep of all 2,048 entries
+takes 2,048 visits (about 524,000 cycles at the reset interval of 256, and
+at least 2,048 cycles at an interval of 1). A single error is written back
+corrected in the next port-0 cycle without an ingress write, unless that
+entry has been written by the ingress or read by the scheduler since the scrub
+read, in which case the write-back is dropped. ``xbar_qmem`` also holds back a
+write-back whose address equals the port-1 read address of the same cycle,
+and that read then drops it. ``SCRUB_CORRECTED`` counts write-backs done, and
+``SCRUB_UNCORRECTABLE`` every double error found, including stale entries of
+queue slots that hold no word.
 
 Schedule and cross
 ~~~~~~~~~~~~~~~~~~
