@@ -23,6 +23,7 @@ module xbar_scheduler
   output logic [3:0]                    credit_want,
 
   input  logic [3:0]                    fault_row,
+  input  logic [3:0]                    own_locks,
 
   input  logic                          peak_clear,
   output logic [4:0]                    credit_peak,
@@ -55,18 +56,30 @@ module xbar_scheduler
   localparam int SUM_W = COUNT_W + 3;
   localparam int TIMER_W = $clog2(LOOP_EDGES + 1);
 
+  // signed, down to -WINDOW after a spurious pulse
+  localparam int CREDIT_W = COUNT_W + 1;
+
+  typedef logic signed [CREDIT_W-1:0] credit_t;
+  typedef logic signed [SUM_W-1:0]    sum_t;
+
+  localparam credit_t CREDIT_FULL = credit_t'(XP_DEPTH);
+  localparam sum_t    SUM_FULL = sum_t'(XP_DEPTH);
+
   logic [3:0][POINTER_W-1:0] write_pointer;
   logic [3:0][POINTER_W-1:0] read_pointer;
   logic [3:0][POINTER_W-1:0] fill;
   logic [3:0]                nonempty;
 
-  logic [3:0][COUNT_W-1:0] credit;
-  logic [3:0][COUNT_W-1:0] credit_next;
+  credit_t [3:0]           credit;
+  credit_t [3:0]           credit_next;
+  logic [3:0]              positive;
   logic [3:0]              eligible;
+  logic [3:0]              preferred;
   logic                    grant_any;
   logic [1:0]              grant_dest;
   logic [VOQ_PTR_W-1:0]    grant_pointer;
   logic [1:0]              last_dest;
+  logic [3:0]              last_onehot;
   logic [3:0]              take;
 
   logic [HISTORY-1:0]      history_valid;
@@ -85,9 +98,28 @@ module xbar_scheduler
   logic [1:0]              read_dest;
   logic [TIMER_W-1:0]      loop_timer;
 
-  logic [COUNT_W-1:0]      credit_low;
-  logic [COUNT_W-1:0]      credit_low_next;
-  logic [COUNT_W-1:0]      outstanding;
+  credit_t                 credit_low;
+  credit_t                 credit_low_next;
+  sum_t                    outstanding;
+  logic [4:0]              outstanding_field;
+
+  // one-hot round robin: a request wins when no other lies between last and it
+  function automatic logic [3:0] round_robin(input logic [3:0] last, input logic [3:0] request);
+    logic [3:0] winner;
+    for (int j = 0; j < 4; j++) begin
+      winner[j] = request[j];
+      for (int l = 0; l < 4; l++) begin
+        int distance;
+        distance = (j - l + 3) % 4 + 1;
+        for (int d = 1; d < 4; d++) begin
+          if (d < distance) begin
+            winner[j] = winner[j] & ~(last[l] & request[(l + d) % 4]);
+          end
+        end
+      end
+    end
+    return winner;
+  endfunction
 
   // voq state
   always_comb begin
@@ -104,26 +136,28 @@ module xbar_scheduler
     end
   end
 
-  // round robin after the last grant
+  // outputs locked on this input first, then any
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      eligible[j] = nonempty[j] & (credit[j] != '0) & ~fault_row[j];
+      positive[j] = ~credit[j][CREDIT_W-1] & (credit[j] != '0);
+      eligible[j] = nonempty[j] & positive[j] & ~fault_row[j];
     end
-    grant_any = 1'b0;
-    grant_dest = last_dest;
-    for (int k = 1; k <= 4; k++) begin
-      logic [1:0] candidate;
-      candidate = last_dest + 2'(k);
-      if (!grant_any && eligible[candidate]) begin
-        grant_any = 1'b1;
-        grant_dest = candidate;
-      end
+    last_onehot = 4'b0001 << last_dest;
+    preferred = eligible & own_locks;
+    grant_any = eligible != '0;
+    if (preferred != '0) begin
+      take = round_robin(last_onehot, preferred);
+    end else begin
+      take = round_robin(last_onehot, eligible);
     end
-    take = '0;
-    take[grant_dest] = grant_any;
-  end
 
-  assign grant_pointer = VOQ_PTR_W'(read_pointer[grant_dest]);
+    // kept one-hot up to the pointers, which are on the longest path
+    grant_dest = {take[3] | take[2], take[3] | take[1]};
+    grant_pointer = '0;
+    for (int j = 0; j < 4; j++) begin
+      grant_pointer = grant_pointer | ({VOQ_PTR_W{take[j]}} & read_pointer[j][VOQ_PTR_W-1:0]);
+    end
+  end
 
   // one marked queue emptied per cycle, to bound the event count
   always_comb begin
@@ -208,45 +242,40 @@ module xbar_scheduler
   // credit counters, with both outcomes of the grant formed ahead of it
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [SUM_W-1:0]   in_flight;
-      logic [SUM_W-1:0]   free;
-      logic [SUM_W-1:0]   running;
-      logic [COUNT_W-1:0] loaded_clamped [2];
-      logic [COUNT_W-1:0] running_clamped [2];
-      logic [COUNT_W-1:0] next [2];
-      logic [1:0]         changed;
+      sum_t       in_flight;
+      sum_t       free;
+      sum_t       running;
+      credit_t    loaded_capped [2];
+      credit_t    running_capped [2];
+      credit_t    next [2];
+      logic [1:0] changed;
 
       report_good[j] = report_in_valid[j] & ~^{report_in_count[5*j +: 5], report_in_parity[j]};
       report_bad[j] = report_in_valid[j] & ^{report_in_count[5*j +: 5], report_in_parity[j]};
 
-      // free count less the grants in flight, in two's complement
+      // free count less the grants in flight
       in_flight = '0;
       for (int k = 0; k < HISTORY; k++) begin
-        in_flight = in_flight + SUM_W'(history_valid[k] && history_dest[k] == 2'(j));
+        in_flight = in_flight + sum_t'(history_valid[k] && history_dest[k] == 2'(j));
       end
-      free = SUM_W'(report_in_count[5*j +: COUNT_W]) - in_flight;
-      running = SUM_W'(credit[j]) + SUM_W'(credit_in_pulse[j]);
+      free = sum_t'(report_in_count[5*j +: COUNT_W]) - in_flight;
+      running = sum_t'(credit[j]) + sum_t'(credit_in_pulse[j]);
 
+      // a negative load is kept, so that the report also removes a spurious credit
       for (int t = 0; t < 2; t++) begin
-        logic [SUM_W-1:0] loaded;
-        logic [SUM_W-1:0] counted;
-        loaded = free - SUM_W'(t);
-        counted = running - SUM_W'(t);
-        if (loaded[SUM_W-1]) begin
-          loaded_clamped[t] = '0;
-        end else if (loaded > SUM_W'(XP_DEPTH)) begin
-          loaded_clamped[t] = COUNT_W'(XP_DEPTH);
-        end else begin
-          loaded_clamped[t] = loaded[COUNT_W-1:0];
-        end
-        running_clamped[t] = counted > SUM_W'(XP_DEPTH) ? COUNT_W'(XP_DEPTH) : counted[COUNT_W-1:0];
-        changed[t] = loaded_clamped[t] != running_clamped[t];
+        sum_t loaded;
+        sum_t counted;
+        loaded = free - sum_t'(t);
+        counted = running - sum_t'(t);
+        loaded_capped[t] = loaded > SUM_FULL ? CREDIT_FULL : credit_t'(loaded);
+        running_capped[t] = counted > SUM_FULL ? CREDIT_FULL : credit_t'(counted);
+        changed[t] = loaded_capped[t] != running_capped[t];
         if (fault_row[j]) begin
-          next[t] = COUNT_W'(XP_DEPTH);
+          next[t] = CREDIT_FULL;
         end else if (report_good[j]) begin
-          next[t] = loaded_clamped[t];
+          next[t] = loaded_capped[t];
         end else begin
-          next[t] = running_clamped[t];
+          next[t] = running_capped[t];
         end
       end
 
@@ -266,35 +295,35 @@ module xbar_scheduler
 
   // lowest credit, a cycle behind, for the peak
   always_comb begin
-    logic [COUNT_W-1:0] low01;
-    logic [COUNT_W-1:0] low23;
+    credit_t low01;
+    credit_t low23;
     low01 = credit[1] < credit[0] ? credit[1] : credit[0];
     low23 = credit[3] < credit[2] ? credit[3] : credit[2];
     credit_low_next = low23 < low01 ? low23 : low01;
   end
 
-  assign outstanding = COUNT_W'(XP_DEPTH) - credit_low;
+  assign outstanding = SUM_FULL - sum_t'(credit_low);
+  // five-bit field, saturated
+  assign outstanding_field = 5'(outstanding) | {5{outstanding[SUM_W-1:5] != '0}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 4; j++) begin
-        credit[j] <= COUNT_W'(XP_DEPTH);
+        credit[j] <= CREDIT_FULL;
       end
       credit_want <= '0;
-      credit_low <= COUNT_W'(XP_DEPTH);
+      credit_low <= CREDIT_FULL;
       credit_peak <= '0;
       ev_resync <= '0;
       ev_parity <= '0;
     end else begin
       credit <= credit_next;
-      for (int j = 0; j < 4; j++) begin
-        credit_want[j] <= nonempty[j] & (credit[j] == '0) & ~fault_row[j];
-      end
+      credit_want <= nonempty & ~positive & ~fault_row;
       credit_low <= credit_low_next;
       if (peak_clear) begin
         credit_peak <= '0;
-      end else if (5'(outstanding) > credit_peak) begin
-        credit_peak <= 5'(outstanding);
+      end else if (outstanding_field > credit_peak) begin
+        credit_peak <= outstanding_field;
       end
       ev_resync <= resync_count;
       ev_parity <= bad_count;

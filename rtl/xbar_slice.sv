@@ -41,6 +41,7 @@ module xbar_slice
   output logic                   lock_valid,
   output logic [1:0]             lock_owner,
   input  logic [3:0]             held_elsewhere,
+  input  logic [3:0]             own_locks,
 
   output logic [3:0]             credit_pulse,
   output logic                   report_valid,
@@ -191,6 +192,7 @@ module xbar_slice
     .report_in_parity (report_in_parity),
     .credit_want      (credit_want),
     .fault_row        (fault_row),
+    .own_locks        (own_locks),
     .peak_clear       (peak_clear),
     .credit_peak      (credit_peak),
     .ev_resync        (ev_resync),
