@@ -369,7 +369,9 @@ Codeword bits 0 to 35 are the word and 36 to 42 the check bits.
        three copies of its valid and destination inverted in the spine
        station (copy ``COPY``)
    * - 7
-     - reserved, no effect; ``ARM`` clears at once
+     - bit ``BIT_A`` (0 to 4) of the credit counter that scheduler
+       ``SOURCE`` keeps for output ``DEST`` is inverted once, as an upset
+       of the counter itself would do
 
 Error handling
 --------------

@@ -624,7 +624,7 @@ input and as an output.
      - 8
      - number of words discarded in the cycle, counter 7
 
-Fault injection at the top: kind 0 goes to slice ``SOURCE`` with peer
+Fault injection at the top: kinds 0 and 7 go to slice ``SOURCE`` with peer
 ``DEST``; kinds 1 to 5 go to slice ``DEST`` with peer ``SOURCE``; kind 6 is
 applied in the station. Only the slice concerned sees ``inject_arm`` high.
 

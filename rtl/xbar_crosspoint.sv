@@ -20,7 +20,8 @@ module xbar_crosspoint
   output logic               copy_mismatch,
   output logic               overflow,
   output logic [COUNT_W:0]   discard_count,
-  output logic               busy
+  output logic               busy,
+  input  logic               test_enable
 );
 
   localparam int BODY_DEPTH = XP_DEPTH - 1;
@@ -52,6 +53,7 @@ module xbar_crosspoint
   logic [CODE_W-1:0]  write_code;
   logic [CODE_W-1:0]  body_code [BODY_DEPTH];
   logic [BODY_DEPTH-1:0] body_close;
+  logic               head_clk;
 
   // valid vote
   assign valid = (in_valid[0] & in_valid[1]) | (in_valid[0] & in_valid[2]) | (in_valid[1] & in_valid[2]);
@@ -118,17 +120,31 @@ module xbar_crosspoint
     end
   end
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (store_body) begin
-      body_code[write_ptr] <= write_code;
+  // storage, one clock gate per entry
+  // a word that goes straight to the head is also written into the free entry
+  // at write_ptr, so that the arbiter stays off the entry enables
+  for (genvar slot = 0; slot < BODY_DEPTH; slot++) begin : g_entry
+    logic              entry_clk;
+    logic [CODE_W-1:0] entry_code;
+
+    xbar_store_gate u_gate (
+      .clk         (clk),
+      .enable      (store & (write_ptr == PTR_W'(slot))),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_code <= write_code;
     end
+
+    assign body_code[slot] = entry_code;
   end
 
   // the close mark turns the last stored word of an overflowed packet into its error end
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < BODY_DEPTH; slot++) begin
-      if (store_body && write_ptr == PTR_W'(slot)) begin
+      if (store && write_ptr == PTR_W'(slot)) begin
         body_close[slot] <= 1'b0;
       end else if (close_tail && tail_ptr == PTR_W'(slot)) begin
         body_close[slot] <= 1'b1;
@@ -140,11 +156,16 @@ module xbar_crosspoint
   assign head_take = ~fault & head_load & (~body_empty | store);
   assign head_source = body_empty ? write_code : body_code[read_ptr];
 
-  always_ff @(posedge clk) begin
-    if (head_take) begin
-      head_code <= head_source;
-      head_close <= ~body_empty & body_close[read_ptr];
-    end
+  xbar_store_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_take),
+    .test_enable (test_enable),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_code <= head_source;
+    head_close <= ~body_empty & body_close[read_ptr];
   end
 
   // packet tracking at the input

@@ -30,7 +30,8 @@ module xbar_output
   output logic [2:0]           ev_station,
   output logic [2:0]           ev_overflow,
   output logic [7:0]           ev_discard,
-  output logic                 busy
+  output logic                 busy,
+  input  logic                 test_enable
 );
 
   localparam int TIMER_W = $clog2(REPORT_PERIOD);
@@ -99,7 +100,8 @@ module xbar_output
       .copy_mismatch (copy_mismatch[i]),
       .overflow      (overflow[i]),
       .discard_count (discard_count[i]),
-      .busy          (crosspoint_busy[i])
+      .busy          (crosspoint_busy[i]),
+      .test_enable   (test_enable)
     );
   end
 

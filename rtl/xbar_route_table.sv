@@ -14,7 +14,9 @@ module xbar_route_table
   input  logic [15:0] fault_map,
   output logic [3:0]  answer_valid,
   output logic [3:0]  answer_miss,
-  output logic [7:0]  answer_port
+  output logic [7:0]  answer_port,
+
+  input  logic        test_enable
 );
 
   logic [255:0] entry_valid;
@@ -25,19 +27,31 @@ module xbar_route_table
   logic [3:0]   next_miss;
   logic [1:0]   next_port [4];
 
-  // storage
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end else if (wr_en) begin
-      entry_valid[index] <= wr_data[4];
-    end
-  end
+  // storage, one clock gate per entry
+  for (genvar e = 0; e < 256; e++) begin : g_entry
+    logic       entry_clk;
+    logic       valid;
+    logic [3:0] mask;
 
-  always_ff @(posedge clk) begin
-    if (wr_en) begin
-      entry_mask[index] <= wr_data[3:0];
+    xbar_store_gate u_gate (
+      .clk         (clk),
+      .enable      (wr_en & (index == 8'(e))),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        mask <= '0;
+      end else begin
+        valid <= wr_data[4];
+        mask <= wr_data[3:0];
+      end
     end
+
+    assign entry_valid[e] = valid;
+    assign entry_mask[e] = mask;
   end
 
   assign rd_data = {entry_valid[index], entry_mask[index]};

@@ -28,6 +28,11 @@ module xbar_scheduler
   input  logic                          peak_clear,
   output logic [4:0]                    credit_peak,
 
+  input  logic                          inject_arm,
+  input  logic [1:0]                    inject_peer,
+  input  logic [5:0]                    inject_bit_a,
+  output logic                          inject_fired,
+
   output logic [2:0]                    ev_resync,
   output logic [2:0]                    ev_parity,
   output logic [7:0]                    ev_flush,
@@ -72,6 +77,7 @@ module xbar_scheduler
 
   credit_t [3:0]           credit;
   credit_t [3:0]           credit_next;
+  logic [COUNT_W-1:0]      upset_mask;
   logic [3:0]              positive;
   logic [3:0]              eligible;
   logic [3:0]              preferred;
@@ -302,6 +308,9 @@ module xbar_scheduler
     credit_low_next = low23 < low01 ? low23 : low01;
   end
 
+  // counter upset for test, one bit of the count
+  assign upset_mask = COUNT_W'(1) << inject_bit_a[2:0];
+
   assign outstanding = SUM_FULL - sum_t'(credit_low);
   // five-bit field, saturated
   assign outstanding_field = 5'(outstanding) | {5{outstanding[SUM_W-1:5] != '0}};
@@ -312,13 +321,18 @@ module xbar_scheduler
         credit[j] <= CREDIT_FULL;
       end
       credit_want <= '0;
+      inject_fired <= 1'b0;
       credit_low <= CREDIT_FULL;
       credit_peak <= '0;
       ev_resync <= '0;
       ev_parity <= '0;
     end else begin
       credit <= credit_next;
+      if (inject_arm) begin
+        credit[inject_peer] <= credit_next[inject_peer] ^ credit_t'(upset_mask);
+      end
       credit_want <= nonempty & ~positive & ~fault_row;
+      inject_fired <= inject_arm;
       credit_low <= credit_low_next;
       if (peak_clear) begin
         credit_peak <= '0;

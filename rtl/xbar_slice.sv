@@ -93,6 +93,8 @@ module xbar_slice
   logic [3:0]                voq_push;
 
   logic       inject_done;
+  logic       scheduler_arm;
+  logic       scheduler_fired;
   logic       inject_open;
   logic       ingress_arm;
   logic       output_arm;
@@ -131,8 +133,9 @@ module xbar_slice
   // one fault per arming
   assign inject_open = inject_arm & ~inject_done & ~inject_fired;
   assign ingress_arm = inject_open & (inject_kind == 3'd0);
-  assign output_arm = inject_open & (inject_kind != 3'd0);
-  assign inject_fired = ingress_fired | output_fired;
+  assign scheduler_arm = inject_open & (inject_kind == 3'd7);
+  assign output_arm = inject_open & (inject_kind != 3'd0) & (inject_kind != 3'd7);
+  assign inject_fired = ingress_fired | scheduler_fired | output_fired;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,6 +198,10 @@ module xbar_slice
     .own_locks        (own_locks),
     .peak_clear       (peak_clear),
     .credit_peak      (credit_peak),
+    .inject_arm       (scheduler_arm),
+    .inject_peer      (inject_peer),
+    .inject_bit_a     (inject_bit_a),
+    .inject_fired     (scheduler_fired),
     .ev_resync        (ev_resync),
     .ev_parity        (report_drops),
     .ev_flush         (flush_count),
@@ -231,7 +238,8 @@ module xbar_slice
     .ev_station       (station_votes),
     .ev_overflow      (ev_overflow),
     .ev_discard       (output_discard),
-    .busy             (output_busy)
+    .busy             (output_busy),
+    .test_enable      (scan_en | scan_mode)
   );
 
   // report fields stay five bits wide at every depth

@@ -261,7 +261,8 @@ module xbar_top
     .ev_scrub_corrected(ev_scrub_corrected),
     .ev_scrub_uncorrectable(ev_scrub_uncorrectable),
     .credit_peak(credit_peak),
-    .peak_clear(peak_clear)
+    .peak_clear(peak_clear),
+    .test_enable(scan_en | scan_mode)
   );
 
   // fault map rows and columns
@@ -285,13 +286,13 @@ module xbar_top
   // fault injection
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      slice_inject_arm[s] = inject_arm & (((inject_kind == 3'd0) & (inject_source == 2'(s))) | ((inject_kind >= 3'd1) & (inject_kind <= 3'd5) & (inject_dest == 2'(s))));
+      slice_inject_arm[s] = inject_arm & ((((inject_kind == 3'd0) | (inject_kind == 3'd7)) & (inject_source == 2'(s))) | ((inject_kind >= 3'd1) & (inject_kind <= 3'd5) & (inject_dest == 2'(s))));
     end
   end
 
-  assign inject_peer = (inject_kind == 3'd0) ? inject_dest : inject_source;
+  assign inject_peer = ((inject_kind == 3'd0) | (inject_kind == 3'd7)) ? inject_dest : inject_source;
   assign station_inject_arm = inject_arm & (inject_kind == 3'd6);
-  assign inject_fired = (|slice_inject_fired) | station_inject_fired | (inject_arm & (inject_kind == 3'd7));
+  assign inject_fired = (|slice_inject_fired) | station_inject_fired;
 
   // spine stations
   xbar_station u_station (
@@ -346,7 +347,8 @@ module xbar_top
     .fault_map(fault_map_q),
     .answer_valid(answer_valid),
     .answer_miss(answer_miss),
-    .answer_port(answer_port)
+    .answer_port(answer_port),
+    .test_enable(scan_en | scan_mode)
   );
 
   // queue memories
