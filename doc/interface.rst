@@ -371,7 +371,8 @@ Codeword bits 0 to 35 are the word and 36 to 42 the check bits.
    * - 7
      - bit ``BIT_A`` (0 to 4) of the credit counter that scheduler
        ``SOURCE`` keeps for output ``DEST`` is inverted once, as an upset
-       of the counter itself would do
+       of the counter itself would do; the counter is a signed five-bit
+       value, so bit 4 is its sign
 
 Error handling
 --------------

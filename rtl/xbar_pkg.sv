@@ -1,7 +1,7 @@
 package xbar_pkg;
 
   // sizes
-  localparam int XP_DEPTH = 16;
+  localparam int XP_DEPTH = 12;
   localparam int VOQ_DEPTH = 128;
   localparam int REPORT_PERIOD = 64;
   localparam int ROUTE_LATENCY = 3;

@@ -77,7 +77,7 @@ module xbar_scheduler
 
   credit_t [3:0]           credit;
   credit_t [3:0]           credit_next;
-  logic [COUNT_W-1:0]      upset_mask;
+  logic [CREDIT_W-1:0]     upset_mask;
   logic [3:0]              positive;
   logic [3:0]              eligible;
   logic [3:0]              preferred;
@@ -309,7 +309,7 @@ module xbar_scheduler
   end
 
   // counter upset for test, one bit of the count
-  assign upset_mask = COUNT_W'(1) << inject_bit_a[2:0];
+  assign upset_mask = CREDIT_W'(1) << inject_bit_a[2:0];
 
   assign outstanding = SUM_FULL - sum_t'(credit_low);
   // five-bit field, saturated
