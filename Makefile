@@ -1,0 +1,190 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place-slice
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 4
+export TMPDIR := /tmp
+
+# sources of a level: the files of its design description, else all of rtl/
+design_files = $(or $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null),$(wildcard rtl/*.sv))
+
+# The top reads the slice as a hardened block, through its Liberty view.
+rtl_xbar_slice := $(call design_files,xbar_slice)
+rtl_xbar_top := $(filter-out rtl/xbar_slice.sv,$(call design_files,xbar_top))
+
+# OpenROAD-flow-scripts on one level, with its results under build/LEVEL
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(rtl_$(1))"
+results = build/$(1)/results/sky130hd/$(1)/base
+
+# A stamp holds the hash of a stage's inputs (files, then settings) and is
+# rewritten only when that hash changes, so dates alone never rerun a stage.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum /dev/null $(1); echo '$(strip $(2))'; } | sha256sum > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# settings of config.mk that synthesis reads
+synth_settings = $(shell grep -E '^export (DESIGN_NAME|SYNTH_|ABC_|ADDER_|SDC_FILE|ADDITIONAL_LIBS)' flow/$(1)/config.mk)
+
+.PHONY: FORCE
+FORCE:
+
+# queue macro views for the flow
+# The kit's LEF has no antenna figures, so each input gets a gate area and
+# the flow repairs the nets into it. The kit's Liberty limits address and
+# mask slew to 0.04 ns, which no cell meets; the SDC's limit stands instead.
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LEF := build/sram/$(SRAM).lef
+SRAM_LIB := build/sram/$(SRAM).lib
+
+$(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	awk '/^ *PIN /{pin = 1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; pin = 0; next} /DIRECTION/{pin = 0} {print}' $< > $@
+
+$(SRAM_LIB): $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# slice
+SLICE := $(call results,xbar_slice)
+SLICE_CONFIG := flow/xbar_slice/config.mk flow/xbar_slice/setup.tcl
+
+build/xbar_slice/stamp/synth: FORCE
+	$(call stamp,$(rtl_xbar_slice) constraints/xbar_slice_func.sdc flow/xbar_slice/synth.tcl,$(call synth_settings,xbar_slice))
+
+$(SLICE)/1_synth.odb: build/xbar_slice/stamp/synth
+	$(call orfs,xbar_slice) do-yosys-canonicalize do-yosys do-1_synth
+	ln -sf results/sky130hd/xbar_slice/base/1_2_yosys.v build/xbar_slice/synth.v
+
+build/xbar_slice/stamp/floorplan: FORCE | $(SLICE)/1_synth.odb
+	$(call stamp,$(SLICE)/1_2_yosys.v $(SLICE)/1_synth.sdc $(SLICE_CONFIG) flow/xbar_slice/floorplan.tcl flow/xbar_slice/pdn.tcl flow/common/scan_replace.tcl)
+
+$(SLICE)/2_floorplan.odb: build/xbar_slice/stamp/floorplan
+	$(call orfs,xbar_slice) do-floorplan
+
+build/xbar_slice/stamp/gpl: FORCE | $(SLICE)/2_floorplan.odb
+	$(call stamp,build/xbar_slice/stamp/floorplan $(SLICE_CONFIG))
+
+$(SLICE)/3_3_place_gp.odb: build/xbar_slice/stamp/gpl
+	$(call orfs,xbar_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	ln -sf results/sky130hd/xbar_slice/base/3_3_place_gp.odb build/xbar_slice/gpl.odb
+
+build/xbar_slice/stamp/place: FORCE | $(SLICE)/3_3_place_gp.odb
+	$(call stamp,build/xbar_slice/stamp/gpl $(SLICE_CONFIG) flow/common/repair_setup.tcl)
+
+$(SLICE)/3_place.odb: build/xbar_slice/stamp/place
+	$(call orfs,xbar_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	ln -sf results/sky130hd/xbar_slice/base/3_place.odb build/xbar_slice/placed.odb
+
+# Abstract views of the placed slice for the top, one corner per session, so
+# that each view keeps its own corner's clock-to-output. CI takes them from
+# global placement (SLICE_VIEW_SOURCE=3_3_place_gp).
+SLICE_VIEWS := build/xbar_slice/views
+SLICE_VIEW_SOURCE ?= 3_place
+build/xbar_slice/stamp/views: FORCE | $(SLICE)/$(SLICE_VIEW_SOURCE).odb
+	$(call stamp,build/xbar_slice/stamp/gpl $(if $(filter 3_place,$(SLICE_VIEW_SOURCE)),build/xbar_slice/stamp/place),$(SLICE_VIEW_SOURCE))
+
+$(SLICE_VIEWS)/xbar_slice.lef: build/xbar_slice/stamp/views
+	$(call orfs,xbar_slice) ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) CORNERS=slow do-generate_abstract
+	$(call orfs,xbar_slice) ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) CORNERS=fast do-generate_abstract
+	$(call orfs,xbar_slice) ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) CORNERS=typical do-generate_abstract
+	@mkdir -p $(@D)
+	cp $(SLICE)/xbar_slice.lef $(SLICE)/xbar_slice_slow.lib $(SLICE)/xbar_slice_fast.lib $(SLICE)/xbar_slice_typical.lib $(@D)
+
+# top
+TOP := $(call results,xbar_top)
+TOP_CONFIG := flow/xbar_top/config.mk flow/xbar_top/setup.tcl flow/xbar_top/place.tcl
+TOP_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice.lef
+
+build/xbar_top/stamp/synth: FORCE | $(TOP_VIEWS)
+	$(call stamp,$(rtl_xbar_top) constraints/xbar_top_func.sdc $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice_slow.lib,$(call synth_settings,xbar_top))
+
+$(TOP)/1_synth.odb: build/xbar_top/stamp/synth
+	$(call orfs,xbar_top) do-yosys-canonicalize do-yosys do-1_synth
+	ln -sf results/sky130hd/xbar_top/base/1_2_yosys.v build/xbar_top/synth.v
+
+build/xbar_top/stamp/floorplan: FORCE | $(TOP)/1_synth.odb
+	$(call stamp,$(TOP)/1_2_yosys.v $(TOP)/1_synth.sdc $(TOP_CONFIG) $(TOP_VIEWS) flow/xbar_top/floorplan.tcl flow/xbar_top/pdn.tcl flow/common/scan_replace.tcl)
+
+$(TOP)/2_floorplan.odb: build/xbar_top/stamp/floorplan
+	$(call orfs,xbar_top) do-floorplan
+
+build/xbar_top/stamp/gpl: FORCE | $(TOP)/2_floorplan.odb
+	$(call stamp,build/xbar_top/stamp/floorplan $(TOP_CONFIG))
+
+$(TOP)/3_3_place_gp.odb: build/xbar_top/stamp/gpl
+	$(call orfs,xbar_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	ln -sf results/sky130hd/xbar_top/base/3_3_place_gp.odb build/xbar_top/gpl.odb
+
+build/xbar_top/stamp/place: FORCE | $(TOP)/3_3_place_gp.odb
+	$(call stamp,build/xbar_top/stamp/gpl $(TOP_CONFIG) flow/common/repair_setup.tcl)
+
+$(TOP)/3_place.odb: build/xbar_top/stamp/place
+	$(call orfs,xbar_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	ln -sf results/sky130hd/xbar_top/base/3_place.odb build/xbar_top/placed.odb
+
+# stage targets
+.PHONY: synth-slice gpl-slice place-slice synth-top place-top
+synth-slice: $(SLICE)/1_synth.odb
+gpl-slice: $(SLICE)/3_3_place_gp.odb
+place-slice: $(SLICE)/3_place.odb
+synth-top: $(TOP)/1_synth.odb
+place-top: $(TOP)/3_place.odb
+
+# floorplan and scan targets on each placed level, and once on a broken copy,
+# which the check must refuse
+.PHONY: floorplan-check
+floorplan-check: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	for level in xbar_slice xbar_top; do \
+		CHECK_LEVEL=$$level CHECK_ODB=build/$$level/placed.odb openroad -exit -no_init scripts/check_floorplan.tcl; \
+		CHECK_LEVEL=$$level CHECK_ODB=build/$$level/placed.odb BROKEN_ODB=build/$$level/broken.odb \
+			openroad -exit -no_init tests/cases/broken_floorplan.tcl > build/$$level/broken.log; \
+		if CHECK_LEVEL=$$level CHECK_ODB=build/$$level/broken.odb openroad -exit -no_init scripts/check_floorplan.tcl; then \
+			echo "the floorplan check passed a broken $$level"; exit 1; \
+		fi; \
+	done
+
+# pictures of the placed levels, coloured by unit
+define picture
+build/$(1)/placed.png: $(call results,$(1))/3_place.odb scripts/layout_boxes.tcl scripts/layout_image.py
+	BOXES_ODB=$$< BOXES_TXT=build/$(1)/placed.boxes openroad -exit -no_init scripts/layout_boxes.tcl > /dev/null
+	klayout -zz -r scripts/layout_image.py -rd boxes=build/$(1)/placed.boxes -rd png=$$@
+endef
+$(eval $(call picture,xbar_slice))
+$(eval $(call picture,xbar_top))
+
+.PHONY: images
+images: build/xbar_slice/placed.png build/xbar_top/placed.png
+
+# Early sign-off holds each level's constraints to its limits: the slice on
+# its globally placed database, the top on its synthesized netlist.
+.PHONY: ci-early ci-flow
+ci-early: $(SLICE)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory SLICE_VIEW_SOURCE=3_3_place_gp synth-top
+	signoff run signoff/xbar_slice.toml --early build/xbar_slice/gpl.odb
+	signoff run signoff/xbar_top.toml --early build/xbar_top/synth.v
+
+ci-flow: $(SLICE)/3_3_place_gp.odb
+	CHECK_LEVEL=xbar_slice CHECK_ODB=build/xbar_slice/gpl.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+# tests
+.PHONY: test
+test:
+	signoff run signoff/xbar_slice.toml --only lock,design,bench
+	signoff run signoff/xbar_top.toml --only lock,design,bench
+
+# protocol models
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+.PHONY: model
+model:
+	@echo "model/model.mk is missing, so no model ran" >&2
+	@exit 1
+endif

@@ -1,0 +1,68 @@
+source /opt/signoff/sdc.tcl
+
+# scan shift, 20 MHz on both clocks
+create_clock -name clk -period 50.0 [get_ports clk]
+set_clock_uncertainty -setup 0.36 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+create_clock -name pclk -period 50.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.36 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# shift mode: scan enable and test mode high, so every clock gate is open and
+# the reset synchronizers are bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# on-chip variation, and 10% on the queue macros, whose Liberty is typical only
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set queue_macro [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early -cell_delay 0.90 $queue_macro
+set_timing_derate -late -cell_delay 1.10 $queue_macro
+
+# drive and load at every port
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_transition 1.5 [current_design]
+
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# tester budget: the apb ports and chain 18 on pclk, every other port on clk
+set apb_inputs [get_ports {apb_addr* apb_sel apb_enable apb_write apb_wdata* scan_in[18]}]
+set apb_outputs [get_ports {apb_rdata* apb_ready apb_slverr scan_out[18]}]
+set core_inputs {}
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {![string match apb_* $name] && $name ni {scan_in[18] scan_en scan_mode rst_n presetn}} {
+        lappend core_inputs $port
+    }
+}
+set core_outputs {}
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {![string match apb_* $name] && $name ne "scan_out\[18\]"} {
+        lappend core_outputs $port
+    }
+}
+set_input_delay {*}$core_outside -min 0.0 $core_inputs
+set_input_delay {*}$core_outside -max 10.0 $core_inputs
+set_output_delay {*}$core_outside -min 0.0 $core_outputs
+set_output_delay {*}$core_outside -max 10.0 $core_outputs
+set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
+set_input_delay {*}$apb_outside -max 10.0 $apb_inputs
+set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
+set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
+
+# The resets drive the flops directly in test mode. They stay still while the
+# chains shift, so the ports are bounded and hold is not checked from them.
+set reset_ports [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency -from $reset_ports 12.121
+set_false_path -hold -from $reset_ports
+
+# No chain mixes the clocks, and functional paths between them cross as in
+# functional mode, bounded by one period of the functional clk.
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 12.121
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 12.121
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,97 @@
+{
+  "top": "xbar_top",
+  "files": [
+    "rtl/xbar_pkg.sv",
+    "rtl/xbar_activity.sv",
+    "rtl/xbar_reset_sync.sv",
+    "rtl/xbar_sync.sv",
+    "rtl/xbar_apb.sv",
+    "rtl/xbar_arbiter_copy.sv",
+    "rtl/xbar_arbiter.sv",
+    "rtl/xbar_clock_gate.sv",
+    "rtl/xbar_store_gate.sv",
+    "rtl/xbar_crosspoint.sv",
+    "rtl/xbar_ecc_decode.sv",
+    "rtl/xbar_ecc_encode.sv",
+    "rtl/xbar_egress.sv",
+    "rtl/xbar_err_counters.sv",
+    "rtl/xbar_ingress.sv",
+    "rtl/xbar_output.sv",
+    "rtl/xbar_sram.sv",
+    "rtl/xbar_qmem.sv",
+    "rtl/xbar_regs.sv",
+    "rtl/xbar_route_table.sv",
+    "rtl/xbar_scheduler.sv",
+    "rtl/xbar_scrubber.sv",
+    "rtl/xbar_slice.sv",
+    "rtl/xbar_station.sv",
+    "rtl/xbar_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.121,
+      "target_ns": 12.121
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "xbar_tb",
+    "files": [
+      "tb/xbar_tb_pkg.sv",
+      "tb/xbar_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=permutation",
+      "+test=latency",
+      "+test=errors",
+      "+test=faults",
+      "+test=registers",
+      "+test=resets",
+      "+test=starvation",
+      "+test=sleep",
+      "+test=backpressure +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/xbar_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "xbar_slice"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/xbar_top/config.mk",
+    "sdc": [
+      "constraints/xbar_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_words_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

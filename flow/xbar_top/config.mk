@@ -1,0 +1,51 @@
+export DESIGN_NAME = xbar_top
+export PLATFORM = sky130hd
+
+# sources and constraints, from the repository's root
+export VERILOG_FILES ?= $(wildcard rtl/*.sv)
+export SDC_FILE = constraints/xbar_top_func.sdc
+export SCAN_PINS_FREE = 1
+
+# The placed slice and the queue macros, as views that the repository's
+# Makefile writes under build/.
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SLICE_VIEWS = build/xbar_slice/views
+export ADDITIONAL_LEFS = build/sram/$(SRAM).lef $(SLICE_VIEWS)/xbar_slice.lef
+export ADDITIONAL_LIBS = build/sram/$(SRAM).lib $(SLICE_VIEWS)/xbar_slice_slow.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# analysis corners
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib build/sram/$(SRAM).lib $(SLICE_VIEWS)/xbar_slice_slow.lib
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib build/sram/$(SRAM).lib $(SLICE_VIEWS)/xbar_slice_fast.lib
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12121
+
+# floorplan: the outline, partitions, macros, pins and blockages are set by
+# floorplan.tcl, which replaces this first estimate
+export CORE_UTILIZATION = 5
+export FOOTPRINT_TCL = flow/xbar_top/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_replace.tcl
+export PDN_TCL = flow/xbar_top/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met5
+
+# placement, with setup.tcl around each step
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = flow/xbar_top/setup.tcl
+export POST_GLOBAL_PLACE_TCL = flow/xbar_top/place.tcl
+export PRE_RESIZE_TCL = flow/xbar_top/setup.tcl
+export POST_RESIZE_TCL = flow/common/repair_setup.tcl
+export PRE_DETAIL_PLACE_TCL = flow/xbar_top/setup.tcl
+export POST_DETAIL_PLACE_TCL = flow/xbar_top/setup.tcl
+export PRE_CTS_TCL = flow/xbar_top/setup.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/xbar_top/setup.tcl

@@ -1,0 +1,246 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# partitions and queue macros, found by their masters
+set slices {}
+set macros {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        xbar_slice {
+            lappend slices $inst
+        }
+        sky130_sram_2kbyte_1rw1r_32x512_8 {
+            lappend macros $inst
+        }
+    }
+}
+if {[llength $slices] != 4 || [llength $macros] != 8} {
+    utl::error FLW 920 "expected 4 slices and 8 queue macros, found [llength $slices] and [llength $macros]"
+}
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# the net of an instance pin, and the pins of other instances on it
+proc peers {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# A slice's index is its lane's: the top port on its rx_data[0].
+set slice_of {}
+foreach slice $slices {
+    set net [[$slice findITerm {rx_data[0]}] getNet]
+    foreach bterm [$net getBTerms] {
+        if {[regexp {^rx(\d)_data} [$bterm getName] -> index]} {
+            dict set slice_of $index $slice
+        }
+    }
+}
+
+# A macro belongs to the slice that its read data feeds: macro a holds
+# codeword bits 31 to 0, macro b bits 42 to 32.
+set macro_of {}
+foreach macro $macros {
+    foreach iterm [peers $macro {dout1[0]}] {
+        if {[regexp {^voq_rd_data\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+            dict for {index slice} $slice_of {
+                if {[$iterm getInst] eq $slice} {
+                    dict set macro_of $index [expr {$bit < 32 ? "a" : "b"}] $macro
+                }
+            }
+        }
+    }
+}
+
+# outline
+# Each row holds two slices 35 um apart at most. Under each slice stand its
+# macros, with a channel as wide between them, and the slice overhangs the
+# spine between the pairs. The middle channel between the macro rows holds
+# the memory muxes, the scrubber and the apb slave. Gaps are planned at 34 um
+# because place_macro snaps each instance to the site and track grid.
+set slice_master [[lindex $slices 0] getMaster]
+set macro_master [[lindex $macros 0] getMaster]
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set macro_width [microns [$macro_master getWidth]]
+set macro_height [microns [$macro_master getHeight]]
+set gap 34.0
+set side 35.0
+set lane_edge 20.0
+set middle 100.0
+
+set die_width [expr {2 * $side + 2 * $slice_width + $gap}]
+set die_height [expr {2 * $lane_edge + 2 * ($slice_height + $gap + $macro_height) + $middle}]
+utl::info FLW 921 [format "top: %.1f x %.1f um" $die_width $die_height]
+set core_margin 5.0
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/make_tracks.tcl
+
+# slices, mirrored so that the spine end and the inner edge face the spine
+# and the macros
+set north_row [expr {$die_height - $lane_edge - $slice_height}]
+set south_row $lane_edge
+set east_column [expr {$side + $slice_width + $gap}]
+set slice_place [dict create \
+    0 [list $side $north_row R0] \
+    1 [list $east_column $north_row MY] \
+    2 [list $side $south_row MX] \
+    3 [list $east_column $south_row R180]]
+dict for {index spot} $slice_place {
+    lassign $spot x y orient
+    place_macro -macro_name [[dict get $slice_of $index] getName] -location [list $x $y] -orientation $orient
+}
+
+# Macros keep their own orientation family, so that their vertical met4 rings
+# meet the horizontal met5 straps. The read port faces the slice. A macro's
+# read edge lies 0.8 um above a multiple of 6.9 um, which routed where other
+# offsets overflowed, and within 35 um of its slice.
+proc pin_edge {limit direction} {
+    set step 6.9
+    set grid [expr {floor(($limit - 0.8) / $step) * $step + 0.8}]
+    if {$direction > 0 && $grid < $limit} {
+        set grid [expr {$grid + $step}]
+    }
+    return $grid
+}
+set north_macros [expr {[pin_edge [expr {$north_row - $gap}] 1] - $macro_height}]
+set south_macros [pin_edge [expr {$south_row + $slice_height + $gap}] -1]
+set west_pair $side
+set east_pair [expr {$die_width - $side - 2 * $macro_width - $gap}]
+set macro_place [dict create \
+    0 [list $west_pair $north_macros R0] \
+    1 [list $east_pair $north_macros MY] \
+    2 [list $west_pair $south_macros MX] \
+    3 [list $east_pair $south_macros R180]]
+dict for {index spot} $macro_place {
+    lassign $spot x y orient
+    set a_first [expr {$orient in {R0 MX}}]
+    set near_x [expr {$x + $macro_width + $gap}]
+    set a_x [expr {$a_first ? $x : $near_x}]
+    set b_x [expr {$a_first ? $near_x : $x}]
+    place_macro -macro_name [[dict get $macro_of $index a] getName] -location [list $a_x $y] -orientation $orient
+    place_macro -macro_name [[dict get $macro_of $index b] getName] -location [list $b_x $y] -orientation $orient
+}
+
+# route table
+# Its four lookups and its register read are 256-way multiplexers over the
+# entries. It takes the middle of the spine, sized for 45% density with every
+# flop counted at its scan twin's area but leaving 100 um at each end to the
+# stations beside the slices' pins, and the middle channel 300 um either side.
+# The region guides global placement only, and place.tcl removes it after.
+set table_area 0.0
+set table_cells {}
+foreach inst [$block getInsts] {
+    if {[string match u_route_table* [$inst getName]]} {
+        set twin [$db findMaster [regsub {__(e?df)} [[$inst getMaster] getName] {__s\1}]]
+        set table_area [expr {$table_area + [microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+        lappend table_cells $inst
+    }
+}
+set spine_west [expr {$west_pair + 2 * $macro_width + $gap}]
+set spine_width [expr {$east_pair - $spine_west}]
+set table_height [expr {min($table_area / 0.45 / $spine_width, $north_row - $south_row - $slice_height - 200.0)}]
+set table_low [expr {$die_height / 2 - $table_height / 2}]
+set table_region [odb::dbRegion_create $block route_table]
+$table_region setRegionType SUGGESTED
+odb::dbBox_create $table_region \
+    [expr {int($spine_west * $dbu)}] [expr {int($table_low * $dbu)}] \
+    [expr {int($east_pair * $dbu)}] [expr {int(($table_low + $table_height) * $dbu)}]
+set middle_low [expr {$south_macros + $macro_height}]
+set middle_high $north_macros
+odb::dbBox_create $table_region \
+    [expr {int(($spine_west - 300.0) * $dbu)}] [expr {int($middle_low * $dbu)}] \
+    [expr {int(($east_pair + 300.0) * $dbu)}] [expr {int($middle_high * $dbu)}]
+set table_group [odb::dbGroup_create $table_region route_table]
+foreach inst $table_cells {
+    $table_group addInst $inst
+}
+utl::info FLW 922 [format "route table: %.0f um2 of cells in %.0f x %.0f um" $table_area $spine_width $table_height]
+
+# pins, each snapped to its track
+suppress_message PPL 70
+
+proc spread {ports edge from to layer} {
+    set count [llength $ports]
+    set step [expr {($to - $from) / max(1, $count - 1)}]
+    foreach port $ports {
+        set at [expr {$edge eq "west" ? [list 0 $from] : [list $from $edge]}]
+        place_pin -pin_name $port -layer $layer -pin_size {0.30 1.0} -location $at -force_to_die_boundary
+        set from [expr {$from + $step}]
+    }
+}
+
+proc names {pattern} {
+    set found {}
+    foreach port [get_ports $pattern] {
+        lappend found [get_full_name $port]
+    }
+    return $found
+}
+
+# Lane pins stand straight over or under the slice pins that they feed.
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(rx|tx)\d_} [$bterm getName]]} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne "xbar_slice"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [expr {[[$inst getBBox] yMin] > [[$block getDieArea] yMax] / 2 ? $die_height : 0.0}]
+        place_pin -pin_name [$bterm getName] -layer met2 -pin_size {0.30 1.0} -location [list $x $y] -force_to_die_boundary
+    }
+}
+
+# West edge: apb, clocks and resets at the middle channel, with the clock
+# at its centre, each slice's scan chains beside it, and the top's chains
+# and test pins at the middle too.
+set apb_inputs [names {apb_addr* apb_sel apb_enable apb_write apb_wdata*}]
+set apb_outputs [names {apb_rdata* apb_ready apb_slverr}]
+set top_test [names {scan_en scan_mode scan_in[16] scan_in[17] scan_in[18] scan_out[16] scan_out[17] scan_out[18]}]
+spread [concat $apb_inputs pclk presetn clk rst_n $apb_outputs $top_test] west \
+    [expr {$middle_low + 2.0}] [expr {$middle_high - 2.0}] met3
+dict for {index spot} $slice_place {
+    lassign $spot x y
+    set chains {}
+    for {set chain [expr {4 * $index}]} {$chain < 4 * $index + 4} {incr chain} {
+        lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    set low [expr {$y + ($index % 2) * $slice_height / 2 + 10.0}]
+    spread $chains west $low [expr {$low + $slice_height / 2 - 20.0}] met3
+}
+
+# blockages
+# The channels beside the macros carry wires between the slices and the
+# middle channel. Soft blockages keep the top's logic in the spine and the
+# middle channel, so that the channel mouths do not fill with cells.
+proc keep_clear {x1 y1 x2 y2} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}] [expr {int($x2 * $dbu)}] [expr {int($y2 * $dbu)}]]
+    $blockage setSoft
+}
+foreach y [list $north_macros $south_macros] {
+    keep_clear [expr {$west_pair + $macro_width}] $y [expr {$west_pair + $macro_width + $gap}] [expr {$y + $macro_height}]
+    keep_clear [expr {$east_pair + $macro_width}] $y [expr {$east_pair + $macro_width + $gap}] [expr {$y + $macro_height}]
+    keep_clear 0 $y $side [expr {$y + $macro_height}]
+    keep_clear [expr {$die_width - $side}] $y $die_width [expr {$y + $macro_height}]
+}
+foreach {low high} [list [expr {$north_macros + $macro_height}] $north_row [expr {$south_row + $slice_height}] $south_macros] {
+    keep_clear 0 $low $spine_west $high
+    keep_clear $east_pair $low $die_width $high
+}

@@ -1,0 +1,87 @@
+include = "signoff/xbar_top.limits.toml"
+design = "designs/xbar_top.json"
+patience = 4
+
+[files]
+synth = "build/xbar_top/results/sky130hd/xbar_top/base/1_2_yosys.v"
+odb = "build/xbar_top/results/sky130hd/xbar_top/base/6_final.odb"
+gds = "build/xbar_top/results/sky130hd/xbar_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_top_shift.sdc"]
+
+# The queue macro's LEF is the flow's run-time copy, which gives each input
+# pin a gate area for antenna repair.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "xbar_slice"
+lef = "build/xbar_slice/views/xbar_slice.lef"
+gds = "build/xbar_slice/results/sky130hd/xbar_slice/base/6_final.gds"
+lib = { slow = "build/xbar_slice/views/xbar_slice_slow.lib", typical = "build/xbar_slice/views/xbar_slice_typical.lib", fast = "build/xbar_slice/views/xbar_slice_fast.lib" }
+
+# The kit's Liberty limits the slew at the macros' address and mask pins to
+# 0.04 ns, which no cell meets; the SDC's 1.5 ns limit holds them instead.
+[[timing.macro_pin]]
+name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
+reason = "the kit's 0.04 ns slew limit on the SRAM's address and mask pins is below any cell's output slew"
+
+# test ports, with the lanes' budget in functional mode
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# scan shift: a tester budget on every port
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# clocks and resets
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through xbar_reset_sync in clk and in pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode hands the reset pins straight to the flops, and they stay still while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.ack"]
+reason = "request and acknowledge levels of the apb handshake, each taken through an xbar_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_*", "u_apb.response_*"]
+reason = "address, data and answer are held while the sender's level is up and taken only after the other side has synchronized it"

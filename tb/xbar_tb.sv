@@ -1,0 +1,2277 @@
+`timescale 1ns/1ps
+
+module xbar_tb;
+  import xbar_pkg::*;
+  import xbar_tb_pkg::*;
+
+  // the longer of 8 pclk periods and 16 clk cycles
+  localparam real RESET_NS = 320.0;
+  localparam int INIT_CYCLES = 512;
+  localparam int IDLE_LATENCY_LIMIT = 15;
+  localparam int QUIET_CYCLES = 200;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  real clk_period = 12.121;
+  real pclk_period = 40.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // lanes
+  logic [35:0] rx_data [4];
+  logic [3:0]  rx_valid = '0;
+  wire  [3:0]  rx_ready;
+  wire  [35:0] tx_data [4];
+  wire  [3:0]  tx_valid;
+  logic [3:0]  tx_ready = '0;
+
+  // apb
+  logic [11:0] apb_addr = '0;
+  logic        apb_sel = 1'b0;
+  logic        apb_enable = 1'b0;
+  logic        apb_write = 1'b0;
+  logic [31:0] apb_wdata = '0;
+  wire  [31:0] apb_rdata;
+  wire         apb_ready;
+  wire         apb_slverr;
+
+  // test pins held in functional mode
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [18:0] scan_in = '0;
+  wire  [18:0] scan_out;
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      rx_data[s] = '0;
+    end
+  end
+
+  xbar_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rx0_data   (rx_data[0]),
+    .rx0_valid  (rx_valid[0]),
+    .rx0_ready  (rx_ready[0]),
+    .tx0_data   (tx_data[0]),
+    .tx0_valid  (tx_valid[0]),
+    .tx0_ready  (tx_ready[0]),
+    .rx1_data   (rx_data[1]),
+    .rx1_valid  (rx_valid[1]),
+    .rx1_ready  (rx_ready[1]),
+    .tx1_data   (tx_data[1]),
+    .tx1_valid  (tx_valid[1]),
+    .tx1_ready  (tx_ready[1]),
+    .rx2_data   (rx_data[2]),
+    .rx2_valid  (rx_valid[2]),
+    .rx2_ready  (rx_ready[2]),
+    .tx2_data   (tx_data[2]),
+    .tx2_valid  (tx_valid[2]),
+    .tx2_ready  (tx_ready[2]),
+    .rx3_data   (rx_data[3]),
+    .rx3_valid  (rx_valid[3]),
+    .rx3_ready  (rx_ready[3]),
+    .tx3_data   (tx_data[3]),
+    .tx3_valid  (tx_valid[3]),
+    .tx3_ready  (tx_ready[3]),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .apb_addr   (apb_addr),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // own xorshift, so that a seed gives the same traffic in every simulator
+  longint unsigned random_state = 64'h243f_6a88_85a3_08d3;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  function automatic int random_between(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  // verdict
+  longint cycle = 0;
+  int error_count = 0;
+  string test_name = "workload";
+
+  function automatic void complain(string text);
+    error_count++;
+    if (error_count <= 12) begin
+      $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, text);
+    end
+    if (error_count == 12) begin
+      $display("BENCH FAIL: %0d mismatches in test %s, stopped", error_count, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("note cycle %0d: %s", cycle, text);
+  endfunction
+
+  // packets: sent words, expected words and outcome, indexed by packet number
+  logic [35:0] word_store [$];
+  int          packet_source [$];
+  int          packet_output [$];
+  int          packet_other [$];
+  int          packet_length [$];
+  int          packet_sent [$];
+  int          packet_expected [$];
+  int          packet_expected_length [$];
+  int          packet_mode [$];
+  int          packet_state [$];
+  int          packet_delivered [$];
+  int          packet_seen_at [$];
+  longint      packet_rx_cycle [$];
+  longint      packet_tx_cycle [$];
+  longint      packet_end_cycle [$];
+
+  int lane_word [4][$];
+  int lane_packet [4][$];
+  int lane_index [4][$];
+  int expect_queue [4][4][$];
+
+  // mirror of the route table and fault map
+  logic        route_valid [ROUTE_ENTRIES];
+  logic [3:0]  route_mask [ROUTE_ENTRIES];
+  logic [15:0] fault_map = '0;
+
+  // expected counters; a free one is taken as read
+  int expected_count [4][COUNTERS];
+  bit count_free [4][COUNTERS];
+  int expected_scrub [2];
+  bit scrub_free [2];
+
+  function automatic void clear_expectations();
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < COUNTERS; k++) begin
+        expected_count[s][k] = 0;
+        count_free[s][k] = 1'b0;
+      end
+    end
+    expected_scrub[0] = 0;
+    expected_scrub[1] = 0;
+    scrub_free[0] = 1'b0;
+    scrub_free[1] = 1'b0;
+    for (int n = 0; n < ROUTE_ENTRIES; n++) begin
+      route_valid[n] = 1'b0;
+      route_mask[n] = '0;
+    end
+    fault_map = '0;
+  endfunction
+
+  initial clear_expectations();
+
+  function automatic int route_of(int source, int address);
+    logic [3:0] healthy;
+    if (!route_valid[address]) begin
+      return -1;
+    end
+    healthy = route_mask[address] & ~fault_map[4*source +: 4];
+    for (int j = 0; j < 4; j++) begin
+      if (healthy[j]) begin
+        return j;
+      end
+    end
+    return -1;
+  endfunction
+
+  // packet building
+  function automatic int make_packet(int source, int address, int length, int error_end_pct);
+    int id;
+    logic [31:0] data;
+    logic [3:0] flags;
+    logic [31:0] spare;
+    id = packet_source.size();
+    packet_sent.push_back(word_store.size());
+    packet_expected.push_back(word_store.size());
+    for (int k = 0; k < length; k++) begin
+      spare = random_word();
+      data = (k == 0) ? {2'(source), 22'(id), 8'(address)} : random_word();
+      flags[3:2] = spare[1:0];
+      flags[0] = (k == length - 1);
+      flags[1] = flags[0] ? (random_below(100) < error_end_pct) : spare[2];
+      word_store.push_back({flags, data});
+    end
+    packet_source.push_back(source);
+    packet_output.push_back(route_of(source, address));
+    packet_other.push_back(-1);
+    packet_length.push_back(length);
+    packet_expected_length.push_back(length);
+    packet_mode.push_back(0);
+    packet_state.push_back(STATE_WAITING);
+    packet_delivered.push_back(0);
+    packet_seen_at.push_back(-1);
+    packet_rx_cycle.push_back(-1);
+    packet_tx_cycle.push_back(-1);
+    packet_end_cycle.push_back(-1);
+    return id;
+  endfunction
+
+  function automatic void expect_packet(int id);
+    int source;
+    source = packet_source[id];
+    if (packet_output[id] < 0) begin
+      if (packet_other[id] < 0) begin
+        expected_count[source][CNT_ROUTE_MISS]++;
+      end
+      return;
+    end
+    expect_queue[source][packet_output[id]].push_back(id);
+    if (packet_other[id] >= 0) begin
+      expect_queue[source][packet_other[id]].push_back(id);
+    end
+  endfunction
+
+  function automatic void queue_words(int id, int first, int last);
+    int source;
+    source = packet_source[id];
+    for (int k = first; k <= last; k++) begin
+      lane_word[source].push_back(packet_sent[id] + k);
+      lane_packet[source].push_back(id);
+      lane_index[source].push_back(k);
+    end
+  endfunction
+
+  function automatic int send_packet(int source, int address, int length);
+    int id;
+    id = make_packet(source, address, length, 0);
+    expect_packet(id);
+    queue_words(id, 0, length - 1);
+    return id;
+  endfunction
+
+  // own copy of the expected words
+  function automatic void own_expectation(int id);
+    int base;
+    base = word_store.size();
+    for (int k = 0; k < packet_length[id]; k++) begin
+      word_store.push_back(word_store[packet_sent[id] + k]);
+    end
+    packet_expected[id] = base;
+  endfunction
+
+  // a double error leaves as an error end (flags 0011) with its data as received, and the rest is discarded
+  function automatic void expect_error_end_at(int id, int index, logic [35:0] stored);
+    own_expectation(id);
+    word_store[packet_expected[id] + index] = {4'b0011, stored[31:0]};
+    packet_expected_length[id] = index + 1;
+  endfunction
+
+  // generators
+  bit generate_on [4];
+  int generate_addresses [4][$];
+  int generate_length_min [4];
+  int generate_length_max [4];
+  int generate_single_pct [4];
+  int generate_gap_pct [4];
+  int generate_error_end_pct [4];
+  int generate_forced_output [4];
+  int generate_other [4];
+  int generate_mode [4];
+  int ready_pct [4];
+  bit stall [4];
+
+  function automatic void generator_defaults();
+    for (int s = 0; s < 4; s++) begin
+      generate_on[s] = 1'b0;
+      generate_addresses[s].delete();
+      generate_addresses[s].push_back(s);
+      generate_length_min[s] = 1;
+      generate_length_max[s] = 95;
+      generate_single_pct[s] = 0;
+      generate_gap_pct[s] = 0;
+      generate_error_end_pct[s] = 0;
+      generate_forced_output[s] = -2;
+      generate_other[s] = -1;
+      generate_mode[s] = 0;
+      ready_pct[s] = 100;
+      stall[s] = 1'b0;
+    end
+  endfunction
+
+  initial generator_defaults();
+
+  function automatic void generate_packet(int source);
+    int address;
+    int length;
+    int id;
+    address = generate_addresses[source][random_below(generate_addresses[source].size())];
+    if (random_below(100) < generate_single_pct[source]) begin
+      length = 1;
+    end else begin
+      length = random_between(generate_length_min[source], generate_length_max[source]);
+    end
+    id = make_packet(source, address, length, generate_error_end_pct[source]);
+    if (generate_forced_output[source] > -2) begin
+      packet_output[id] = generate_forced_output[source];
+    end
+    packet_other[id] = generate_other[source];
+    packet_mode[id] = generate_mode[source];
+    expect_packet(id);
+    queue_words(id, 0, length - 1);
+  endfunction
+
+  // lane and output state
+  logic [35:0] offer_word [4];
+  logic [3:0]  offer_valid = '0;
+  int          out_packet [4];
+  int          out_index [4];
+  bit          hold_valid [4];
+  logic [35:0] hold_data [4];
+  longint      rx_words [4];
+  longint      tx_words [4];
+  bit          window_on = 1'b0;
+  longint      window_cycles = 0;
+  longint      window_words [4];
+  longint      last_activity = 0;
+  bit          core_in_reset = 1'b1;
+  longint      reset_release_cycle = 0;
+  bit          idle_watch = 1'b0;
+
+  initial begin
+    for (int j = 0; j < 4; j++) begin
+      out_packet[j] = -1;
+      out_index[j] = 0;
+      hold_valid[j] = 1'b0;
+      hold_data[j] = '0;
+      offer_word[j] = '0;
+      rx_words[j] = 0;
+      tx_words[j] = 0;
+      window_words[j] = 0;
+    end
+  end
+
+  // last accepted word per lane
+  longint rx_last [4];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (rx_valid[s] && rx_ready[s]) begin
+        rx_last[s] = cycle;
+      end
+    end
+  end
+
+  logic [11:0] unmapped [10] = '{12'h014, 12'h018, 12'h0fc, 12'h188, 12'h1bc, 12'h1d0, 12'h200, 12'h3fc, 12'h800, 12'hffc};
+
+  function automatic string heads_of(int j);
+    string text;
+    text = "";
+    for (int s = 0; s < 4; s++) begin
+      if (expect_queue[s][j].size() > 0) begin
+        text = {text, $sformatf(" [from %0d: packet %0d header %09h]", s, expect_queue[s][j][0],
+                                word_store[packet_expected[expect_queue[s][j][0]]])};
+      end
+    end
+    return (text == "") ? " (nothing expected)" : text;
+  endfunction
+
+  function automatic void finish_packet_at(int j, int id, int state);
+    packet_state[id] = state;
+    packet_end_cycle[id] = cycle;
+    out_packet[j] = -1;
+  endfunction
+
+  // scoreboard: one word taken at output j
+  function automatic void take_word(int j, logic [35:0] word);
+    int found;
+    int place;
+    int from;
+    int id;
+    int candidate;
+    logic [35:0] wanted;
+    if (out_packet[j] < 0) begin
+      found = -1;
+      place = -1;
+      from = -1;
+      for (int s = 0; s < 4 && found < 0; s++) begin
+        for (int k = 0; k < expect_queue[s][j].size(); k++) begin
+          candidate = expect_queue[s][j][k];
+          if (word_store[packet_expected[candidate]] == word
+              || ((packet_mode[candidate] & MODE_CUT_KEEP) != 0 && word == {4'b0011, word_store[packet_expected[candidate]][31:0]})) begin
+            found = candidate;
+            place = k;
+            from = s;
+            break;
+          end
+          if ((packet_mode[candidate] & MODE_OPTIONAL) == 0) begin
+            break;
+          end
+        end
+      end
+      if (found < 0) begin
+        complain($sformatf("tx%0d gave %09h, which starts no packet expected there; heads:%s", j, word, heads_of(j)));
+        return;
+      end
+      for (int k = 0; k <= place; k++) begin
+        void'(expect_queue[from][j].pop_front());
+      end
+      if (packet_state[found] != STATE_WAITING) begin
+        complain($sformatf("tx%0d gave packet %0d from input %0d a second time", j, found, from));
+        return;
+      end
+      packet_state[found] = STATE_LEAVING;
+      packet_seen_at[found] = j;
+      packet_tx_cycle[found] = cycle;
+      packet_delivered[found] = 1;
+      if (word != word_store[packet_expected[found]]) begin
+        finish_packet_at(j, found, STATE_CUT);
+      end else if (packet_expected_length[found] == 1) begin
+        finish_packet_at(j, found, STATE_WHOLE);
+      end else begin
+        out_packet[j] = found;
+        out_index[j] = 1;
+      end
+      return;
+    end
+    id = out_packet[j];
+    wanted = word_store[packet_expected[id] + out_index[j]];
+    if (word == wanted) begin
+      packet_delivered[id]++;
+      out_index[j]++;
+      if (out_index[j] == packet_expected_length[id]) begin
+        finish_packet_at(j, id, STATE_WHOLE);
+      end
+    end else if ((packet_mode[id] & MODE_CUT_ZERO) != 0 && word == FAULT_END_WORD) begin
+      finish_packet_at(j, id, STATE_CUT);
+    end else if ((packet_mode[id] & MODE_CUT_ANY) != 0 && word[BIT_ERROR] && word[BIT_END]) begin
+      finish_packet_at(j, id, STATE_CUT);
+    end else if ((packet_mode[id] & MODE_CUT_KEEP) != 0 && word == {4'b0011, wanted[31:0]}) begin
+      packet_delivered[id]++;
+      finish_packet_at(j, id, STATE_CUT);
+    end else begin
+      complain($sformatf("tx%0d packet %0d from input %0d word %0d of %0d: expected %09h, got %09h",
+                         j, id, packet_source[id], out_index[j], packet_expected_length[id], wanted, word));
+      if (word[BIT_END]) begin
+        finish_packet_at(j, id, STATE_CUT);
+      end else begin
+        out_index[j]++;
+      end
+    end
+  endfunction
+
+  // lane contract on a core reset: cut packets are given up on both sides
+  function automatic void flush_for_reset();
+    for (int s = 0; s < 4; s++) begin
+      generate_on[s] = 1'b0;
+      lane_word[s].delete();
+      lane_packet[s].delete();
+      lane_index[s].delete();
+      offer_valid[s] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        foreach (expect_queue[s][j][k]) begin
+          if (packet_state[expect_queue[s][j][k]] == STATE_WAITING) begin
+            packet_state[expect_queue[s][j][k]] = STATE_LOST;
+          end
+        end
+        expect_queue[s][j].delete();
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (out_packet[j] >= 0) begin
+        packet_state[out_packet[j]] = STATE_LOST;
+      end
+      out_packet[j] = -1;
+      hold_valid[j] = 1'b0;
+    end
+    clear_expectations();
+  endfunction
+
+  function automatic bit lanes_empty();
+    for (int s = 0; s < 4; s++) begin
+      if (lane_word[s].size() != 0 || offer_valid[s] || rx_valid[s]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int outstanding();
+    int count;
+    count = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        foreach (expect_queue[s][j][k]) begin
+          if ((packet_mode[expect_queue[s][j][k]] & MODE_OPTIONAL) == 0) begin
+            count++;
+          end
+        end
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (out_packet[j] >= 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void list_outstanding();
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (expect_queue[s][j].size() > 0) begin
+          complain($sformatf("%0d packets from input %0d never left output %0d; first is packet %0d of %0d words (header %09h)",
+                             expect_queue[s][j].size(), s, j, expect_queue[s][j][0],
+                             packet_expected_length[expect_queue[s][j][0]],
+                             word_store[packet_expected[expect_queue[s][j][0]]]));
+        end
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (out_packet[j] >= 0) begin
+        complain($sformatf("output %0d stopped inside packet %0d from input %0d after word %0d of %0d",
+                           j, out_packet[j], packet_source[out_packet[j]], out_index[j], packet_expected_length[out_packet[j]]));
+      end
+    end
+  endfunction
+
+  bit diagnose = 1'b0;
+  longint rx_ready_since = -1;
+  bit traffic_pending = 1'b0;
+
+  // lanes, scoreboard and port checks, sampled at the rising edge
+  always @(posedge clk) begin
+    cycle++;
+    if (diagnose) begin
+      list_outstanding();
+      diagnose = 1'b0;
+    end
+    if (window_on) begin
+      window_cycles++;
+    end
+    if (!rst_n) begin
+      if (!core_in_reset) begin
+        flush_for_reset();
+      end
+      core_in_reset = 1'b1;
+    end else if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      reset_release_cycle = cycle;
+    end
+    if (!rst_n || rx_ready == '0) begin
+      rx_ready_since = -1;
+    end else if (rx_ready_since < 0) begin
+      rx_ready_since = cycle;
+    end
+
+    if (!rst_n || cycle < reset_release_cycle + INIT_CYCLES) begin
+      if (rx_ready != '0) begin
+        complain($sformatf("rx_ready %b high during core reset or memory initialization (%0d cycles after release)",
+                           rx_ready, cycle - reset_release_cycle));
+      end
+      if (tx_valid != '0) begin
+        complain($sformatf("tx_valid %b high during core reset or memory initialization", tx_valid));
+      end
+    end
+
+    if (rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        bit taken;
+        taken = rx_valid[s] && rx_ready[s];
+        if (taken) begin
+          int id;
+          int index;
+          id = lane_packet[s].pop_front();
+          index = lane_index[s].pop_front();
+          void'(lane_word[s].pop_front());
+          if (index == 0) begin
+            packet_rx_cycle[id] = cycle;
+          end
+          rx_words[s]++;
+          last_activity = cycle;
+        end
+        if (taken || !offer_valid[s]) begin
+          if (lane_word[s].size() == 0 && generate_on[s]) begin
+            generate_packet(s);
+          end
+          if (lane_word[s].size() > 0 && (generate_gap_pct[s] == 0 || random_below(100) >= generate_gap_pct[s])) begin
+            offer_valid[s] = 1'b1;
+            offer_word[s] = word_store[lane_word[s][0]];
+          end else begin
+            offer_valid[s] = 1'b0;
+          end
+        end
+      end
+
+      for (int j = 0; j < 4; j++) begin
+        if (hold_valid[j] && (!tx_valid[j] || tx_data[j] !== hold_data[j])) begin
+          complain($sformatf("tx%0d withdrew or changed a word before it was taken: %09h became %09h (valid %b)",
+                             j, hold_data[j], tx_data[j], tx_valid[j]));
+        end
+        if (tx_valid[j]) begin
+          last_activity = cycle;
+          if (idle_watch) begin
+            complain($sformatf("tx%0d valid during an idle window", j));
+          end
+        end
+        if (tx_valid[j] && tx_ready[j]) begin
+          take_word(j, tx_data[j]);
+          tx_words[j]++;
+          if (window_on) begin
+            window_words[j]++;
+          end
+        end
+        hold_valid[j] = tx_valid[j] && !tx_ready[j];
+        hold_data[j] = tx_data[j];
+      end
+    end
+    traffic_pending = !(lanes_empty() && outstanding() == 0);
+  end
+
+  // pins change half a cycle away from the sampling edge
+  always @(negedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      rx_valid[s] <= offer_valid[s];
+      rx_data[s] <= offer_valid[s] ? offer_word[s] : {4'(random_word()), random_word()};
+      tx_ready[s] <= !stall[s] && (ready_pct[s] >= 100 || random_below(100) < ready_pct[s]);
+    end
+  end
+
+  // apb slave held quiet during its reset
+  int presetn_falls = 0;
+
+  always @(negedge presetn) begin
+    presetn_falls++;
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn && apb_ready) begin
+      complain("apb_ready high while presetn is asserted");
+    end
+  end
+
+  // every task is inlined into its caller when built, so one process drives the apb bus
+  // and callers hand it a request; the transfer is then built once
+  bit          apb_request = 1'b0;
+  bit          request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [31:0] answer_data;
+  logic        answer_slverr;
+  int          answer_waits;
+  bit          answer_cut;
+
+  initial begin
+    int falls;
+    forever begin
+      wait (apb_request);
+      answer_data = '0;
+      answer_slverr = 1'b0;
+      answer_waits = 0;
+      answer_cut = 1'b0;
+      @(posedge pclk);
+      #1;
+      falls = presetn_falls;
+      apb_addr = request_address;
+      apb_write = request_write;
+      apb_wdata = request_data;
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      @(posedge pclk);
+      #1;
+      apb_enable = 1'b1;
+      forever begin
+        @(posedge pclk);
+        if (!presetn || presetn_falls != falls) begin
+          answer_cut = 1'b1;
+          break;
+        end
+        if (apb_ready) begin
+          answer_data = apb_rdata;
+          answer_slverr = apb_slverr;
+          break;
+        end
+        answer_waits++;
+        if (answer_waits >= 2000) begin
+          complain($sformatf("apb transfer to %03h never ended", request_address));
+          answer_cut = 1'b1;
+          break;
+        end
+      end
+      #1;
+      apb_sel = 1'b0;
+      apb_enable = 1'b0;
+      apb_write = 1'b0;
+      apb_wdata = random_word();
+      apb_request = 1'b0;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic slverr, output int waits, output bit cut);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    apb_request = 1'b1;
+    wait (!apb_request);
+    read_data = answer_data;
+    slverr = answer_slverr;
+    waits = answer_waits;
+    cut = answer_cut;
+  endtask
+
+  function automatic void mirror_write(logic [11:0] address, logic [31:0] data);
+    if (address >= 12'h400) begin
+      route_valid[address[9:2]] = data[4];
+      route_mask[address[9:2]] = data[3:0];
+    end else if (address == REG_FAULT_MAP) begin
+      fault_map = data[15:0];
+    end
+  endfunction
+
+  task automatic apb_write_word(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    logic slverr;
+    int waits;
+    bit cut;
+    apb_transfer(1'b1, address, data, ignored, slverr, waits, cut);
+    if (cut || slverr) begin
+      complain($sformatf("apb write of %08h to %03h ended with slverr %b, cut %b", data, address, slverr, cut));
+    end
+    mirror_write(address, data);
+  endtask
+
+  task automatic apb_read_word(logic [11:0] address, output logic [31:0] data);
+    logic slverr;
+    int waits;
+    bit cut;
+    apb_transfer(1'b0, address, '0, data, slverr, waits, cut);
+    if (cut || slverr) begin
+      complain($sformatf("apb read of %03h ended with slverr %b, cut %b", address, slverr, cut));
+    end
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] wanted, string what);
+    logic [31:0] data;
+    apb_read_word(address, data);
+    if (data !== wanted) begin
+      complain($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, wanted));
+    end
+  endtask
+
+  task automatic apb_expect_slverr(bit write, logic [11:0] address, string what);
+    logic [31:0] data;
+    logic slverr;
+    int waits;
+    bit cut;
+    apb_transfer(write, address, 32'hffff_ffff, data, slverr, waits, cut);
+    if (cut || !slverr) begin
+      complain($sformatf("%s: %s of %03h ended with slverr %b, cut %b", what, write ? "write" : "read", address, slverr, cut));
+    end else if (!write && data !== '0) begin
+      complain($sformatf("%s: read of unmapped %03h gave %08h", what, address, data));
+    end
+  endtask
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // drain
+  task automatic drain(int limit, string what);
+    longint start;
+    for (int s = 0; s < 4; s++) begin
+      generate_on[s] = 1'b0;
+    end
+    start = cycle;
+    wait_cycles(2);
+    while (traffic_pending && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (traffic_pending) begin
+      complain($sformatf("%s: traffic did not drain within %0d cycles", what, limit));
+      diagnose = 1'b1;
+    end
+    wait_cycles(30);
+  endtask
+
+  // optional packets that never came are given up, so that a late copy is caught
+  function automatic void drop_optional();
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        foreach (expect_queue[s][j][k]) begin
+          if (packet_state[expect_queue[s][j][k]] == STATE_WAITING) begin
+            packet_state[expect_queue[s][j][k]] = STATE_LOST;
+          end
+        end
+        expect_queue[s][j].delete();
+      end
+    end
+  endfunction
+
+  task automatic wait_quiet(int count);
+    longint start;
+    start = cycle;
+    while (cycle - last_activity < count && cycle - start < 20000) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_packet(int id, int limit, string what);
+    longint start;
+    start = cycle;
+    while ((packet_state[id] == STATE_WAITING || packet_state[id] == STATE_LEAVING) && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (packet_state[id] == STATE_WAITING || packet_state[id] == STATE_LEAVING) begin
+      complain($sformatf("%s: packet %0d from input %0d to output %0d not delivered within %0d cycles (%0d of %0d words out)",
+                         what, id, packet_source[id], packet_output[id], limit, packet_delivered[id], packet_expected_length[id]));
+      diagnose = 1'b1;
+    end
+  endtask
+
+  task automatic wait_lane_idle(int source, int extra);
+    longint start;
+    start = cycle;
+    while ((lane_word[source].size() != 0 || rx_valid[source]) && cycle - start < 5000) begin
+      @(posedge clk);
+    end
+    wait_cycles(extra);
+  endtask
+
+  // bring-up
+  task automatic wait_init_done(string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    status = '0;
+    while (!status[0] && cycle - start < 4 * INIT_CYCLES) begin
+      apb_read_word(REG_STATUS, status);
+      if (!status[0] && rx_ready_since >= 0 && cycle - rx_ready_since > 8) begin
+        complain($sformatf("%s: rx_ready high since cycle %0d while STATUS.INIT_DONE reads zero", what, rx_ready_since));
+      end
+    end
+    if (!status[0]) begin
+      complain($sformatf("%s: STATUS.INIT_DONE never set", what));
+    end
+    wait_cycles(4);
+    if (rx_ready != 4'hf) begin
+      complain($sformatf("%s: rx_ready %b with INIT_DONE set and the lanes idle", what, rx_ready));
+    end
+  endtask
+
+  task automatic default_routes();
+    for (int d = 0; d < 4; d++) begin
+      apb_write_word(route_address(d), 32'h10 | (32'h1 << d));
+    end
+  endtask
+
+  task automatic bring_up(bit routes);
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #400.0;
+    presetn = 1'b1;
+    #13.0;
+    rst_n = 1'b1;
+    wait_init_done("bring-up");
+    if (routes) begin
+      default_routes();
+    end
+  endtask
+
+  // counters
+  task automatic read_counter(int slice, int counter, output int value);
+    logic [31:0] data;
+    apb_read_word(counter_address(slice, counter), data);
+    value = int'(data);
+  endtask
+
+  task automatic settle_counter(int slice, int counter, output int value);
+    int previous;
+    read_counter(slice, counter, value);
+    for (int n = 0; n < 20; n++) begin
+      previous = value;
+      wait_cycles(2 * REPORT_PERIOD);
+      read_counter(slice, counter, value);
+      if (value == previous) begin
+        break;
+      end
+    end
+  endtask
+
+  bit    check_request = 1'b0;
+  string check_what;
+
+  initial begin
+    logic [31:0] data;
+    forever begin
+      wait (check_request);
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < COUNTERS; k++) begin
+          apb_read_word(counter_address(s, k), data);
+          if (count_free[s][k]) begin
+            expected_count[s][k] = int'(data);
+          end else if (int'(data) != expected_count[s][k]) begin
+            complain($sformatf("%s: slice %0d %s reads %0d, expected %0d", check_what, s, counter_name(k), data, expected_count[s][k]));
+            expected_count[s][k] = int'(data);
+          end
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        apb_read_word(k == 0 ? REG_SCRUB_CORRECTED : REG_SCRUB_UNCORRECTABLE, data);
+        if (scrub_free[k]) begin
+          expected_scrub[k] = int'(data);
+        end else if (int'(data) != expected_scrub[k]) begin
+          complain($sformatf("%s: %s reads %0d, expected %0d", check_what, k == 0 ? "SCRUB_CORRECTED" : "SCRUB_UNCORRECTABLE",
+                             data, expected_scrub[k]));
+          expected_scrub[k] = int'(data);
+        end
+      end
+      check_request = 1'b0;
+    end
+  end
+
+  task automatic check_counters(string what);
+    check_what = what;
+    check_request = 1'b1;
+    wait (!check_request);
+  endtask
+
+  // fault injection
+  task automatic inject(int kind, int source, int dest, int copy, int bit_a, int bit_b, bit double_error);
+    apb_write_word(REG_ERR_INJECT, inject_value(kind, source, dest, copy, bit_a, bit_b, double_error));
+  endtask
+
+  task automatic wait_fired(int limit, string what);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    data = 32'h8000_0000;
+    while (data[31] && cycle - start < limit) begin
+      apb_read_word(REG_ERR_INJECT, data);
+    end
+    if (data[31]) begin
+      complain($sformatf("%s: the armed fault was not applied within %0d cycles", what, limit));
+    end
+  endtask
+
+  function automatic void uniform_traffic(int length_max);
+    for (int s = 0; s < 4; s++) begin
+      generate_addresses[s].delete();
+      for (int d = 0; d < 4; d++) begin
+        generate_addresses[s].push_back(d);
+      end
+      generate_length_min[s] = 1;
+      generate_length_max[s] = length_max;
+    end
+  endfunction
+
+  function automatic void start_generators();
+    for (int s = 0; s < 4; s++) begin
+      generate_on[s] = 1'b1;
+    end
+  endfunction
+
+  // uniform workload, and a variant with back-pressure and route groups
+  task automatic test_workload(bit pressure);
+    real busy_start;
+    real busy_end;
+    real idle_start;
+    real idle_end;
+    longint words;
+    bring_up(1'b1);
+    uniform_traffic(4 * XP_DEPTH - 1);
+    if (pressure) begin
+      apb_write_word(route_address(8), 32'h10 | 32'b1100);
+      apb_write_word(route_address(9), 32'h10 | 32'b1001);
+      apb_write_word(route_address(10), 32'h10 | 32'b0110);
+      apb_write_word(route_address(11), 32'h00 | 32'b0001);
+      for (int s = 0; s < 4; s++) begin
+        for (int n = 8; n <= 10; n++) begin
+          generate_addresses[s].push_back(n);
+        end
+        generate_addresses[s].push_back(11);
+        generate_addresses[s].push_back(200);
+        generate_length_max[s] = 60;
+        generate_single_pct[s] = 15;
+        generate_gap_pct[s] = 20;
+        generate_error_end_pct[s] = 5;
+        ready_pct[s] = 70;
+      end
+    end
+    start_generators();
+    wait_cycles(2000);
+
+    window_cycles = 0;
+    for (int j = 0; j < 4; j++) begin
+      window_words[j] = 0;
+    end
+    busy_start = $realtime;
+    window_on = 1'b1;
+    wait_cycles(pressure ? 3000 : 4000);
+    window_on = 1'b0;
+    busy_end = $realtime;
+    words = 0;
+    for (int j = 0; j < 4; j++) begin
+      words += window_words[j];
+    end
+
+    drain(10000, "workload");
+    for (int s = 0; s < 4; s++) begin
+      ready_pct[s] = 100;
+    end
+    wait_quiet(100);
+    idle_watch = 1'b1;
+    idle_start = $realtime;
+    wait_cycles(2100);
+    idle_end = $realtime;
+    idle_watch = 1'b0;
+    check_counters("after the workload");
+
+    if (!pressure) begin
+      $display("FIGURE sustained_words_per_cycle %0.4f", real'(words) / real'(window_cycles));
+      $display("FIGURE busy_start_ns %0.1f", busy_start);
+      $display("FIGURE busy_end_ns %0.1f", busy_end);
+      $display("FIGURE idle_start_ns %0.1f", idle_start);
+      $display("FIGURE idle_end_ns %0.1f", idle_end);
+    end else begin
+      note($sformatf("%0.4f words per cycle delivered under back-pressure", real'(words) / real'(window_cycles)));
+    end
+  endtask
+
+  // permutations
+  task automatic test_permutation();
+    real lowest;
+    real rate;
+    int shift [3];
+    int length_min [3];
+    int length_max [3];
+    int single [3];
+    shift = '{1, 2, 0};
+    length_min = '{64, 1, 1};
+    length_max = '{256, 1, 40};
+    single = '{0, 100, 25};
+    lowest = 2.0;
+    bring_up(1'b1);
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int s = 0; s < 4; s++) begin
+        generate_addresses[s].delete();
+        generate_addresses[s].push_back((s + shift[phase]) % 4);
+        generate_length_min[s] = length_min[phase];
+        generate_length_max[s] = length_max[phase];
+        generate_single_pct[s] = single[phase];
+      end
+      start_generators();
+      wait_cycles(300);
+      window_cycles = 0;
+      for (int j = 0; j < 4; j++) begin
+        window_words[j] = 0;
+      end
+      window_on = 1'b1;
+      wait_cycles(1000);
+      window_on = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        rate = real'(window_words[j]) / real'(window_cycles);
+        if (rate < lowest) begin
+          lowest = rate;
+        end
+        if (window_words[j] != window_cycles) begin
+          complain($sformatf("permutation %0d: output %0d gave %0d words in %0d cycles, not one per cycle",
+                             phase, j, window_words[j], window_cycles));
+        end
+      end
+      drain(3000, "permutation");
+    end
+    check_counters("after the permutations");
+    $display("FIGURE port_words_per_cycle %0.4f", lowest);
+  endtask
+
+  // idle latency, credit loop
+  task automatic test_latency();
+    int id;
+    int latency;
+    int longest;
+    int loop;
+    int burst [4];
+    logic [31:0] peak;
+    bring_up(1'b1);
+    longest = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int d = 0; d < 4; d++) begin
+        wait_quiet(QUIET_CYCLES);
+        id = send_packet(s, d, 1);
+        wait_packet(id, 200, "idle latency");
+        latency = int'(packet_tx_cycle[id] - packet_rx_cycle[id]);
+        if (packet_state[id] == STATE_WHOLE) begin
+          if (latency > IDLE_LATENCY_LIMIT) begin
+            complain($sformatf("idle latency from input %0d to output %0d is %0d cycles, over %0d",
+                               s, d, latency, IDLE_LATENCY_LIMIT));
+          end
+          if (latency > longest) begin
+            longest = latency;
+          end
+        end
+      end
+    end
+    wait_quiet(QUIET_CYCLES);
+    $display("FIGURE idle_latency_cycles %0d", longest);
+
+    // one flow per input, streaming into an output that never stalls
+    for (int s = 0; s < 4; s++) begin
+      burst[s] = send_packet(s, (s + 1) % 4, 700);
+    end
+    wait_cycles(150);
+    for (int s = 0; s < 4; s++) begin
+      apb_write_word(peak_address(s), random_word());
+    end
+    window_cycles = 0;
+    for (int j = 0; j < 4; j++) begin
+      window_words[j] = 0;
+    end
+    window_on = 1'b1;
+    wait_cycles(100);
+    loop = 0;
+    for (int s = 0; s < 4; s++) begin
+      apb_read_word(peak_address(s), peak);
+      if (peak[31:5] != '0 || peak[4:0] == '0 || int'(peak[4:0]) > XP_DEPTH) begin
+        complain($sformatf("CREDIT_PEAK of slice %0d reads %08h while a flow streams", s, peak));
+      end
+      if (int'(peak[4:0]) > loop) begin
+        loop = int'(peak[4:0]);
+      end
+    end
+    window_on = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      if (window_words[j] != window_cycles) begin
+        complain($sformatf("single flow into output %0d gave %0d words in %0d cycles", j, window_words[j], window_cycles));
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      wait_packet(burst[s], 1000, "credit loop flow");
+    end
+    $display("FIGURE credit_loop_cycles %0d", loop);
+
+    // every credit back
+    for (int shift = 0; shift < 4; shift++) begin
+      for (int j = 0; j < 4; j++) begin
+        stall[j] = 1'b1;
+      end
+      for (int s = 0; s < 4; s++) begin
+        burst[s] = send_packet(s, (s + shift) % 4, XP_DEPTH);
+      end
+      wait_cycles(40);
+      for (int j = 0; j < 4; j++) begin
+        stall[j] = 1'b0;
+      end
+      for (int s = 0; s < 4; s++) begin
+        wait_packet(burst[s], 300, "burst after a stall");
+        if (packet_state[burst[s]] == STATE_WHOLE && packet_end_cycle[burst[s]] - packet_tx_cycle[burst[s]] != XP_DEPTH - 1) begin
+          complain($sformatf("burst from input %0d to output %0d took %0d cycles for %0d words after the stall",
+                             s, (s + shift) % 4, packet_end_cycle[burst[s]] - packet_tx_cycle[burst[s]] + 1, XP_DEPTH));
+        end
+      end
+      wait_quiet(QUIET_CYCLES);
+    end
+    drain(1000, "latency");
+    check_counters("after the latency test");
+  endtask
+
+  // single error, with a second input competing for the output
+  task automatic single_error(int kind, int source, int dest, int length, int index, int bit_a, string what);
+    int id;
+    int rival;
+    rival = (source + 1) % 4;
+    generate_addresses[rival].delete();
+    generate_addresses[rival].push_back(dest);
+    generate_length_min[rival] = 3;
+    generate_length_max[rival] = 12;
+    generate_on[rival] = 1'b1;
+    id = make_packet(source, dest, length, 0);
+    expect_packet(id);
+    queue_words(id, 0, index - 1);
+    wait_lane_idle(source, kind == KIND_VOQ ? 12 : 60);
+    inject(kind, source, dest, 0, bit_a, 0, 1'b0);
+    queue_words(id, index, length - 1);
+    wait_fired(2000, what);
+    wait_packet(id, 2000, what);
+    expected_count[dest][CNT_CORRECTED]++;
+    drain(3000, what);
+  endtask
+
+  // double error
+  task automatic double_error(int kind, int source, int dest, int length, int index, int bit_a, int bit_b, string what);
+    int id;
+    int next;
+    int rival;
+    logic [35:0] stored;
+    rival = (source + 2) % 4;
+    generate_addresses[rival].delete();
+    generate_addresses[rival].push_back(dest);
+    generate_length_min[rival] = 3;
+    generate_length_max[rival] = 12;
+    generate_on[rival] = 1'b1;
+    id = make_packet(source, dest, length, 0);
+    stored = word_store[packet_sent[id] + index];
+    if (bit_a < 36) begin
+      stored[bit_a] = ~stored[bit_a];
+    end
+    if (bit_b < 36) begin
+      stored[bit_b] = ~stored[bit_b];
+    end
+    expect_error_end_at(id, index, stored);
+    expect_packet(id);
+    queue_words(id, 0, index - 1);
+    wait_lane_idle(source, kind == KIND_VOQ ? 12 : 60);
+    inject(kind, source, dest, 0, bit_a, bit_b, 1'b1);
+    queue_words(id, index, length - 1);
+    next = send_packet(source, dest, 5);
+    wait_fired(2000, what);
+    wait_packet(id, 2000, what);
+    wait_packet(next, 2000, what);
+    expected_count[dest][CNT_UNCORRECTABLE]++;
+    expected_count[dest][CNT_DISCARD] += length - 1 - index;
+    drain(3000, what);
+  endtask
+
+  // fault applied under a flow
+  task automatic fault_under_flow(int kind, int source, int dest, int copy, int bit_a, string what);
+    int id;
+    id = send_packet(source, dest, 400);
+    wait_cycles(40);
+    inject(kind, source, dest, copy, bit_a, 0, 1'b0);
+    wait_fired(1500, what);
+    wait_packet(id, 2000, what);
+    drain(2000, what);
+  endtask
+
+  // spurious credit into a full crosspoint with its output stalled
+  task automatic spurious_credit_stalled(int source, int dest, output bit overflowed);
+    int id;
+    int overflow_before;
+    int overflow_after;
+    int discard_before;
+    int discard_after;
+    int resync_before;
+    int resync_after;
+    int lost;
+    int overflow_delta;
+    int discard_delta;
+    read_counter(dest, CNT_OVERFLOW, overflow_before);
+    read_counter(dest, CNT_DISCARD, discard_before);
+    read_counter(source, CNT_RESYNC, resync_before);
+    stall[dest] = 1'b1;
+    id = make_packet(source, dest, 60, 0);
+    packet_mode[id] = MODE_CUT_ANY;
+    expect_packet(id);
+    queue_words(id, 0, 59);
+    wait_cycles(150);
+    inject(KIND_EXTRA_CREDIT, source, dest, 0, 0, 0, 1'b0);
+    wait_fired(1500, "spurious credit with the output stalled");
+    wait_cycles(30);
+    stall[dest] = 1'b0;
+    wait_packet(id, 2000, "spurious credit with the output stalled");
+    settle_counter(dest, CNT_OVERFLOW, overflow_after);
+    read_counter(dest, CNT_DISCARD, discard_after);
+    settle_counter(source, CNT_RESYNC, resync_after);
+    overflow_delta = overflow_after - overflow_before;
+    discard_delta = discard_after - discard_before;
+    overflowed = (packet_state[id] == STATE_CUT);
+    if (overflowed) begin
+      // the words after the dropped one may be counted or not, and one of them may carry the error end
+      lost = 60 - packet_delivered[id];
+      note($sformatf("spurious credit: packet cut after %0d words, OVERFLOW +%0d, DISCARD +%0d, RESYNC +%0d",
+                     packet_delivered[id], overflow_delta, discard_delta, resync_after - resync_before));
+      if (overflow_delta < 1 || !(overflow_delta + discard_delta == 1 || overflow_delta + discard_delta == lost - 1
+                                  || overflow_delta + discard_delta == lost)) begin
+        complain($sformatf("spurious credit: OVERFLOW +%0d and DISCARD +%0d after a cut that lost %0d words",
+                           overflow_delta, discard_delta, lost));
+      end
+    end else if (packet_state[id] == STATE_WHOLE) begin
+      note("spurious credit was repaired by a report before it was used");
+      if (overflow_delta != 0 || discard_delta != 0 || resync_after - resync_before != 1) begin
+        complain($sformatf("spurious credit repaired: OVERFLOW +%0d, DISCARD +%0d, RESYNC +%0d, expected 0, 0, 1",
+                           overflow_delta, discard_delta, resync_after - resync_before));
+      end
+    end
+    expected_count[dest][CNT_OVERFLOW] = overflow_after;
+    expected_count[dest][CNT_DISCARD] = discard_after;
+    expected_count[source][CNT_RESYNC] = resync_after;
+  endtask
+
+  task automatic test_errors();
+    bit overflowed;
+    bit seen_overflow;
+    logic [31:0] data;
+    bring_up(1'b1);
+    apb_write_word(REG_SCRUB_INTERVAL, 0);
+
+    // single errors in the queue memory and in a crosspoint
+    single_error(KIND_VOQ, 0, 1, 8, 3, 5, "voq single error in data");
+    single_error(KIND_VOQ, 0, 1, 8, 7, BIT_END, "voq end flag cleared on a last word");
+    single_error(KIND_VOQ, 2, 3, 8, 3, BIT_END, "voq end flag set on a middle word");
+    single_error(KIND_VOQ, 3, 0, 6, 0, 40, "voq check bit of a header");
+    single_error(KIND_CROSSPOINT, 1, 2, 8, 7, BIT_END, "crosspoint end flag cleared on a last word");
+    single_error(KIND_CROSSPOINT, 1, 2, 8, 4, BIT_END, "crosspoint end flag set on a middle word");
+    single_error(KIND_CROSSPOINT, 3, 3, 5, 2, 35, "crosspoint user bit");
+    single_error(KIND_CROSSPOINT, 0, 0, 1, 0, 17, "crosspoint one-word packet");
+    check_counters("after single errors");
+
+    // double errors on a last word, a middle word and a header
+    double_error(KIND_VOQ, 0, 2, 8, 7, 37, 41, "voq double error on a last word");
+    double_error(KIND_VOQ, 1, 3, 8, 2, 36, 42, "voq double error on a middle word");
+    double_error(KIND_VOQ, 2, 0, 8, 0, 38, 40, "voq double error on a header");
+    double_error(KIND_CROSSPOINT, 3, 1, 8, 7, 36, 39, "crosspoint double error on a last word");
+    double_error(KIND_CROSSPOINT, 0, 3, 9, 4, 7, 39, "crosspoint double error in data and check bits");
+    check_counters("after double errors");
+
+    // arbiter copies and station copies
+    for (int copy = 0; copy < 3; copy++) begin
+      generate_addresses[3].delete();
+      generate_addresses[3].push_back(2);
+      generate_on[3] = 1'b1;
+      fault_under_flow(KIND_ARBITER, 0, 2, copy, 0, "arbiter copy flip");
+      expected_count[2][CNT_VOTE]++;
+    end
+    for (int copy = 0; copy < 3; copy += 2) begin
+      fault_under_flow(KIND_STATION, 3, copy == 0 ? 0 : 1, copy, 0, "station copy flip");
+      expected_count[copy == 0 ? 0 : 1][CNT_PARITY]++;
+    end
+    check_counters("after copy flips");
+
+    // credits and reports
+    fault_under_flow(KIND_DROP_CREDIT, 0, 3, 0, 0, "dropped credit");
+    expected_count[0][CNT_RESYNC]++;
+    fault_under_flow(KIND_REPORT, 2, 1, 0, 3, "report count bit");
+    expected_count[2][CNT_PARITY]++;
+    fault_under_flow(KIND_REPORT, 2, 1, 0, 5, "report parity bit");
+    expected_count[2][CNT_PARITY]++;
+    check_counters("after credit faults");
+
+    // spurious credit into a full crosspoint, which a report may repair first
+    seen_overflow = 1'b0;
+    for (int attempt = 0; attempt < 4 && !seen_overflow; attempt++) begin
+      spurious_credit_stalled(1, 2, overflowed);
+      seen_overflow = overflowed;
+      wait_cycles(17 * (attempt + 1));
+    end
+    if (!seen_overflow) begin
+      complain("a spurious credit into a full crosspoint never reached it in four attempts");
+    end
+    drain(2000, "spurious credit");
+
+    // reserved kind
+    apb_write_word(REG_ERR_INJECT, inject_value(KIND_RESERVED, 1, 1, 0, 3, 0, 1'b0));
+    apb_read_word(REG_ERR_INJECT, data);
+    if (data[31]) begin
+      complain("ERR_INJECT kind 7 still armed after its write");
+    end
+    for (int s = 0; s < 4; s++) begin
+      void'(send_packet(s, (s + 3) % 4, 10));
+    end
+    drain(2000, "after kind 7");
+    check_counters("after the error paths");
+  endtask
+
+  // route misses and the fault map
+  task automatic test_faults();
+    int big;
+    int id;
+    int follow [3];
+    int discard_in;
+    int discard_out;
+    int first;
+    int last;
+    int words_sent;
+    int words_out;
+    int latest_at_two;
+    int earliest_at_three;
+    int at_two;
+    int at_three;
+    int corrected;
+    int scrub_corrected;
+    int injected;
+    longint start;
+    longint written;
+    longint outputs_before [2];
+    bring_up(1'b1);
+
+    // route misses and port groups
+    apb_write_word(route_address(8'h81), 32'h10);
+    apb_write_word(route_address(8'h90), 32'h10 | 32'b1100);
+    apb_write_word(route_address(8'h91), 32'h10 | 32'b0111);
+    for (int s = 0; s < 4; s++) begin
+      void'(send_packet(s, 8'h80, 5));
+      void'(send_packet(s, 8'h81, 1));
+      void'(send_packet(s, 8'h90, 6));
+      void'(send_packet(s, 8'h91, 3));
+    end
+    drain(2000, "route misses");
+    apb_write_word(REG_FAULT_MAP, (32'h1 << (4 * 1 + 2)) | (32'h1 << (4 * 2 + 0)) | (32'h1 << (4 * 2 + 1)));
+    for (int s = 0; s < 4; s++) begin
+      void'(send_packet(s, 8'h90, 6));
+      void'(send_packet(s, 8'h91, 3));
+    end
+    drain(2000, "group around a marked crosspoint");
+    apb_write_word(REG_FAULT_MAP, (32'h1 << (4 * 1 + 2)) | (32'h1 << (4 * 1 + 3)));
+    for (int s = 0; s < 4; s++) begin
+      void'(send_packet(s, 8'h90, 4));
+    end
+    drain(2000, "group with no healthy port");
+    apb_write_word(REG_FAULT_MAP, 0);
+    check_counters("after route misses");
+
+    // marked in mid-packet, with the output stalled and the lane blocked
+    generate_addresses[0].delete();
+    generate_addresses[0].push_back(0);
+    generate_addresses[3].delete();
+    generate_addresses[3].push_back(1);
+    generate_length_max[0] = 40;
+    generate_length_max[3] = 40;
+    generate_on[0] = 1'b1;
+    generate_on[3] = 1'b1;
+    big = make_packet(1, 2, 300, 0);
+    packet_mode[big] = MODE_CUT_ZERO;
+    expect_packet(big);
+    queue_words(big, 0, 299);
+    for (int n = 0; n < 3; n++) begin
+      follow[n] = send_packet(1, 3, 20);
+    end
+    start = cycle;
+    while (packet_delivered[big] < 5 && cycle - start < 500) begin
+      @(posedge clk);
+    end
+    stall[2] = 1'b1;
+    start = cycle;
+    while (cycle - rx_last[1] < 60 && cycle - start < 1500) begin
+      @(posedge clk);
+    end
+    if (cycle - rx_last[1] < 60) begin
+      complain("lane 1 never blocked behind the stalled output");
+    end
+    if (packet_state[follow[0]] != STATE_WAITING) begin
+      complain("a packet behind the blocked one left early");
+    end
+    outputs_before[0] = tx_words[0];
+    outputs_before[1] = tx_words[1];
+    apb_write_word(REG_FAULT_MAP, 32'h1 << (4 * 1 + 2));
+    for (int n = 0; n < 3; n++) begin
+      wait_packet(follow[n], 1500, "lane after marking its blocked crosspoint");
+    end
+    if (tx_words[0] == outputs_before[0] || tx_words[1] == outputs_before[1]) begin
+      complain("other outputs stopped while a crosspoint was marked");
+    end
+    stall[2] = 1'b0;
+    wait_packet(big, 500, "packet cut by the fault map");
+    if (packet_state[big] != STATE_CUT) begin
+      complain("the packet towards the marked crosspoint was not ended with an error end");
+    end
+    generate_on[0] = 1'b0;
+    generate_on[3] = 1'b0;
+    drain(2000, "after the mark");
+    id = send_packet(1, 2, 10);
+    drain(1000, "route miss to a marked crosspoint");
+    read_counter(1, CNT_DISCARD, discard_in);
+    read_counter(2, CNT_DISCARD, discard_out);
+    if (discard_in + discard_out != 300 - packet_delivered[big]) begin
+      complain($sformatf("fault map: %0d words discarded at input 1 and %0d at output 2, expected %0d in all",
+                         discard_in, discard_out, 300 - packet_delivered[big]));
+    end
+    note($sformatf("fault map cut: %0d words out, %0d discarded at the input, %0d at the output",
+                   packet_delivered[big], discard_in, discard_out));
+    expected_count[1][CNT_DISCARD] = discard_in;
+    expected_count[2][CNT_DISCARD] = discard_out;
+
+    // clearing restores an empty crosspoint with full credit
+    apb_write_word(REG_FAULT_MAP, 0);
+    id = send_packet(1, 2, 4 * XP_DEPTH);
+    wait_packet(id, 1000, "after clearing the mark");
+    if (packet_state[id] == STATE_WHOLE && packet_end_cycle[id] - packet_tx_cycle[id] != 4 * XP_DEPTH - 1) begin
+      complain($sformatf("after clearing the mark, %0d words took %0d cycles", 4 * XP_DEPTH,
+                         packet_end_cycle[id] - packet_tx_cycle[id] + 1));
+    end
+    stall[2] = 1'b1;
+    id = send_packet(1, 2, 40);
+    wait_cycles(80);
+    stall[2] = 1'b0;
+    wait_packet(id, 1000, "stalled fill after clearing the mark");
+    drain(1000, "after clearing the mark");
+    count_free[1][CNT_RESYNC] = 1'b1;
+    check_counters("after the mid-packet mark");
+    count_free[1][CNT_RESYNC] = 1'b0;
+
+    // the discard is a level: route answers in flight when the mark lands
+    apb_write_word(route_address(8'ha0), 32'h10 | 32'b1100);
+    read_counter(0, CNT_DISCARD, discard_in);
+    read_counter(2, CNT_DISCARD, discard_out);
+    generate_addresses[0].delete();
+    generate_addresses[0].push_back(8'ha0);
+    generate_length_min[0] = 1;
+    generate_length_max[0] = 3;
+    generate_single_pct[0] = 50;
+    generate_forced_output[0] = 2;
+    generate_other[0] = 3;
+    generate_mode[0] = MODE_OPTIONAL | MODE_CUT_ZERO;
+    first = packet_source.size();
+    generate_on[0] = 1'b1;
+    wait_cycles(100);
+    apb_write_word(REG_FAULT_MAP, 32'h1 << 2);
+    wait_cycles(100);
+    generate_on[0] = 1'b0;
+    wait_lane_idle(0, 200);
+    last = packet_source.size() - 1;
+    generate_forced_output[0] = -2;
+    generate_other[0] = -1;
+    generate_mode[0] = 0;
+    generate_single_pct[0] = 0;
+    words_sent = 0;
+    words_out = 0;
+    latest_at_two = -1;
+    earliest_at_three = packet_source.size();
+    at_two = 0;
+    at_three = 0;
+    for (int n = first; n <= last; n++) begin
+      words_sent += packet_length[n];
+      if (packet_state[n] == STATE_WHOLE || packet_state[n] == STATE_CUT) begin
+        words_out += packet_delivered[n];
+        if (packet_seen_at[n] == 2) begin
+          latest_at_two = n;
+          at_two++;
+        end else begin
+          at_three++;
+          if (packet_state[n] != STATE_WHOLE) begin
+            complain($sformatf("packet %0d rerouted to output 3 was cut", n));
+          end
+          if (n < earliest_at_three) begin
+            earliest_at_three = n;
+          end
+        end
+      end else if (packet_state[n] == STATE_LEAVING) begin
+        complain($sformatf("packet %0d still leaving after the mark", n));
+      end
+    end
+    drop_optional();
+    if (latest_at_two >= earliest_at_three) begin
+      complain($sformatf("packet %0d left output 2 after packet %0d had been rerouted to output 3",
+                         latest_at_two, earliest_at_three));
+    end
+    if (at_two == 0 || at_three == 0) begin
+      complain($sformatf("the mark did not land inside the flow: %0d packets at output 2, %0d at output 3", at_two, at_three));
+    end
+    begin
+      int in_after;
+      int out_after;
+      read_counter(0, CNT_DISCARD, in_after);
+      read_counter(2, CNT_DISCARD, out_after);
+      if (words_out + (in_after - discard_in) + (out_after - discard_out) != words_sent) begin
+        complain($sformatf("mark in flight: %0d words sent, %0d out, %0d discarded at input 0, %0d at output 2",
+                           words_sent, words_out, in_after - discard_in, out_after - discard_out));
+      end
+      expected_count[0][CNT_DISCARD] = in_after;
+      expected_count[2][CNT_DISCARD] = out_after;
+    end
+    apb_write_word(REG_FAULT_MAP, 0);
+    for (int n = 0; n < 6; n++) begin
+      void'(send_packet(0, 8'ha0, 1 + n));
+    end
+    drain(1000, "after the mark in flight");
+    count_free[0][CNT_RESYNC] = 1'b1;
+    check_counters("after the mark in flight");
+    count_free[0][CNT_RESYNC] = 1'b0;
+
+    // a route change applies to every header looked up after its write completed
+    apb_write_word(route_address(8'hb0), 32'h10 | 32'b0010);
+    generate_addresses[2].delete();
+    generate_addresses[2].push_back(8'hb0);
+    generate_length_min[2] = 1;
+    generate_length_max[2] = 4;
+    generate_single_pct[2] = 50;
+    generate_forced_output[2] = 1;
+    generate_other[2] = 3;
+    generate_mode[2] = MODE_OPTIONAL;
+    first = packet_source.size();
+    generate_on[2] = 1'b1;
+    wait_cycles(80);
+    apb_write_word(route_address(8'hb0), 32'h10 | 32'b1000);
+    written = cycle;
+    wait_cycles(80);
+    generate_on[2] = 1'b0;
+    wait_lane_idle(2, 100);
+    last = packet_source.size() - 1;
+    generate_forced_output[2] = -2;
+    generate_other[2] = -1;
+    generate_mode[2] = 0;
+    generate_single_pct[2] = 0;
+    latest_at_two = -1;
+    earliest_at_three = packet_source.size();
+    for (int n = first; n <= last; n++) begin
+      if (packet_state[n] != STATE_WHOLE) begin
+        complain($sformatf("route change: packet %0d from input 2 never left whole (state %0d)", n, packet_state[n]));
+      end else if (packet_seen_at[n] == 1) begin
+        latest_at_two = n;
+        if (packet_rx_cycle[n] >= written) begin
+          complain($sformatf("route change: packet %0d taken at cycle %0d, after the write completed at %0d, used the old entry",
+                             n, packet_rx_cycle[n], written));
+        end
+      end else if (n < earliest_at_three) begin
+        earliest_at_three = n;
+      end
+    end
+    drop_optional();
+    if (latest_at_two >= earliest_at_three) begin
+      complain($sformatf("route change: packet %0d used the old entry after packet %0d used the new one",
+                         latest_at_two, earliest_at_three));
+    end
+    check_counters("after a route change in a flow");
+
+    // scrubber write-backs meeting scheduler reads
+    apb_write_word(REG_SCRUB_INTERVAL, 1);
+    read_counter(1, CNT_CORRECTED, corrected);
+    generate_addresses[3].delete();
+    generate_addresses[3].push_back(1);
+    generate_length_min[3] = 2;
+    generate_length_max[3] = 6;
+    generate_gap_pct[3] = 40;
+    ready_pct[1] = 50;
+    generate_on[3] = 1'b1;
+    injected = 0;
+    for (int n = 0; n < 16; n++) begin
+      inject(KIND_VOQ, 3, 1, 0, (n % 3 == 2) ? random_between(36, 42) : random_below(32), 0, 1'b0);
+      wait_fired(1000, "scrubber meeting the scheduler");
+      injected++;
+      if (n % 4 == 3) begin
+        ready_pct[1] = 0;
+        wait_cycles(random_between(20, 120));
+        ready_pct[1] = 50 + random_below(51);
+      end else begin
+        wait_cycles(random_below(40));
+      end
+    end
+    generate_on[3] = 1'b0;
+    ready_pct[1] = 100;
+    drain(2000, "scrubber meeting the scheduler");
+    wait_cycles(3 * 512);
+    begin
+      int corrected_after;
+      read_counter(1, CNT_CORRECTED, corrected_after);
+      apb_read_word(REG_SCRUB_CORRECTED, scrub_corrected);
+      corrected = corrected_after - corrected;
+      note($sformatf("%0d single errors in queued words: %0d corrected at the output, %0d by the scrubber",
+                     injected, corrected, scrub_corrected - expected_scrub[0]));
+      if (corrected > injected || scrub_corrected - expected_scrub[0] > injected
+          || corrected + scrub_corrected - expected_scrub[0] < injected) begin
+        complain($sformatf("%0d injected single errors, %0d corrected at the output and %0d by the scrubber",
+                           injected, corrected, scrub_corrected - expected_scrub[0]));
+      end
+      expected_count[1][CNT_CORRECTED] = corrected_after;
+      expected_scrub[0] = scrub_corrected;
+    end
+    apb_write_word(REG_SCRUB_INTERVAL, SCRUB_INTERVAL_DEFAULT);
+    check_counters("after the scrubber test");
+  endtask
+
+  // registers
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    int id;
+    int value;
+    bring_up(1'b0);
+    apb_expect(REG_ID, ID_VALUE, "ID");
+    apb_expect(REG_STATUS, 32'h1, "STATUS after initialization");
+    apb_expect(REG_SCRUB_INTERVAL, SCRUB_INTERVAL_DEFAULT, "SCRUB_INTERVAL reset");
+    apb_expect(REG_FAULT_MAP, 0, "FAULT_MAP reset");
+    apb_expect(REG_ERR_INJECT, 0, "ERR_INJECT reset");
+    for (int s = 0; s < 4; s++) begin
+      apb_expect(peak_address(s), 0, "CREDIT_PEAK reset");
+    end
+    check_counters("counters after reset");
+    for (int n = 0; n < ROUTE_ENTRIES; n++) begin
+      apb_expect(route_address(n), 0, $sformatf("ROUTE[%0d] reset", n));
+    end
+
+    // read-write fields
+    apb_write_word(REG_SCRUB_INTERVAL, 32'hffff_a5c3);
+    apb_expect(REG_SCRUB_INTERVAL, 32'h0000_a5c3, "SCRUB_INTERVAL bits");
+    apb_write_word(REG_SCRUB_INTERVAL, 32'h0000_5a3c);
+    apb_expect(REG_SCRUB_INTERVAL, 32'h0000_5a3c, "SCRUB_INTERVAL bits");
+    apb_write_word(REG_SCRUB_INTERVAL, SCRUB_INTERVAL_DEFAULT);
+    apb_write_word(REG_FAULT_MAP, 32'hffff_ffff);
+    apb_expect(REG_FAULT_MAP, 32'h0000_ffff, "FAULT_MAP bits");
+    apb_write_word(REG_FAULT_MAP, 32'h0000_a5a5);
+    apb_expect(REG_FAULT_MAP, 32'h0000_a5a5, "FAULT_MAP bits");
+    apb_write_word(REG_FAULT_MAP, 0);
+    apb_write_word(REG_ERR_INJECT, 32'h7fff_ffff);
+    apb_expect(REG_ERR_INJECT, 32'h7fc0_1fff, "ERR_INJECT fields");
+    apb_expect(REG_STATUS, 32'h1, "STATUS with a disarmed fault");
+    apb_write_word(REG_ERR_INJECT, 32'h2a80_0a95);
+    apb_expect(REG_ERR_INJECT, 32'h2a80_0a95, "ERR_INJECT fields");
+    apb_write_word(REG_ERR_INJECT, 0);
+
+    // arm, read back, disarm: nothing may fire afterwards
+    apb_write_word(REG_ERR_INJECT, inject_value(KIND_VOQ, 2, 3, 0, 4, 0, 1'b0));
+    apb_expect(REG_ERR_INJECT, inject_value(KIND_VOQ, 2, 3, 0, 4, 0, 1'b0), "ERR_INJECT armed");
+    apb_expect(REG_STATUS, 32'h3, "STATUS.INJECT_ARMED");
+    apb_write_word(REG_ERR_INJECT, inject_value(KIND_VOQ, 2, 3, 0, 4, 0, 1'b0) & 32'h7fff_ffff);
+    apb_expect(REG_STATUS, 32'h1, "STATUS after disarming");
+    apb_write_word(REG_ERR_INJECT, inject_value(KIND_RESERVED, 0, 0, 0, 0, 0, 1'b0));
+    apb_read_word(REG_ERR_INJECT, data);
+    if (data[31]) begin
+      complain("ERR_INJECT kind 7 stays armed");
+    end
+
+    // every route entry
+    for (int n = 0; n < ROUTE_ENTRIES; n++) begin
+      pattern = 32'hffff_ffe0 | 32'((n * 7 + 3) % 32);
+      apb_write_word(route_address(n), pattern);
+    end
+    for (int n = 0; n < ROUTE_ENTRIES; n++) begin
+      apb_expect(route_address(n), 32'((n * 7 + 3) % 32), $sformatf("ROUTE[%0d]", n));
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int n = 0; n < 24; n++) begin
+        void'(send_packet(s, random_below(ROUTE_ENTRIES), random_between(1, 6)));
+      end
+    end
+    drain(4000, "traffic through every kind of route entry");
+    check_counters("after routing through the table");
+
+    // unmapped addresses
+    apb_write_word(REG_SCRUB_INTERVAL, 32'h0000_0123);
+    apb_write_word(REG_FAULT_MAP, 32'h0000_0100);
+    foreach (unmapped[n]) begin
+      apb_expect_slverr(1'b0, unmapped[n], "unmapped address");
+      apb_expect_slverr(1'b1, unmapped[n], "unmapped address");
+    end
+    apb_expect(REG_SCRUB_INTERVAL, 32'h0000_0123, "SCRUB_INTERVAL after unmapped writes");
+    apb_expect(REG_FAULT_MAP, 32'h0000_0100, "FAULT_MAP after unmapped writes");
+    apb_expect(route_address(0), 32'h3, "ROUTE[0] after unmapped writes");
+    apb_write_word(REG_FAULT_MAP, 0);
+    apb_write_word(REG_SCRUB_INTERVAL, SCRUB_INTERVAL_DEFAULT);
+
+    // counters clear on any write
+    default_routes();
+    apb_write_word(route_address(8'hee), 32'h0);
+    for (int s = 0; s < 4; s++) begin
+      void'(send_packet(s, 8'hee, 3));
+      void'(send_packet(s, 8'hee, 1));
+      void'(send_packet(s, (s + 1) % 4, 50));
+    end
+    drain(2000, "counter events");
+    check_counters("route misses counted");
+    for (int s = 0; s < 4; s++) begin
+      apb_write_word(counter_address(s, CNT_ROUTE_MISS), random_word());
+      expected_count[s][CNT_ROUTE_MISS] = 0;
+      apb_read_word(peak_address(s), data);
+      if (data == 0) begin
+        complain($sformatf("CREDIT_PEAK of slice %0d is zero after traffic", s));
+      end
+      apb_write_word(peak_address(s), 32'h0);
+      apb_expect(peak_address(s), 0, "CREDIT_PEAK after a write");
+    end
+    check_counters("after clearing by writes");
+
+    // a clear while the counter counts every cycle
+    generate_addresses[0].delete();
+    generate_addresses[0].push_back(8'hee);
+    generate_length_min[0] = 1;
+    generate_length_max[0] = 1;
+    generate_on[0] = 1'b1;
+    wait_cycles(200);
+    read_counter(0, CNT_ROUTE_MISS, value);
+    apb_write_word(counter_address(0, CNT_ROUTE_MISS), 32'h5555_5555);
+    read_counter(0, CNT_ROUTE_MISS, id);
+    if (id >= value || id > 100) begin
+      complain($sformatf("ROUTE_MISS read %0d after a clear during counting, %0d before it", id, value));
+    end
+    generate_on[0] = 1'b0;
+    drain(1000, "counting route misses");
+    count_free[0][CNT_ROUTE_MISS] = 1'b1;
+    check_counters("after a clear during counting");
+    count_free[0][CNT_ROUTE_MISS] = 1'b0;
+
+    // scrubber counters; a full crosspoint keeps the corrupted word waiting in its queue
+    apb_write_word(REG_SCRUB_INTERVAL, 1);
+    stall[3] = 1'b1;
+    void'(send_packet(2, 3, XP_DEPTH + 8));
+    wait_lane_idle(2, 40);
+    inject(KIND_VOQ, 2, 3, 0, 9, 0, 1'b0);
+    id = send_packet(2, 3, 1);
+    wait_fired(1000, "scrubber single error");
+    wait_cycles(3 * 512);
+    apb_expect(REG_SCRUB_CORRECTED, 1, "SCRUB_CORRECTED after one single error in a waiting word");
+    stall[3] = 1'b0;
+    wait_packet(id, 500, "word fixed by the scrubber");
+    apb_write_word(REG_SCRUB_CORRECTED, 0);
+    apb_expect(REG_SCRUB_CORRECTED, 0, "SCRUB_CORRECTED after a write");
+    stall[3] = 1'b1;
+    void'(send_packet(2, 3, XP_DEPTH + 8));
+    wait_lane_idle(2, 40);
+    inject(KIND_VOQ, 2, 3, 0, 37, 40, 1'b1);
+    id = make_packet(2, 3, 1, 0);
+    expect_error_end_at(id, 0, word_store[packet_sent[id]]);
+    expect_packet(id);
+    queue_words(id, 0, 0);
+    wait_fired(1000, "scrubber double error");
+    wait_cycles(3 * 512);
+    apb_read_word(REG_SCRUB_UNCORRECTABLE, data);
+    if (data == 0) begin
+      complain("SCRUB_UNCORRECTABLE stays zero with a double error in a waiting word");
+    end
+    stall[3] = 1'b0;
+    wait_packet(id, 500, "double error under the scrubber");
+    expected_count[3][CNT_UNCORRECTABLE]++;
+    apb_write_word(REG_SCRUB_INTERVAL, 0);
+    wait_cycles(20);
+    apb_write_word(REG_SCRUB_UNCORRECTABLE, 32'hffff_ffff);
+    apb_expect(REG_SCRUB_UNCORRECTABLE, 0, "SCRUB_UNCORRECTABLE after a write");
+    apb_expect(REG_SCRUB_CORRECTED, 0, "SCRUB_CORRECTED");
+    check_counters("after the scrubber counters");
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < COUNTERS; k++) begin
+        apb_write_word(counter_address(s, k), 32'h1);
+        expected_count[s][k] = 0;
+      end
+    end
+    check_counters("after clearing every counter");
+
+    // 16-bit counters saturate: route misses on input 0, one per cycle
+    apb_write_word(REG_SCRUB_INTERVAL, SCRUB_INTERVAL_DEFAULT);
+    generate_addresses[0].delete();
+    generate_addresses[0].push_back(8'hee);
+    generate_length_min[0] = 1;
+    generate_length_max[0] = 1;
+    generate_single_pct[0] = 0;
+    count_free[0][CNT_ROUTE_MISS] = 1'b1;
+    generate_on[0] = 1'b1;
+    wait_cycles(65536 + 400);
+    drain(1000, "saturating a counter");
+    apb_expect(counter_address(0, CNT_ROUTE_MISS), 32'h0000_ffff, "ROUTE_MISS after 65,536 misses");
+    void'(send_packet(0, 8'hee, 2));
+    drain(1000, "past saturation");
+    apb_expect(counter_address(0, CNT_ROUTE_MISS), 32'h0000_ffff, "ROUTE_MISS held at saturation");
+    apb_write_word(counter_address(0, CNT_ROUTE_MISS), 32'h0);
+    count_free[0][CNT_ROUTE_MISS] = 1'b0;
+    expected_count[0][CNT_ROUTE_MISS] = 0;
+    check_counters("after clearing saturated counters");
+  endtask
+
+  // an apb access in the first pclk cycle after a reset ends
+  task automatic first_access(string what, bit core_reset);
+    logic [31:0] data;
+    logic slverr;
+    int waits;
+    bit cut;
+    apb_transfer(1'b0, REG_ID, '0, data, slverr, waits, cut);
+    if (cut || slverr || data !== ID_VALUE) begin
+      complain($sformatf("%s: first access after the reset gave %08h, slverr %b, cut %b", what, data, slverr, cut));
+    end
+    if (core_reset) begin
+      apb_expect(REG_SCRUB_INTERVAL, SCRUB_INTERVAL_DEFAULT, {what, ": SCRUB_INTERVAL after a core reset"});
+      apb_expect(REG_FAULT_MAP, 0, {what, ": FAULT_MAP after a core reset"});
+      apb_expect(route_address(0), 0, {what, ": ROUTE[0] after a core reset"});
+    end
+  endtask
+
+  function automatic void mixed_traffic(int ready);
+    uniform_traffic(40);
+    for (int s = 0; s < 4; s++) begin
+      generate_gap_pct[s] = 10;
+      ready_pct[s] = ready;
+    end
+    start_generators();
+  endfunction
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic slverr;
+    int waits;
+    int length;
+    bit cut;
+    longint words_before;
+    logic [31:0] interval;
+    int stale;
+
+    // power-on reset at its minimum length, both together
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    first_access("power-on reset", 1'b1);
+    wait_init_done("power-on reset");
+    default_routes();
+
+    // rst_n alone in mid-traffic, apb during it
+    apb_write_word(REG_SCRUB_INTERVAL, 100);
+    apb_write_word(REG_FAULT_MAP, 32'h1 << 15);
+    mixed_traffic(100);
+    generate_addresses[3].delete();
+    generate_addresses[3].push_back(0);
+    wait_cycles(400);
+    #(random_below(12000) / 1000.0);
+    rst_n = 1'b0;
+    wait_cycles(12);
+    apb_transfer(1'b0, REG_ID, '0, data, slverr, waits, cut);
+    if (cut || !slverr || waits > 1) begin
+      complain($sformatf("read during core reset: slverr %b after %0d wait states, cut %b", slverr, waits, cut));
+    end
+    apb_transfer(1'b1, REG_SCRUB_INTERVAL, 77, data, slverr, waits, cut);
+    if (cut || !slverr || waits > 1) begin
+      complain($sformatf("write during core reset: slverr %b after %0d wait states, cut %b", slverr, waits, cut));
+    end
+    apb_transfer(1'b1, route_address(7), 32'h1f, data, slverr, waits, cut);
+    if (cut || !slverr || waits > 1) begin
+      complain($sformatf("route write during core reset: slverr %b after %0d wait states, cut %b", slverr, waits, cut));
+    end
+    #(random_below(40000) / 1000.0);
+    rst_n = 1'b1;
+    first_access("core reset in mid-traffic", 1'b1);
+    apb_expect(route_address(7), 0, "ROUTE[7] written during core reset");
+    wait_init_done("core reset in mid-traffic");
+    default_routes();
+    mixed_traffic(100);
+    wait_cycles(400);
+    drain(3000, "after a core reset");
+    check_counters("after a core reset");
+
+    // presetn alone in mid-traffic, cutting a transfer
+    apb_write_word(REG_SCRUB_INTERVAL, 100);
+    mixed_traffic(90);
+    wait_cycles(300);
+    fork
+      apb_transfer(1'b1, route_address(9), 32'h12, data, slverr, waits, cut);
+      begin
+        @(posedge pclk);
+        #(27.0 + random_below(20000) / 1000.0);
+        presetn = 1'b0;
+      end
+    join
+    words_before = tx_words[0] + tx_words[1] + tx_words[2] + tx_words[3];
+    #3000.0;
+    if (tx_words[0] + tx_words[1] + tx_words[2] + tx_words[3] - words_before < 150) begin
+      complain($sformatf("only %0d words left the router while presetn alone was asserted",
+                         tx_words[0] + tx_words[1] + tx_words[2] + tx_words[3] - words_before));
+    end
+    presetn = 1'b1;
+    first_access("APB reset in mid-traffic", 1'b0);
+    apb_expect(REG_SCRUB_INTERVAL, 100, "SCRUB_INTERVAL kept through an APB reset");
+    apb_expect(route_address(1), 32'h12, "ROUTE[1] kept through an APB reset");
+    apb_read_word(route_address(9), data);
+    if (data != 0 && data != 32'h12) begin
+      complain($sformatf("ROUTE[9] reads %08h after a write cut by an APB reset", data));
+    end
+    mirror_write(route_address(9), data);
+    drain(3000, "after an APB reset");
+    check_counters("after an APB reset");
+
+    // a reset in each cycle of an apb transfer
+    apb_transfer(1'b0, REG_ID, '0, data, slverr, waits, cut);
+    length = waits + 2;
+    note($sformatf("an APB transfer takes %0d pclk cycles with %0d wait states", length, waits));
+    interval = 100;
+    for (int k = 0; k <= length + 1; k++) begin
+      fork
+        apb_transfer(1'b1, REG_SCRUB_INTERVAL, 32'(300 + k), data, slverr, waits, cut);
+        begin
+          @(posedge pclk);
+          repeat (k) @(posedge pclk);
+          #(3.0 + random_below(30000) / 1000.0);
+          presetn = 1'b0;
+          #(RESET_NS);
+          presetn = 1'b1;
+        end
+      join
+      apb_transfer(1'b0, REG_SCRUB_INTERVAL, '0, data, slverr, waits, cut);
+      if (cut || slverr || (data != interval && data != 32'(300 + k))) begin
+        complain($sformatf("APB reset in cycle %0d of a write: SCRUB_INTERVAL reads %08h, slverr %b", k, data, slverr));
+      end
+      apb_write_word(REG_SCRUB_INTERVAL, 32'(500 + k));
+      apb_expect(REG_SCRUB_INTERVAL, 32'(500 + k), "write after an APB reset");
+      interval = 32'(500 + k);
+    end
+    stale = 0;
+    for (int k = 0; k <= (length * 40) / 12 + 3; k++) begin
+      fork
+        apb_transfer(1'b1, route_address(5), 32'h1f, data, slverr, waits, cut);
+        begin
+          @(posedge clk);
+          repeat (k) @(posedge clk);
+          #(1.0 + random_below(10000) / 1000.0);
+          rst_n = 1'b0;
+          #(RESET_NS);
+          rst_n = 1'b1;
+        end
+      join
+      if (cut) begin
+        complain($sformatf("core reset in cycle %0d of a write cut the APB side", k));
+      end
+      apb_transfer(1'b0, route_address(5), '0, data, slverr, waits, cut);
+      if (cut || slverr) begin
+        complain($sformatf("core reset in cycle %0d of a write: the next read of ROUTE[5] ended with slverr %b, cut %b",
+                           k, slverr, cut));
+      end else if (data != 0) begin
+        stale++;
+        if (stale == 1) begin
+          complain($sformatf("core reset in cycle %0d of a write: ROUTE[5] reads %08h after the reset, expected 0", k, data));
+        end
+      end
+      apb_write_word(route_address(5), 32'h15);
+      apb_expect(route_address(5), 32'h15, "write after a core reset");
+    end
+    if (stale > 1) begin
+      note($sformatf("ROUTE[5] kept a value through %0d core resets", stale));
+    end
+    wait_init_done("after the transfer cuts");
+    default_routes();
+
+    // both resets at their minimum length, alone and together, from random states
+    for (int n = 0; n < 6; n++) begin
+      int which;
+      which = n % 3;
+      mixed_traffic(80);
+      wait_cycles(random_between(100, 400));
+      fork
+        apb_transfer(1'b0, REG_STATUS, '0, data, slverr, waits, cut);
+        begin
+          #(random_below(200000) / 1000.0);
+          if (which != 1) begin
+            rst_n = 1'b0;
+          end
+          if (which != 0) begin
+            presetn = 1'b0;
+          end
+          #(RESET_NS);
+          rst_n = 1'b1;
+          presetn = 1'b1;
+        end
+      join
+      first_access($sformatf("minimum reset %0d", n), which != 1);
+      if (which != 1) begin
+        wait_init_done("minimum core reset");
+        default_routes();
+        mixed_traffic(80);
+        wait_cycles(300);
+      end
+      drain(3000, "after a minimum reset");
+      check_counters("after a minimum reset");
+    end
+  endtask
+
+  // bounded arbiter preference
+  task automatic test_starvation();
+    int id;
+    int passed;
+    int worst;
+    bring_up(1'b1);
+    worst = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int s = 1; s < 4; s++) begin
+        generate_addresses[s].delete();
+        generate_addresses[s].push_back(2);
+        generate_length_min[s] = 64;
+        generate_length_max[s] = 64;
+        generate_on[s] = (s == 3) || (phase == 1 && s == 1);
+      end
+      wait_cycles(300);
+      id = send_packet(0, 2, 8);
+      generate_addresses[0].delete();
+      generate_addresses[0].push_back(1);
+      generate_length_min[0] = 64;
+      generate_length_max[0] = 64;
+      generate_on[0] = 1'b1;
+      wait_packet(id, 4000, "short packet behind long ones");
+      passed = 0;
+      for (int n = 0; n < packet_source.size(); n++) begin
+        if (packet_source[n] != 0 && packet_seen_at[n] == 2 && packet_tx_cycle[n] > packet_rx_cycle[id] + IDLE_LATENCY_LIMIT
+            && packet_tx_cycle[n] < packet_tx_cycle[id]) begin
+          passed++;
+        end
+      end
+      note($sformatf("starvation case %0d: short packet taken at rx0 in cycle %0d, out at tx2 in cycle %0d; %0d packets from other inputs went first",
+                     phase, packet_rx_cycle[id], packet_tx_cycle[id], passed));
+      if (passed > 3) begin
+        complain($sformatf("the short packet from input 0 waited behind %0d packets from other inputs", passed));
+      end
+      if (passed > worst) begin
+        worst = passed;
+      end
+      drain(6000, "starvation case");
+    end
+    check_counters("after the starvation cases");
+  endtask
+
+  // lost credits at a sleeping output
+  task automatic test_sleep();
+    int id;
+    int resync;
+    int latency;
+    bring_up(1'b1);
+    for (int n = 0; n < 4; n++) begin
+      inject(KIND_DROP_CREDIT, 2, 0, 0, 0, 0, 1'b0);
+      id = send_packet(2, 0, 1);
+      wait_fired(1000, "dropped credit towards a sleeping output");
+      wait_packet(id, 500, "dropped credit towards a sleeping output");
+      wait_quiet(300);
+    end
+    id = send_packet(2, 0, 1);
+    wait_packet(id, 500, "word after sleeping with lost credits");
+    latency = int'(packet_tx_cycle[id] - packet_rx_cycle[id]);
+    if (latency > REPORT_PERIOD + IDLE_LATENCY_LIMIT) begin
+      complain($sformatf("a word to an output with lost credits took %0d cycles", latency));
+    end
+    id = send_packet(2, 0, 3 * XP_DEPTH);
+    wait_packet(id, 1000, "burst after lost credits");
+    stall[0] = 1'b1;
+    id = send_packet(2, 0, 2 * XP_DEPTH);
+    wait_cycles(100);
+    stall[0] = 1'b0;
+    wait_packet(id, 1000, "stalled burst after lost credits");
+    drain(1000, "after lost credits");
+    wait_quiet(QUIET_CYCLES);
+    read_counter(2, CNT_RESYNC, resync);
+    if (resync < 1 || resync > 4) begin
+      complain($sformatf("four dropped credits gave RESYNC %0d", resync));
+    end
+    expected_count[2][CNT_RESYNC] = resync;
+    check_counters("after lost credits");
+  endtask
+
+  // one process per test, so that each test compiles as a function of its own
+  int test_running = -1;
+  bit test_done = 1'b0;
+
+  initial begin
+    wait (test_running == 0);
+    test_workload(1'b0);
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_running == 1);
+    test_workload(1'b1);
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_running == 2);
+    test_permutation();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_running == 3);
+    test_latency();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_running == 4);
+    test_errors();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_running == 5);
+    test_faults();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_running == 6);
+    test_registers();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_running == 7);
+    test_resets();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_running == 8);
+    test_starvation();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_running == 9);
+    test_sleep();
+    test_done = 1'b1;
+  end
+
+  // watchdog
+  initial begin
+    #8_000_000.0;
+    complain("watchdog: the run hung or took too long");
+    $display("BENCH FAIL: watchdog in test %s", test_name);
+    $finish;
+  end
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
+    for (int n = 0; n < 8; n++) begin
+      void'(random_word());
+    end
+    case (test_name)
+      "workload": test_running = 0;
+      "backpressure": test_running = 1;
+      "permutation": test_running = 2;
+      "latency": test_running = 3;
+      "errors": test_running = 4;
+      "faults": test_running = 5;
+      "registers": test_running = 6;
+      "resets": test_running = 7;
+      "starvation": test_running = 8;
+      "sleep": test_running = 9;
+      default: complain({"unknown test ", test_name});
+    endcase
+    if (test_running >= 0) begin
+      wait (test_done);
+    end
+    if (outstanding() != 0 || !lanes_empty()) begin
+      complain("traffic left over at the end of the run");
+      list_outstanding();
+    end
+    if (error_count != 0) begin
+      $display("BENCH FAIL: %0d mismatches in test %s", error_count, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
