@@ -60,6 +60,7 @@
       "+test=resets",
       "+test=starvation",
       "+test=sleep",
+      "+test=credits",
       "+test=backpressure +seed=2"
     ]
   },

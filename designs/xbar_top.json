@@ -70,6 +70,7 @@
       "+test=resets",
       "+test=starvation",
       "+test=sleep",
+      "+test=credits",
       "+test=backpressure +seed=2"
     ]
   },

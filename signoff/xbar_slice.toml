@@ -6,6 +6,10 @@ synth = "build/xbar_slice/results/sky130hd/xbar_slice/base/1_2_yosys.v"
 odb = "build/xbar_slice/results/sky130hd/xbar_slice/base/6_final.odb"
 gds = "build/xbar_slice/results/sky130hd/xbar_slice/base/6_final.gds"
 
+# the queue macros stand in the top's bench, which tests the slice in place
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xbar_slice_func.sdc"]

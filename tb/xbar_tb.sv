@@ -9,6 +9,8 @@ module xbar_tb;
   localparam int INIT_CYCLES = 512;
   localparam int IDLE_LATENCY_LIMIT = 15;
   localparam int QUIET_CYCLES = 200;
+  // a pulse leaves a cycle or two after its word, and a counter takes its event a cycle or two after the report
+  localparam int REPAIR_SLACK = 6;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -1272,54 +1274,61 @@ module xbar_tb;
     drain(2000, what);
   endtask
 
-  // spurious credit into a full crosspoint with its output stalled
-  task automatic spurious_credit_stalled(int source, int dest, output bit overflowed);
+  // spurious credit into a full crosspoint with its output stalled and words waiting behind it
+  task automatic spurious_credit_stalled(int source, int dest, int length, int filler, output int cut_at);
     int id;
+    int first;
+    int lost;
     int overflow_before;
     int overflow_after;
     int discard_before;
     int discard_after;
     int resync_before;
     int resync_after;
-    int lost;
-    int overflow_delta;
-    int discard_delta;
     read_counter(dest, CNT_OVERFLOW, overflow_before);
     read_counter(dest, CNT_DISCARD, discard_before);
     read_counter(source, CNT_RESYNC, resync_before);
     stall[dest] = 1'b1;
-    id = make_packet(source, dest, 60, 0);
-    packet_mode[id] = MODE_CUT_ANY;
+    first = packet_source.size();
+    if (filler > 0) begin
+      void'(send_packet(source, dest, filler));
+    end
+    id = make_packet(source, dest, length, 0);
+    packet_mode[id] = MODE_OPTIONAL | MODE_CUT_KEEP;
     expect_packet(id);
-    queue_words(id, 0, 59);
+    queue_words(id, 0, length - 1);
     wait_cycles(150);
     inject(KIND_EXTRA_CREDIT, source, dest, 0, 0, 0, 1'b0);
     wait_fired(1500, "spurious credit with the output stalled");
     wait_cycles(30);
     stall[dest] = 1'b0;
-    wait_packet(id, 2000, "spurious credit with the output stalled");
+    wait_lane_idle(source, 300);
+    drain(3000, "spurious credit with the output stalled");
     settle_counter(dest, CNT_OVERFLOW, overflow_after);
     read_counter(dest, CNT_DISCARD, discard_after);
     settle_counter(source, CNT_RESYNC, resync_after);
-    overflow_delta = overflow_after - overflow_before;
-    discard_delta = discard_after - discard_before;
-    overflowed = (packet_state[id] == STATE_CUT);
-    if (overflowed) begin
-      // the words after the dropped one may be counted or not, and one of them may carry the error end
-      lost = 60 - packet_delivered[id];
-      note($sformatf("spurious credit: packet cut after %0d words, OVERFLOW +%0d, DISCARD +%0d, RESYNC +%0d",
-                     packet_delivered[id], overflow_delta, discard_delta, resync_after - resync_before));
-      if (overflow_delta < 1 || !(overflow_delta + discard_delta == 1 || overflow_delta + discard_delta == lost - 1
-                                  || overflow_delta + discard_delta == lost)) begin
-        complain($sformatf("spurious credit: OVERFLOW +%0d and DISCARD +%0d after a cut that lost %0d words",
-                           overflow_delta, discard_delta, lost));
+    lost = 0;
+    cut_at = -1;
+    for (int n = first; n < packet_source.size(); n++) begin
+      lost += packet_length[n] - packet_delivered[n];
+      if (packet_state[n] == STATE_CUT || packet_state[n] == STATE_LOST || packet_delivered[n] < packet_length[n]) begin
+        if (n != id) begin
+          complain($sformatf("spurious credit: packet %0d ahead of the overflow lost words (%0d of %0d out)",
+                             n, packet_delivered[n], packet_length[n]));
+        end
+        cut_at = packet_delivered[n];
       end
-    end else if (packet_state[id] == STATE_WHOLE) begin
-      note("spurious credit was repaired by a report before it was used");
-      if (overflow_delta != 0 || discard_delta != 0 || resync_after - resync_before != 1) begin
-        complain($sformatf("spurious credit repaired: OVERFLOW +%0d, DISCARD +%0d, RESYNC +%0d, expected 0, 0, 1",
-                           overflow_delta, discard_delta, resync_after - resync_before));
-      end
+    end
+    drop_optional();
+    note($sformatf("spurious credit behind %0d words: packet of %0d words, %0d out, OVERFLOW +%0d, DISCARD +%0d, RESYNC +%0d",
+                   filler, length, packet_delivered[id], overflow_after - overflow_before, discard_after - discard_before,
+                   resync_after - resync_before));
+    if (overflow_after - overflow_before != lost || discard_after != discard_before) begin
+      complain($sformatf("spurious credit: %0d words lost in the overflow, OVERFLOW +%0d and DISCARD +%0d, expected +%0d and +0",
+                         lost, overflow_after - overflow_before, discard_after - discard_before, lost));
+    end
+    if (lost == 0 && resync_after - resync_before != 1) begin
+      complain($sformatf("spurious credit repaired before use: RESYNC +%0d, expected +1", resync_after - resync_before));
     end
     expected_count[dest][CNT_OVERFLOW] = overflow_after;
     expected_count[dest][CNT_DISCARD] = discard_after;
@@ -1327,9 +1336,8 @@ module xbar_tb;
   endtask
 
   task automatic test_errors();
-    bit overflowed;
-    bit seen_overflow;
-    logic [31:0] data;
+    int cut_at;
+    int header_cut;
     bring_up(1'b1);
     apb_write_word(REG_SCRUB_INTERVAL, 0);
 
@@ -1375,28 +1383,35 @@ module xbar_tb;
     expected_count[2][CNT_PARITY]++;
     check_counters("after credit faults");
 
-    // spurious credit into a full crosspoint, which a report may repair first
-    seen_overflow = 1'b0;
-    for (int attempt = 0; attempt < 4 && !seen_overflow; attempt++) begin
-      spurious_credit_stalled(1, 2, overflowed);
-      seen_overflow = overflowed;
+    // spurious credit into a full crosspoint, which a report may repair first: a middle word, then a header
+    cut_at = -1;
+    for (int attempt = 0; attempt < 4 && cut_at < 0; attempt++) begin
+      spurious_credit_stalled(1, 2, 60, 0, cut_at);
       wait_cycles(17 * (attempt + 1));
     end
-    if (!seen_overflow) begin
+    if (cut_at < 0) begin
       complain("a spurious credit into a full crosspoint never reached it in four attempts");
+    end else begin
+      header_cut = -1;
+      for (int attempt = 0; attempt < 4 && header_cut < 0; attempt++) begin
+        spurious_credit_stalled(1, 2, 5, cut_at, header_cut);
+        wait_cycles(17 * (attempt + 1));
+      end
+      if (header_cut > 0) begin
+        complain($sformatf("a spurious credit behind %0d stored words dropped a word after the header; %0d words of the packet left",
+                           cut_at, header_cut));
+      end else if (header_cut < 0) begin
+        complain("a spurious credit behind a full crosspoint never dropped a header in four attempts");
+      end
     end
-    drain(2000, "spurious credit");
 
-    // reserved kind
-    apb_write_word(REG_ERR_INJECT, inject_value(KIND_RESERVED, 1, 1, 0, 3, 0, 1'b0));
-    apb_read_word(REG_ERR_INJECT, data);
-    if (data[31]) begin
-      complain("ERR_INJECT kind 7 still armed after its write");
-    end
+    // counter upset under a flow
+    fault_under_flow(KIND_COUNTER_UPSET, 1, 1, 0, 2, "credit counter upset");
+    expected_count[1][CNT_RESYNC]++;
     for (int s = 0; s < 4; s++) begin
       void'(send_packet(s, (s + 3) % 4, 10));
     end
-    drain(2000, "after kind 7");
+    drain(2000, "after a counter upset");
     check_counters("after the error paths");
   endtask
 
@@ -1697,6 +1712,23 @@ module xbar_tb;
     check_counters("after the scrubber test");
   endtask
 
+  // a whole sweep at an interval of 1, after the longest wait that the reset interval leaves
+  task automatic wait_scrub_count(logic [11:0] address, string what);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    data = '0;
+    while (data == 0 && cycle - start < SCRUB_SWEEP + SCRUB_INTERVAL_DEFAULT + 64) begin
+      apb_read_word(address, data);
+    end
+    if (data != 1) begin
+      complain($sformatf("%s: register %03h reads %0d after %0d cycles at SCRUB_INTERVAL 1, expected 1",
+                         what, address, data, cycle - start));
+    end else begin
+      note($sformatf("%s: counted within %0d cycles of the fault firing", what, cycle - start));
+    end
+  endtask
+
   // registers
   task automatic test_registers();
     logic [31:0] data;
@@ -1741,11 +1773,6 @@ module xbar_tb;
     apb_expect(REG_STATUS, 32'h3, "STATUS.INJECT_ARMED");
     apb_write_word(REG_ERR_INJECT, inject_value(KIND_VOQ, 2, 3, 0, 4, 0, 1'b0) & 32'h7fff_ffff);
     apb_expect(REG_STATUS, 32'h1, "STATUS after disarming");
-    apb_write_word(REG_ERR_INJECT, inject_value(KIND_RESERVED, 0, 0, 0, 0, 0, 1'b0));
-    apb_read_word(REG_ERR_INJECT, data);
-    if (data[31]) begin
-      complain("ERR_INJECT kind 7 stays armed");
-    end
 
     // every route entry
     for (int n = 0; n < ROUTE_ENTRIES; n++) begin
@@ -1825,8 +1852,7 @@ module xbar_tb;
     inject(KIND_VOQ, 2, 3, 0, 9, 0, 1'b0);
     id = send_packet(2, 3, 1);
     wait_fired(1000, "scrubber single error");
-    wait_cycles(3 * 512);
-    apb_expect(REG_SCRUB_CORRECTED, 1, "SCRUB_CORRECTED after one single error in a waiting word");
+    wait_scrub_count(REG_SCRUB_CORRECTED, "SCRUB_CORRECTED after one single error in a waiting word");
     stall[3] = 1'b0;
     wait_packet(id, 500, "word fixed by the scrubber");
     apb_write_word(REG_SCRUB_CORRECTED, 0);
@@ -1840,11 +1866,7 @@ module xbar_tb;
     expect_packet(id);
     queue_words(id, 0, 0);
     wait_fired(1000, "scrubber double error");
-    wait_cycles(3 * 512);
-    apb_read_word(REG_SCRUB_UNCORRECTABLE, data);
-    if (data == 0) begin
-      complain("SCRUB_UNCORRECTABLE stays zero with a double error in a waiting word");
-    end
+    wait_scrub_count(REG_SCRUB_UNCORRECTABLE, "SCRUB_UNCORRECTABLE after one double error in a waiting word");
     stall[3] = 1'b0;
     wait_packet(id, 500, "double error under the scrubber");
     expected_count[3][CNT_UNCORRECTABLE]++;
@@ -2087,54 +2109,186 @@ module xbar_tb;
   endtask
 
   // bounded arbiter preference
+  function automatic void long_packets(int source, int dest);
+    generate_addresses[source].delete();
+    generate_addresses[source].push_back(dest);
+    generate_length_min[source] = 64;
+    generate_length_max[source] = 64;
+  endfunction
+
+  // packets from other inputs that left output 2 after the short packet could reach its crosspoint's head
+  function automatic int passed_by(int id);
+    int passed;
+    passed = 0;
+    for (int n = 0; n < packet_source.size(); n++) begin
+      if (packet_source[n] != packet_source[id] && packet_seen_at[n] == 2
+          && packet_tx_cycle[n] > packet_rx_cycle[id] + IDLE_LATENCY_LIMIT && packet_tx_cycle[n] < packet_tx_cycle[id]) begin
+        passed++;
+      end
+    end
+    return passed;
+  endfunction
+
   task automatic test_starvation();
+    int shorts [$];
     int id;
     int passed;
+    int bound;
     int worst;
     bring_up(1'b1);
     worst = 0;
-    for (int phase = 0; phase < 2; phase++) begin
-      for (int s = 1; s < 4; s++) begin
-        generate_addresses[s].delete();
-        generate_addresses[s].push_back(2);
-        generate_length_min[s] = 64;
-        generate_length_max[s] = 64;
-        generate_on[s] = (s == 3) || (phase == 1 && s == 1);
-      end
-      wait_cycles(300);
-      id = send_packet(0, 2, 8);
-      generate_addresses[0].delete();
-      generate_addresses[0].push_back(1);
-      generate_length_min[0] = 64;
-      generate_length_max[0] = 64;
-      generate_on[0] = 1'b1;
-      wait_packet(id, 4000, "short packet behind long ones");
-      passed = 0;
-      for (int n = 0; n < packet_source.size(); n++) begin
-        if (packet_source[n] != 0 && packet_seen_at[n] == 2 && packet_tx_cycle[n] > packet_rx_cycle[id] + IDLE_LATENCY_LIMIT
-            && packet_tx_cycle[n] < packet_tx_cycle[id]) begin
-          passed++;
+
+    // input 3, and input 1 in phase 1, hold no other output and feed output 2 without a break.
+    // No other crosspoint can reach the bound in phases 0 and 1, so eight passes is the limit there.
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int trial = 0; trial < 3; trial++) begin
+        for (int s = 1; s < 4; s++) begin
+          long_packets(s, 2);
+          generate_on[s] = (s == 3) || (phase == 1 && s == 1);
         end
+        wait_cycles(300 + 23 * trial);
+        shorts.delete();
+        for (int s = 0; s < (phase == 2 ? 2 : 1); s++) begin
+          shorts.push_back(send_packet(s, 2, 8));
+          long_packets(s, 1 - s);
+          generate_on[s] = 1'b1;
+        end
+        foreach (shorts[k]) begin
+          wait_packet(shorts[k], 4000, "short packet behind long ones");
+        end
+        bound = (phase == 2) ? WAIT_BOUND : PASS_BOUND;
+        foreach (shorts[k]) begin
+          id = shorts[k];
+          passed = passed_by(id);
+          note($sformatf("starvation phase %0d trial %0d: short packet from input %0d taken at rx in cycle %0d, out at tx2 in cycle %0d; %0d packets from other inputs went first",
+                         phase, trial, packet_source[id], packet_rx_cycle[id], packet_tx_cycle[id], passed));
+          if (passed > bound) begin
+            complain($sformatf("starvation phase %0d: the short packet from input %0d (taken at rx in cycle %0d, out at tx2 in cycle %0d) waited for %0d packets from other inputs, over the bound of %0d",
+                               phase, packet_source[id], packet_rx_cycle[id], packet_tx_cycle[id], passed, bound));
+          end
+          if (passed > worst) begin
+            worst = passed;
+          end
+        end
+        drain(6000, "starvation case");
       end
-      note($sformatf("starvation case %0d: short packet taken at rx0 in cycle %0d, out at tx2 in cycle %0d; %0d packets from other inputs went first",
-                     phase, packet_rx_cycle[id], packet_tx_cycle[id], passed));
-      if (passed > 3) begin
-        complain($sformatf("the short packet from input 0 waited behind %0d packets from other inputs", passed));
-      end
-      if (passed > worst) begin
-        worst = passed;
-      end
-      drain(6000, "starvation case");
     end
+    $display("FIGURE starvation_wait_packets %0d", worst);
     check_counters("after the starvation cases");
   endtask
 
-  // lost credits at a sleeping output
+  task automatic wait_until(longint when);
+    while (cycle < when) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // every credit of one counter home: a stream shows the loop length, a stalled fill no overflow
+  task automatic credits_home(int source, int dest, string what);
+    int id;
+    int overflow_before;
+    int overflow_after;
+    logic [31:0] peak;
+    apb_write_word(peak_address(source), 32'h0);
+    id = send_packet(source, dest, 5 * CREDIT_LOOP);
+    wait_packet(id, 500, what);
+    apb_read_word(peak_address(source), peak);
+    if (peak != CREDIT_LOOP) begin
+      complain($sformatf("%s: CREDIT_PEAK of slice %0d reads %0d after a stream to output %0d, expected the loop length %0d",
+                         what, source, peak, dest, CREDIT_LOOP));
+    end
+    read_counter(dest, CNT_OVERFLOW, overflow_before);
+    stall[dest] = 1'b1;
+    id = send_packet(source, dest, XP_DEPTH + 8);
+    wait_lane_idle(source, 60);
+    read_counter(dest, CNT_OVERFLOW, overflow_after);
+    if (overflow_after != overflow_before) begin
+      complain($sformatf("%s: a stalled fill of output %0d from input %0d raised OVERFLOW from %0d to %0d",
+                         what, dest, source, overflow_before, overflow_after));
+    end
+    stall[dest] = 1'b0;
+    wait_packet(id, 500, what);
+  endtask
+
+  task automatic expect_resync(int slice, int wanted, string what);
+    int value;
+    read_counter(slice, CNT_RESYNC, value);
+    if (value != wanted) begin
+      complain($sformatf("%s: RESYNC of slice %0d reads %0d in cycle %0d, expected %0d", what, slice, value, cycle, wanted));
+    end
+    expected_count[slice][CNT_RESYNC] = value;
+  endtask
+
+  // counter upsets, and lost credits at a sleeping output
   task automatic test_sleep();
     int id;
+    int further;
     int resync;
     int latency;
+    int credit;
+    int overflow_before;
+    int overflow_after;
+    logic [31:0] peak;
     bring_up(1'b1);
+
+    // bit 4 of C[2] of input 0 inverted while every slice sleeps; credit_want must wake output 2
+    credit = upset_credit(XP_DEPTH, XP_DEPTH, 4);
+    if (credit > 0) begin
+      complain($sformatf("bit 4 takes a full credit counter to %0d, which leaves credit_want untested", credit));
+    end
+    wait_quiet(QUIET_CYCLES);
+    inject(KIND_COUNTER_UPSET, 0, 2, 0, 4, 0, 1'b0);
+    wait_fired(200, "counter upset at a sleeping router");
+    wait_cycles(QUIET_CYCLES);
+    id = send_packet(0, 2, 4);
+    wait_packet(id, 500, "packet after a counter upset");
+    latency = int'(packet_tx_cycle[id] - packet_rx_cycle[id]);
+    note($sformatf("credit counter upset from %0d to %0d at a sleeping router: first word out after %0d cycles",
+                   XP_DEPTH, credit, latency));
+    if (latency > REPORT_PERIOD + REPORT_PATH + IDLE_LATENCY_LIMIT) begin
+      complain($sformatf("a packet behind a credit counter upset from %0d to %0d took %0d cycles from rx0 to tx2, over %0d",
+                         XP_DEPTH, credit, latency, REPORT_PERIOD + REPORT_PATH + IDLE_LATENCY_LIMIT));
+    end
+    wait_cycles(2 * REPORT_PERIOD);
+    expect_resync(0, 1, "counter upset at a sleeping router");
+    credits_home(0, 2, "after a counter upset at a sleeping router");
+    wait_quiet(QUIET_CYCLES);
+
+    // C[2] of input 0 upset upwards with output 2 stalled and its crosspoint filled
+    apb_write_word(peak_address(0), 32'h0);
+    stall[2] = 1'b1;
+    id = send_packet(0, 2, XP_DEPTH);
+    wait_lane_idle(0, 40);
+    apb_read_word(peak_address(0), peak);
+    credit = XP_DEPTH - int'(peak[4:0]);
+    if (credit % 2 == 1) begin
+      void'(send_packet(0, 2, 1));
+      wait_lane_idle(0, 40);
+      credit--;
+    end
+    read_counter(2, CNT_OVERFLOW, overflow_before);
+    read_counter(0, CNT_RESYNC, resync);
+    inject(KIND_COUNTER_UPSET, 0, 2, 0, 0, 0, 1'b0);
+    wait_fired(200, "counter upset upwards");
+    wait_cycles(REPORT_PERIOD + REPORT_PATH + REPAIR_SLACK);
+    expect_resync(0, resync + 1, $sformatf("counter upset upwards from %0d", credit));
+    further = send_packet(0, 2, XP_DEPTH);
+    wait_lane_idle(0, 60);
+    read_counter(2, CNT_OVERFLOW, overflow_after);
+    if (overflow_after != overflow_before) begin
+      complain($sformatf("counter upset upwards from %0d with output 2 stalled: OVERFLOW went from %0d to %0d",
+                         credit, overflow_before, overflow_after));
+    end
+    stall[2] = 1'b0;
+    wait_packet(id, 500, "stalled fill before an upward upset");
+    wait_packet(further, 500, "packet after an upward upset");
+    wait_cycles(2 * REPORT_PERIOD);
+    expect_resync(0, resync + 1, "counter upset upwards, after the stall");
+    credits_home(0, 2, "after an upward counter upset");
+    check_counters("after counter upsets");
+    wait_quiet(QUIET_CYCLES);
+
+    // four credits dropped towards a sleeping output
     for (int n = 0; n < 4; n++) begin
       inject(KIND_DROP_CREDIT, 2, 0, 0, 0, 0, 1'b0);
       id = send_packet(2, 0, 1);
@@ -2142,11 +2296,12 @@ module xbar_tb;
       wait_packet(id, 500, "dropped credit towards a sleeping output");
       wait_quiet(300);
     end
+    // four lost credits leave C above zero, so the idle latency holds
     id = send_packet(2, 0, 1);
     wait_packet(id, 500, "word after sleeping with lost credits");
     latency = int'(packet_tx_cycle[id] - packet_rx_cycle[id]);
-    if (latency > REPORT_PERIOD + IDLE_LATENCY_LIMIT) begin
-      complain($sformatf("a word to an output with lost credits took %0d cycles", latency));
+    if (latency > IDLE_LATENCY_LIMIT) begin
+      complain($sformatf("a word to an idle output with four lost credits took %0d cycles, over %0d", latency, IDLE_LATENCY_LIMIT));
     end
     id = send_packet(2, 0, 3 * XP_DEPTH);
     wait_packet(id, 1000, "burst after lost credits");
@@ -2162,7 +2317,80 @@ module xbar_tb;
       complain($sformatf("four dropped credits gave RESYNC %0d", resync));
     end
     expected_count[2][CNT_RESYNC] = resync;
+    credits_home(2, 0, "after four lost credits");
     check_counters("after lost credits");
+  endtask
+
+  // credit protocol model cases; route misses on lane 2 keep slice 2, and so its report timer, running
+  task automatic test_credits();
+    int id;
+    int further;
+    int resync;
+    int overflow_before;
+    int overflow_after;
+    longint released;
+    logic [31:0] data;
+    bring_up(1'b1);
+    generate_addresses[2].delete();
+    generate_addresses[2].push_back(8'hee);
+    generate_length_min[2] = 8;
+    generate_length_max[2] = 8;
+    generate_on[2] = 1'b1;
+    wait_cycles(100);
+
+    // lost pulse, released in each cycle of the report period
+    for (int phase = 0; phase < REPORT_PERIOD; phase++) begin
+      stall[2] = 1'b1;
+      id = send_packet(0, 2, XP_DEPTH);
+      wait_lane_idle(0, 30);
+      expect_resync(0, expected_count[0][CNT_RESYNC], "before a lost pulse");
+      resync = expected_count[0][CNT_RESYNC];
+      inject(KIND_DROP_CREDIT, 0, 2, 0, 0, 0, 1'b0);
+      while (cycle % REPORT_PERIOD != phase) begin
+        @(posedge clk);
+      end
+      stall[2] = 1'b0;
+      released = cycle;
+      wait_packet(id, 200, "lost pulse");
+      wait_until(released + REPORT_PERIOD + REPORT_PATH + REPAIR_SLACK);
+      expect_resync(0, resync + 1, $sformatf("pulse lost %0d cycles into the report period", phase));
+      apb_read_word(REG_ERR_INJECT, data);
+      if (data[31]) begin
+        complain($sformatf("lost pulse in phase %0d: the fault never fired", phase));
+      end
+      credits_home(0, 2, $sformatf("pulse lost %0d cycles into the report period", phase));
+    end
+
+    // spurious pulse into a stalled output with an empty queue, armed across the report period
+    for (int phase = 0; phase < REPORT_PERIOD; phase += 2) begin
+      stall[2] = 1'b1;
+      id = send_packet(0, 2, XP_DEPTH);
+      wait_lane_idle(0, 30);
+      expect_resync(0, expected_count[0][CNT_RESYNC], "before a spurious pulse");
+      resync = expected_count[0][CNT_RESYNC];
+      read_counter(2, CNT_OVERFLOW, overflow_before);
+      while (cycle % REPORT_PERIOD != phase) begin
+        @(posedge clk);
+      end
+      inject(KIND_EXTRA_CREDIT, 0, 2, 0, 0, 0, 1'b0);
+      wait_fired(200, "spurious pulse into a stalled output");
+      wait_cycles(REPORT_PERIOD + REPORT_PATH + REPAIR_SLACK);
+      expect_resync(0, resync + 1, $sformatf("spurious pulse armed %0d cycles into the report period", phase));
+      further = send_packet(0, 2, XP_DEPTH);
+      wait_lane_idle(0, 40);
+      read_counter(2, CNT_OVERFLOW, overflow_after);
+      if (overflow_after != overflow_before) begin
+        complain($sformatf("spurious pulse armed %0d cycles into the report period: OVERFLOW went from %0d to %0d with output 2 stalled",
+                           phase, overflow_before, overflow_after));
+      end
+      expected_count[2][CNT_OVERFLOW] = overflow_after;
+      stall[2] = 1'b0;
+      wait_packet(id, 300, "stalled fill before a spurious pulse");
+      wait_packet(further, 300, "packet after a spurious pulse");
+    end
+
+    drain(2000, "credit cases");
+    check_counters("after the credit cases");
   endtask
 
   // one process per test, so that each test compiles as a function of its own
@@ -2229,6 +2457,12 @@ module xbar_tb;
     test_done = 1'b1;
   end
 
+  initial begin
+    wait (test_running == 10);
+    test_credits();
+    test_done = 1'b1;
+  end
+
   // watchdog
   initial begin
     #8_000_000.0;
@@ -2257,6 +2491,7 @@ module xbar_tb;
       "resets": test_running = 7;
       "starvation": test_running = 8;
       "sleep": test_running = 9;
+      "credits": test_running = 10;
       default: complain({"unknown test ", test_name});
     endcase
     if (test_running >= 0) begin

@@ -55,9 +55,10 @@ package xbar_tb_pkg;
 
   localparam int ROUTE_ENTRIES = 256;
 
-  // credit loop and report path of the specification, and the scrubber's sweep
+  // credit loop, report path and report round trip of the specification, and the scrubber's sweep
   localparam int CREDIT_LOOP = 8;
   localparam int REPORT_PATH = 2;
+  localparam int REPORT_RTT = 7;
   localparam int SCRUB_SWEEP = 2048;
 
   // bounded preference: passes of one crosspoint, packets waited for
@@ -79,6 +80,18 @@ package xbar_tb_pkg;
   function automatic logic [31:0] inject_value(int kind, int source, int dest, int copy,
                                                int bit_a, int bit_b, bit double_error);
     return {1'b1, 3'(kind), 2'(source), 2'(dest), 2'(copy), 9'b0, double_error, 6'(bit_b), 6'(bit_a)};
+  endfunction
+
+  // a credit counter after one bit is inverted, taken as the narrowest two's complement from -RTT to XP_DEPTH
+  function automatic int upset_credit(int credit, int depth, int bit_index);
+    int width;
+    int value;
+    width = 1;
+    while ((1 << (width - 1)) - 1 < depth || (1 << (width - 1)) < REPORT_RTT) begin
+      width++;
+    end
+    value = (credit ^ (1 << bit_index)) & ((1 << width) - 1);
+    return (value >= (1 << (width - 1))) ? value - (1 << width) : value;
   endfunction
 
   function automatic string counter_name(int counter);
