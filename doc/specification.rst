@@ -116,15 +116,18 @@ four pairs at once and raises ``INIT_DONE`` 513 cycles after the synchronized
 reset is released. It then reads one entry every ``SCRUB_INTERVAL`` cycles,
 in a port-0 cycle without an ingress write. The pair changes fastest: visit
 ``4e + p`` reads entry ``e`` of pair ``p``, so a sweep of all 2,048 entries
-takes 2,048 visits (about 524,000 cycles at the reset interval of 256, and
-at least 2,048 cycles at an interval of 1). A single error is written back
+takes 2,048 visits (about 524,000 cycles at the reset interval of 256). At
+an interval of 1 the scrubber issues one read per cycle, and a sweep takes
+2,048 cycles plus 3 for each write-back (the write and the two reads behind
+it, which are repeated) plus one for each cycle in which an ingress write to
+the visited pair holds back a read. A single error is written back
 corrected in the next port-0 cycle without an ingress write, unless that
 entry has been written by the ingress or read by the scheduler since the scrub
 read, in which case the write-back is dropped. ``xbar_qmem`` also holds back a
 write-back whose address equals the port-1 read address of the same cycle,
 and that read then drops it. ``SCRUB_CORRECTED`` counts write-backs done, and
-``SCRUB_UNCORRECTABLE`` every double error found, including stale entries of
-queue slots that hold no word.
+``SCRUB_UNCORRECTABLE`` every double error found. Both include stale entries
+of queue slots that hold no word.
 
 Schedule and cross
 ~~~~~~~~~~~~~~~~~~
