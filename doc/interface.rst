@@ -363,7 +363,8 @@ Codeword bits 0 to 35 are the word and 36 to 42 the check bits.
        ``DEST`` to its scheduler
    * - 5
      - the next free-count report from crosspoint ``SOURCE`` to ``DEST`` has
-       bit ``BIT_A`` inverted (bits 0 to 4 the count, 5 the parity)
+       bit ``BIT_A`` inverted (bits 0 to 3 the count at ``XP_DEPTH`` 12,
+       5 the parity; another value has no effect)
    * - 6
      - the next word from input ``SOURCE`` to output ``DEST`` has one of the
        three copies of its valid and destination inverted in the spine

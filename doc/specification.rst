@@ -576,15 +576,16 @@ input and as an output.
      - a word left ``XP[i][this]``, for scheduler ``i``, registered
    * - ``report_valid``, ``report_count``, ``report_parity``
      - out
-     - 1, 20, 4
-     - free counts of the four crosspoints (bits ``5i+4:5i``) with parity
+     - 1, 16, 4
+     - free counts of the four crosspoints (``COUNT_W`` bits each, bits
+       ``4i+3:4i`` at ``XP_DEPTH`` 12) with parity
    * - ``credit_in_pulse``
      - in
      - 4
      - credit from output ``j`` for this scheduler
    * - ``report_in_valid``, ``report_in_count``, ``report_in_parity``
      - in
-     - 4, 20, 4
+     - 4, 16, 4
      - reports from output ``j`` for this scheduler
    * - ``credit_want``
      - out

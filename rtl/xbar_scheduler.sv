@@ -18,7 +18,7 @@ module xbar_scheduler
 
   input  logic [3:0]                    credit_in_pulse,
   input  logic [3:0]                    report_in_valid,
-  input  logic [19:0]                   report_in_count,
+  input  logic [4*COUNT_W-1:0]          report_in_count,
   input  logic [3:0]                    report_in_parity,
   output logic [3:0]                    credit_want,
 
@@ -256,15 +256,15 @@ module xbar_scheduler
       credit_t    next [2];
       logic [1:0] changed;
 
-      report_good[j] = report_in_valid[j] & ~^{report_in_count[5*j +: 5], report_in_parity[j]};
-      report_bad[j] = report_in_valid[j] & ^{report_in_count[5*j +: 5], report_in_parity[j]};
+      report_good[j] = report_in_valid[j] & ~^{report_in_count[COUNT_W*j +: COUNT_W], report_in_parity[j]};
+      report_bad[j] = report_in_valid[j] & ^{report_in_count[COUNT_W*j +: COUNT_W], report_in_parity[j]};
 
       // free count less the grants in flight
       in_flight = '0;
       for (int k = 0; k < HISTORY; k++) begin
         in_flight = in_flight + sum_t'(history_valid[k] && history_dest[k] == 2'(j));
       end
-      free = sum_t'(report_in_count[5*j +: COUNT_W]) - in_flight;
+      free = sum_t'(report_in_count[COUNT_W*j +: COUNT_W]) - in_flight;
       running = sum_t'(credit[j]) + sum_t'(credit_in_pulse[j]);
 
       // a negative load is kept, so that the report also removes a spurious credit

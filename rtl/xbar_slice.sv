@@ -45,11 +45,11 @@ module xbar_slice
 
   output logic [3:0]             credit_pulse,
   output logic                   report_valid,
-  output logic [19:0]            report_count,
+  output logic [4*COUNT_W-1:0]  report_count,
   output logic [3:0]             report_parity,
   input  logic [3:0]             credit_in_pulse,
   input  logic [3:0]             report_in_valid,
-  input  logic [19:0]            report_in_count,
+  input  logic [4*COUNT_W-1:0]  report_in_count,
   input  logic [3:0]             report_in_parity,
   output logic [3:0]             credit_want,
 
@@ -107,7 +107,6 @@ module xbar_slice
   logic [2:0] report_drops;
   logic [2:0] station_votes;
 
-  logic [4*COUNT_W-1:0] free_count;
 
   assign scan_out = '0;
 
@@ -230,7 +229,7 @@ module xbar_slice
     .lock_owner       (lock_owner),
     .credit_pulse     (credit_pulse),
     .report_valid     (report_valid),
-    .report_count     (free_count),
+    .report_count     (report_count),
     .report_parity    (report_parity),
     .ev_corrected     (ev_corrected),
     .ev_uncorrectable (ev_uncorrectable),
@@ -241,14 +240,6 @@ module xbar_slice
     .busy             (output_busy),
     .test_enable      (scan_en | scan_mode)
   );
-
-  // report fields stay five bits wide at every depth
-  always_comb begin
-    report_count = '0;
-    for (int j = 0; j < 4; j++) begin
-      report_count[5*j +: COUNT_W] = free_count[COUNT_W*j +: COUNT_W];
-    end
-  end
 
   // events of both sides
   always_ff @(posedge gclk or negedge rst_n) begin

@@ -21,10 +21,10 @@ module xbar_station
   input  logic [15:0]   credit_pulse,
   output logic [15:0]   credit_in_pulse,
   input  logic [3:0]    report_valid,
-  input  logic [79:0]   report_count,
+  input  logic [16*COUNT_W-1:0] report_count,
   input  logic [15:0]   report_parity,
   output logic [15:0]   report_in_valid,
-  output logic [79:0]   report_in_count,
+  output logic [16*COUNT_W-1:0] report_in_count,
   output logic [15:0]   report_in_parity,
   input  logic [15:0]   credit_want,
 
@@ -62,7 +62,7 @@ module xbar_station
   logic [7:0]           lock_owner_q;
   logic [15:0]          pulse_q;
   logic [3:0]           report_valid_q;
-  logic [79:0]          report_count_q;
+  logic [16*COUNT_W-1:0] report_count_q;
   logic [15:0]          report_parity_q;
   logic [3:0]           word_in_for;
   logic [3:0]           word_out_for;
@@ -170,7 +170,7 @@ module xbar_station
       for (int j = 0; j < 4; j++) begin
         credit_in_pulse[4*i+j] = pulse_q[4*j+i];
         report_in_valid[4*i+j] = report_valid_q[j];
-        report_in_count[20*i+5*j +: 5] = report_count_q[20*j+5*i +: 5];
+        report_in_count[COUNT_W*(4*i+j) +: COUNT_W] = report_count_q[COUNT_W*(4*j+i) +: COUNT_W];
         report_in_parity[4*i+j] = report_parity_q[4*j+i];
       end
     end

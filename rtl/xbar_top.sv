@@ -91,11 +91,11 @@ module xbar_top
   logic [3:0][3:0]                 own_locks;
   logic [3:0][3:0]                 credit_pulse;
   logic [3:0]                      report_valid;
-  logic [3:0][19:0]                report_count;
+  logic [3:0][4*COUNT_W-1:0]       report_count;
   logic [3:0][3:0]                 report_parity;
   logic [3:0][3:0]                 credit_in_pulse;
   logic [3:0][3:0]                 report_in_valid;
-  logic [3:0][19:0]                report_in_count;
+  logic [3:0][4*COUNT_W-1:0]       report_in_count;
   logic [3:0][3:0]                 report_in_parity;
   logic [3:0][3:0]                 credit_want;
   logic [3:0]                      wake;
