@@ -99,7 +99,7 @@ $(SLICE_VIEWS)/xbar_slice.lef: build/xbar_slice/stamp/views
 
 # top
 TOP := $(call results,xbar_top)
-TOP_CONFIG := flow/xbar_top/config.mk flow/xbar_top/setup.tcl flow/xbar_top/place.tcl
+TOP_CONFIG := flow/xbar_top/config.mk flow/xbar_top/setup.tcl
 TOP_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice.lef
 
 build/xbar_top/stamp/synth: FORCE | $(TOP_VIEWS)

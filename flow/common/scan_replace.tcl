@@ -22,7 +22,6 @@ foreach inst [$block getInsts] {
     }
 
     set name [$inst getName]
-    set group [$inst getGroup]
     set pins {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -33,9 +32,6 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
 
     set inst [odb::dbInst_create $block $twin $name]
-    if {$group ne "NULL"} {
-        $group addInst $inst
-    }
     dict for {pin net} $pins {
         [$inst findITerm $pin] connect $net
     }

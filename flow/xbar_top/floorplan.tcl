@@ -133,41 +133,6 @@ dict for {index spot} $macro_place {
     place_macro -macro_name [[dict get $macro_of $index b] getName] -location [list $b_x $y] -orientation $orient
 }
 
-# route table
-# Its four lookups and its register read are 256-way multiplexers over the
-# entries. It takes the middle of the spine, sized for 45% density with every
-# flop counted at its scan twin's area but leaving 100 um at each end to the
-# stations beside the slices' pins, and the middle channel 300 um either side.
-# The region guides global placement only, and place.tcl removes it after.
-set table_area 0.0
-set table_cells {}
-foreach inst [$block getInsts] {
-    if {[string match u_route_table* [$inst getName]]} {
-        set twin [$db findMaster [regsub {__(e?df)} [[$inst getMaster] getName] {__s\1}]]
-        set table_area [expr {$table_area + [microns [$twin getWidth]] * [microns [$twin getHeight]]}]
-        lappend table_cells $inst
-    }
-}
-set spine_west [expr {$west_pair + 2 * $macro_width + $gap}]
-set spine_width [expr {$east_pair - $spine_west}]
-set table_height [expr {min($table_area / 0.45 / $spine_width, $north_row - $south_row - $slice_height - 200.0)}]
-set table_low [expr {$die_height / 2 - $table_height / 2}]
-set table_region [odb::dbRegion_create $block route_table]
-$table_region setRegionType SUGGESTED
-odb::dbBox_create $table_region \
-    [expr {int($spine_west * $dbu)}] [expr {int($table_low * $dbu)}] \
-    [expr {int($east_pair * $dbu)}] [expr {int(($table_low + $table_height) * $dbu)}]
-set middle_low [expr {$south_macros + $macro_height}]
-set middle_high $north_macros
-odb::dbBox_create $table_region \
-    [expr {int(($spine_west - 300.0) * $dbu)}] [expr {int($middle_low * $dbu)}] \
-    [expr {int(($east_pair + 300.0) * $dbu)}] [expr {int($middle_high * $dbu)}]
-set table_group [odb::dbGroup_create $table_region route_table]
-foreach inst $table_cells {
-    $table_group addInst $inst
-}
-utl::info FLW 922 [format "route table: %.0f um2 of cells in %.0f x %.0f um" $table_area $spine_width $table_height]
-
 # pins, each snapped to its track
 suppress_message PPL 70
 
@@ -209,6 +174,8 @@ foreach bterm [$block getBTerms] {
 # West edge: apb, clocks and resets at the middle channel, with the clock
 # at its centre, each slice's scan chains beside it, and the top's chains
 # and test pins at the middle too.
+set middle_low [expr {$south_macros + $macro_height}]
+set middle_high $north_macros
 set apb_inputs [names {apb_addr* apb_sel apb_enable apb_write apb_wdata*}]
 set apb_outputs [names {apb_rdata* apb_ready apb_slverr}]
 set top_test [names {scan_en scan_mode scan_in[16] scan_in[17] scan_in[18] scan_out[16] scan_out[17] scan_out[18]}]
@@ -240,6 +207,7 @@ foreach y [list $north_macros $south_macros] {
     keep_clear 0 $y $side [expr {$y + $macro_height}]
     keep_clear [expr {$die_width - $side}] $y $die_width [expr {$y + $macro_height}]
 }
+set spine_west [expr {$west_pair + 2 * $macro_width + $gap}]
 foreach {low high} [list [expr {$north_macros + $macro_height}] $north_row [expr {$south_row + $slice_height}] $south_macros] {
     keep_clear 0 $low $spine_west $high
     keep_clear $east_pair $low $die_width $high

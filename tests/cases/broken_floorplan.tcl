@@ -11,9 +11,11 @@ if {$::env(CHECK_LEVEL) eq "xbar_slice"} {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {$master eq "xbar_slice" && [$inst getOrient] eq "MY"} {
+            $inst setPlacementStatus PLACED
             $inst setOrient R0
         }
         if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8" && [$inst getOrient] eq "MX"} {
+            $inst setPlacementStatus PLACED
             $inst setOrient R90
         }
     }
