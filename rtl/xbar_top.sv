@@ -50,7 +50,7 @@ module xbar_top
 );
 
   logic                            rst_sync_n;
-  logic [3:0]                      slice_rst_q;
+  (* keep *) logic [3:0]           slice_rst_q;
   logic [3:0]                      slice_rst_n;
 
   logic [3:0][WORD_W-1:0]          rx_data;
