@@ -1274,6 +1274,77 @@ module xbar_tb;
     drain(2000, what);
   endtask
 
+  // a corrupted report is dropped by its scheduler and counted there once
+  task automatic report_fault(int source, int dest, int bit_a);
+    int id;
+    int count_before;
+    int count_after;
+    string what;
+    what = $sformatf("report from crosspoint %0d to %0d with bit %0d inverted", source, dest, bit_a);
+    read_counter(source, CNT_PARITY, count_before);
+    id = send_packet(source, dest, 200);
+    wait_cycles(20);
+    inject(KIND_REPORT, source, dest, 0, bit_a, 0, 1'b0);
+    wait_fired(500, what);
+    wait_packet(id, 600, what);
+    read_counter(source, CNT_PARITY, count_after);
+    if (count_after - count_before != 1) begin
+      complain($sformatf("%s: PARITY of slice %0d went from %0d to %0d, expected one more", what, source, count_before, count_after));
+    end
+    expected_count[source][CNT_PARITY] = count_after;
+  endtask
+
+  // a write to one counter clears that counter alone: clear the nonzero ones in turn, reading the rest after each
+  task automatic clear_singly(string what);
+    int value [ALL_COUNTERS];
+    int order [$];
+    int nonzero;
+    int data;
+    logic [31:0] word;
+    for (int c = 0; c < ALL_COUNTERS; c++) begin
+      apb_read_word(any_counter_address(c), word);
+      value[c] = int'(word);
+      if (value[c] != 0) begin
+        order.push_back(c);
+      end
+    end
+    nonzero = order.size();
+    note($sformatf("%s: %0d of %0d counters nonzero before single clears", what, nonzero, ALL_COUNTERS));
+    if (nonzero < 2) begin
+      complain($sformatf("%s: only %0d counters nonzero, too few to show a clear of one alone", what, nonzero));
+    end
+    for (int n = order.size() - 1; n > 0; n--) begin
+      int other;
+      int swap;
+      other = random_below(n + 1);
+      swap = order[n];
+      order[n] = order[other];
+      order[other] = swap;
+    end
+    foreach (order[m]) begin
+      apb_write_word(any_counter_address(order[m]), random_word());
+      value[order[m]] = 0;
+      for (int c = 0; c < ALL_COUNTERS; c++) begin
+        if (value[c] != 0 || c == order[m]) begin
+          apb_read_word(any_counter_address(c), word);
+          data = int'(word);
+          if (data != value[c]) begin
+            complain($sformatf("%s: after a write to %s, %s reads %0d, expected %0d",
+                               what, any_counter_name(order[m]), any_counter_name(c), data, value[c]));
+            value[c] = data;
+          end
+        end
+      end
+    end
+    for (int c = 0; c < ALL_COUNTERS; c++) begin
+      if (c < 4 * COUNTERS) begin
+        expected_count[c / COUNTERS][c % COUNTERS] = value[c];
+      end else begin
+        expected_scrub[c - 4 * COUNTERS] = value[c];
+      end
+    end
+  endtask
+
   // spurious credit into a full crosspoint with its output stalled and words waiting behind it
   task automatic spurious_credit_stalled(int source, int dest, int length, int filler, output int cut_at);
     int id;
@@ -1360,13 +1431,13 @@ module xbar_tb;
     double_error(KIND_CROSSPOINT, 0, 3, 9, 4, 7, 39, "crosspoint double error in data and check bits");
     check_counters("after double errors");
 
-    // arbiter copies and station copies
-    for (int copy = 0; copy < 3; copy++) begin
-      generate_addresses[3].delete();
-      generate_addresses[3].push_back(2);
-      generate_on[3] = 1'b1;
-      fault_under_flow(KIND_ARBITER, 0, 2, copy, 0, "arbiter copy flip");
-      expected_count[2][CNT_VOTE]++;
+    // arbiter copies, on every output so that each VOTE counter holds a count, and station copies
+    for (int dest = 0; dest < 4; dest++) begin
+      generate_addresses[(dest + 1) % 4].delete();
+      generate_addresses[(dest + 1) % 4].push_back(dest);
+      generate_on[(dest + 1) % 4] = 1'b1;
+      fault_under_flow(KIND_ARBITER, (dest + 2) % 4, dest, (dest + 2) % 3, 0, "arbiter copy flip");
+      expected_count[dest][CNT_VOTE]++;
     end
     for (int copy = 0; copy < 3; copy += 2) begin
       fault_under_flow(KIND_STATION, 3, copy == 0 ? 0 : 1, copy, 0, "station copy flip");
@@ -1377,10 +1448,14 @@ module xbar_tb;
     // credits and reports
     fault_under_flow(KIND_DROP_CREDIT, 0, 3, 0, 0, "dropped credit");
     expected_count[0][CNT_RESYNC]++;
-    fault_under_flow(KIND_REPORT, 2, 1, 0, 3, "report count bit");
-    expected_count[2][CNT_PARITY]++;
-    fault_under_flow(KIND_REPORT, 2, 1, 0, 5, "report parity bit");
-    expected_count[2][CNT_PARITY]++;
+    // every count bit and the parity bit of a report from every output
+    for (int dest = 0; dest < 4; dest++) begin
+      for (int bit_a = 0; bit_a <= 5; bit_a++) begin
+        if (bit_a < COUNT_W || bit_a == 5) begin
+          report_fault((dest + bit_a + 1) % 4, dest, bit_a);
+        end
+      end
+    end
     check_counters("after credit faults");
 
     // spurious credit into a full crosspoint, which a report may repair first: a middle word, then a header
@@ -1413,6 +1488,15 @@ module xbar_tb;
     end
     drain(2000, "after a counter upset");
     check_counters("after the error paths");
+
+    // counters cleared one at a time, with a route miss on every input first
+    for (int s = 0; s < 4; s++) begin
+      void'(send_packet(s, 8'hee, 2));
+    end
+    drain(1000, "route misses before single clears");
+    check_counters("before single clears");
+    clear_singly("after the error paths");
+    check_counters("after single clears");
   endtask
 
   // route misses and the fault map
@@ -1853,6 +1937,9 @@ module xbar_tb;
     id = send_packet(2, 3, 1);
     wait_fired(1000, "scrubber single error");
     wait_scrub_count(REG_SCRUB_CORRECTED, "SCRUB_CORRECTED after one single error in a waiting word");
+    apb_write_word(counter_address(3, CNT_VOTE), 32'h0);
+    expected_count[3][CNT_VOTE] = 0;
+    apb_expect(REG_SCRUB_CORRECTED, 1, "SCRUB_CORRECTED after a write to another counter");
     stall[3] = 1'b0;
     wait_packet(id, 500, "word fixed by the scrubber");
     apb_write_word(REG_SCRUB_CORRECTED, 0);
@@ -1867,6 +1954,8 @@ module xbar_tb;
     queue_words(id, 0, 0);
     wait_fired(1000, "scrubber double error");
     wait_scrub_count(REG_SCRUB_UNCORRECTABLE, "SCRUB_UNCORRECTABLE after one double error in a waiting word");
+    apb_write_word(counter_address(3, CNT_VOTE), 32'h0);
+    apb_expect(REG_SCRUB_UNCORRECTABLE, 1, "SCRUB_UNCORRECTABLE after a write to another counter");
     stall[3] = 1'b0;
     wait_packet(id, 500, "double error under the scrubber");
     expected_count[3][CNT_UNCORRECTABLE]++;
@@ -2129,6 +2218,51 @@ module xbar_tb;
     return passed;
   endfunction
 
+  // wait for tx of a stalled output to hold the header of a packet
+  task automatic wait_header(int j, int id, string what);
+    longint start;
+    start = cycle;
+    while (!(tx_valid[j] && tx_data[j] === word_store[packet_expected[id]]) && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    if (!(tx_valid[j] && tx_data[j] === word_store[packet_expected[id]])) begin
+      complain($sformatf("%s: tx%0d never offered the header of packet %0d from input %0d", what, j, id, packet_source[id]));
+    end
+  endtask
+
+  // output j locked on input a; output k then frees after a packet from c, with packets waiting from a and b.
+  // Plain round robin after c takes a, but a holds another output, so b must go first.
+  task automatic lock_aware_choice(int j, int k, int c, int a, int b);
+    int held;
+    int closing;
+    int from_a;
+    int from_b;
+    string what;
+    what = $sformatf("output %0d locked on input %0d, output %0d choosing", j, a, k);
+    stall[j] = 1'b1;
+    stall[k] = 1'b1;
+    held = send_packet(a, j, 40);
+    closing = send_packet(c, k, 6);
+    wait_header(j, held, what);
+    wait_header(k, closing, what);
+    from_a = send_packet(a, k, 4);
+    from_b = send_packet(b, k, 4);
+    wait_lane_idle(a, 30);
+    wait_lane_idle(b, 30);
+    stall[k] = 1'b0;
+    wait_packet(from_a, 300, what);
+    wait_packet(from_b, 300, what);
+    note($sformatf("%s: packet from input %0d out at tx%0d in cycle %0d, from input %0d in cycle %0d",
+                   what, b, k, packet_tx_cycle[from_b], a, packet_tx_cycle[from_a]));
+    if (packet_tx_cycle[from_b] < 0 || packet_tx_cycle[from_a] < packet_tx_cycle[from_b]) begin
+      complain($sformatf("%s: the packet from input %0d, which holds output %0d, left before the one from input %0d, which holds none",
+                         what, a, j, b));
+    end
+    stall[j] = 1'b0;
+    wait_packet(held, 300, what);
+    drain(1000, what);
+  endtask
+
   task automatic test_starvation();
     int shorts [$];
     int id;
@@ -2137,6 +2271,12 @@ module xbar_tb;
     int worst;
     bring_up(1'b1);
     worst = 0;
+
+    // the lock of every output steers another output's choice
+    for (int j = 0; j < 4; j++) begin
+      lock_aware_choice(j, (j + 2) % 4, (j + 1) % 4, (j + 2) % 4, (j + 3) % 4);
+    end
+    check_counters("after the lock-aware choices");
 
     // input 3, and input 1 in phase 1, hold no other output and feed output 2 without a break.
     // No other crosspoint can reach the bound in phases 0 and 1, so eight passes is the limit there.
@@ -2321,6 +2461,23 @@ module xbar_tb;
     check_counters("after lost credits");
   endtask
 
+  // one pulse lost from XP[source][dest] while route misses on lane dest keep that slice's report timer running
+  task automatic lost_pulse_at_rest(int source, int dest);
+    int id;
+    int resync;
+    longint left_at;
+    string what;
+    what = $sformatf("pulse lost from an otherwise empty crosspoint %0d to %0d", source, dest);
+    read_counter(source, CNT_RESYNC, resync);
+    inject(KIND_DROP_CREDIT, source, dest, 0, 0, 0, 1'b0);
+    id = send_packet(source, dest, 1);
+    wait_packet(id, 300, what);
+    left_at = cycle;
+    wait_fired(100, what);
+    wait_until(left_at + REPORT_PERIOD + REPORT_PATH + REPAIR_SLACK);
+    expect_resync(source, resync + 1, what);
+  endtask
+
   // credit protocol model cases; route misses on lane 2 keep slice 2, and so its report timer, running
   task automatic test_credits();
     int id;
@@ -2389,7 +2546,21 @@ module xbar_tb;
       wait_packet(further, 300, "packet after a spurious pulse");
     end
 
+    // a pulse lost from every crosspoint, which then stays empty: only a report of the full count repairs it
+    generate_on[2] = 1'b0;
     drain(2000, "credit cases");
+    for (int dest = 0; dest < 4; dest++) begin
+      generate_addresses[dest].delete();
+      generate_addresses[dest].push_back(8'hee);
+      generate_length_min[dest] = 8;
+      generate_length_max[dest] = 8;
+      generate_on[dest] = 1'b1;
+      for (int source = 0; source < 4; source++) begin
+        lost_pulse_at_rest(source, dest);
+      end
+      generate_on[dest] = 1'b0;
+      drain(1000, "lost pulses at rest");
+    end
     check_counters("after the credit cases");
   endtask
 

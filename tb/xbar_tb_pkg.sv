@@ -107,4 +107,21 @@ package xbar_tb_pkg;
     endcase
   endfunction
 
+  // the 34 counters in register order: eight per slice, then the two scrubber counters
+  localparam int ALL_COUNTERS = 4 * COUNTERS + 2;
+
+  function automatic logic [11:0] any_counter_address(int index);
+    if (index < 4 * COUNTERS) begin
+      return counter_address(index / COUNTERS, index % COUNTERS);
+    end
+    return (index == 4 * COUNTERS) ? REG_SCRUB_CORRECTED : REG_SCRUB_UNCORRECTABLE;
+  endfunction
+
+  function automatic string any_counter_name(int index);
+    if (index < 4 * COUNTERS) begin
+      return $sformatf("slice %0d %s", index / COUNTERS, counter_name(index % COUNTERS));
+    end
+    return (index == 4 * COUNTERS) ? "SCRUB_CORRECTED" : "SCRUB_UNCORRECTABLE";
+  endfunction
+
 endpackage
