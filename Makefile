@@ -176,8 +176,9 @@ ci-flow: $(SLICE)/3_3_place_gp.odb
 # tests
 .PHONY: test
 test:
-	signoff run signoff/xbar_slice.toml --only lock,design,bench
-	signoff run signoff/xbar_top.toml --only lock,design,bench
+	python3 -m pytest -q model/test_model.py
+	signoff run signoff/xbar_slice.toml --only lock,design,bench,mutants --out build/signoff/xbar_slice.test
+	signoff run signoff/xbar_top.toml --only lock,design,bench,mutants --out build/signoff/xbar_top.test
 
 # protocol models
 ifneq ($(wildcard model/model.mk),)
