@@ -1,9 +1,9 @@
 Atyrau-XBAR design review
 =========================
 
-The plan was reviewed before design work began, by engineers who had no part
-in it and worked from the requirements and the plan alone. Each row gives a
-case that they worked through the plan and that failed, with the fix taken
+The plan was reviewed before design work began, from the requirements and
+the plan alone. Each row gives a case that was worked through the plan and
+failed, with the fix taken
 into the specification and the test or run that covers it. Rows C1 to C5 come
 from a second reading of the plan after the first fixes. A row stays open
 until its test or run passes.
@@ -28,7 +28,7 @@ until its test or run passes.
        each outstanding lookup.
      - testbench: a one-word packet into an idle router, delivered within
        15 cycles
-     - open
+     - passes, bench run test=latency
    * - R2
      - An idle destination slice misses the first crossbar word, because the
        word path cannot stall and a registered detector wakes the slice one
@@ -41,7 +41,7 @@ until its test or run passes.
        holds a word, a pulse or a recent grant, and for 16 cycles after.
      - testbench: from idle, a one-word packet for each of the 16 input and
        output pairs, one copy out within 15 cycles and no credit lost
-     - open
+     - passes, bench runs test=latency and test=sleep
    * - R3
      - Outputs locked per packet, fed by schedulers that interleave words,
        fall short of 3.6 words per cycle. With packets much longer than a
@@ -59,7 +59,7 @@ until its test or run passes.
        requirements state.
      - reference model on the uniform workload, and the testbench workload
        run (``bench_sustained_words_per_cycle``)
-     - open
+     - open: 3.18 words per cycle in the bench workload run, 3.37 in the model
    * - R4
      - The output lock is released on the raw end flag. An upset that clears
        the end flag of a queued last word keeps the output locked and stalls
@@ -73,7 +73,7 @@ until its test or run passes.
      - testbench with ``ERR_INJECT`` kinds 0 and 1: the end flag flipped on
        a last and on a middle word, in a VOQ and in a crosspoint, and a
        double error on a last word
-     - open
+     - passes, bench run test=errors
    * - R5
      - Single upsets in control bits outside the code overflow a crosspoint.
        A spurious credit while ``XP[i][j]`` is full and its output stalled
@@ -88,7 +88,7 @@ until its test or run passes.
      - testbench with ``ERR_INJECT`` kinds 4 and 5: a spurious credit with
        the output stalled and a corrupted report, with no stored word
        overwritten and the counters matching
-     - open
+     - passes, bench runs test=errors and test=credits
    * - R6
      - A scrubber write-back can meet a scheduler read of the same entry in
        one cycle. The macro leaves that case undefined, so a correctable
@@ -98,7 +98,7 @@ until its test or run passes.
        read address, and cancels one whose entry was read or written since
        the scrub read.
      - testbench: a write-back forced onto a read of the same entry
-     - open
+     - open: the scrubber holds back and drops such a write-back, but no bench run has yet forced the collision
    * - R7
      - Marking a crosspoint failed does not move the traffic already queued
        for it. A packet half received towards the crosspoint fills VOQ
@@ -111,7 +111,7 @@ until its test or run passes.
        (extended by C5).
      - testbench: a crosspoint marked failed in mid-packet with its credits
        stuck, while the other outputs keep flowing
-     - open
+     - passes, bench run test=faults
    * - R8
      - The pins that a slice sends to the spine cannot reach it. With the
        slice ending at the spine's edge, about 300 pins must pass the 35 um
@@ -121,7 +121,7 @@ until its test or run passes.
        into it. The spine is 335 um wide.
      - top global route with no overflow in the spine, and the pin placement
        report
-     - open
+     - open: a trial global route of the top overflows over the macro rows
    * - R9
      - The first floorplan left 200 um between the two slices of a row,
        against the limit of 35 um between partitions.
@@ -129,7 +129,7 @@ until its test or run passes.
      - With the overhang, the slices of a row stand 35 um apart, and the
        wide spine runs only between the macro pairs.
      - floorplan check in CI of the gaps between partitions
-     - open
+     - passes, floorplan check (widest gap 33.9 um)
    * - R10
      - The detector flops on the free-running branch are clocked about
        1.7 ns before the gated sinks. This breaks the skew limit of 0.7 ns
@@ -139,7 +139,7 @@ until its test or run passes.
        in the slice's clock budget.
      - flat clock report of insertion and skew, and the sign-off clock check
        at the rx ports
-     - open
+     - open: no clock tree yet
    * - R11
      - One source latency in the slice SDC cannot match the flat value at
        both corners. The slice clock pin is reached at about 2.5 ns at ss
@@ -150,7 +150,7 @@ until its test or run passes.
        within 0.3 ns is checked at ss and ff, and the partition budgets give
        the clock for each corner.
      - flat latency comparison at ss and ff
-     - open
+     - open: no clock tree yet
    * - C1
      - The arbiter's preference can starve a waiting packet. Output 2 is
        locked on input 3, which has a backlog of 64-word packets. Input 0
@@ -163,7 +163,7 @@ until its test or run passes.
        model chose eight over three because it keeps more of the lock-aware
        throughput.
      - testbench run ``test=starvation``, and the model check
-     - open
+     - passes, bench run test=starvation
    * - C2
      - A word dropped at the station for bad parity on valid and destination
        can be the last of its packet. Its output then does not see the end flag
@@ -173,7 +173,7 @@ until its test or run passes.
        register through the station and are voted at the receiving output,
        so a single upset is corrected. ``ERR_INJECT`` kind 6 flips one copy.
      - testbench run ``test=errors``
-     - open
+     - passes, bench run test=errors
    * - C3
      - A credit lost to an upset is restored only by a report, and a
        sleeping destination slice sends none. A VOQ whose credit counter is
@@ -183,7 +183,7 @@ until its test or run passes.
        and ``C[j]`` is zero. It wakes slice ``j`` and holds its gate open
        until a report has restored the credit.
      - testbench run ``test=sleep``
-     - open
+     - passes, bench run test=sleep
    * - C4
      - A core reset in mid-packet turns the cut packets into wrong packets
        that look valid. The rest of a cut receive packet is taken as a new
@@ -194,7 +194,7 @@ until its test or run passes.
        rest of a receive packet that the reset cut, and closes a cut
        transmit packet with an error end.
      - testbench run ``test=resets``, whose lane models follow the contract
-     - open
+     - passes, bench run test=resets
    * - C5
      - A route answer given just before a crosspoint is marked failed sends
        the rest of its packet to VOQ ``j``. The discard acted once, on the
@@ -205,4 +205,4 @@ until its test or run passes.
        discards every word routed to ``j``, through the last word of each
        such packet.
      - testbench run ``test=faults``
-     - open
+     - passes, bench run test=faults

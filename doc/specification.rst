@@ -43,7 +43,7 @@ instance.
      - value
      - meaning
    * - ``XP_DEPTH``
-     - 16 (12 to 24)
+     - 12 (accepted 12 to 24)
      - crosspoint depth in words
    * - ``VOQ_DEPTH``
      - 128
@@ -861,6 +861,13 @@ The budget counts standard cells after synthesis, without clock tree or hold
 buffers. It follows the requirements' estimates of 14,000 cells per slice and
 10,000 at the top, about 66,000 in all. Every figure is an estimate except
 the counts of storage flops, and the first synthesis replaces them.
+
+The first synthesis in the flow gave 18,285 cells per slice and 25,111 at the
+top at ``XP_DEPTH`` 16, 98,251 in all, and 15,893 per slice at ``XP_DEPTH``
+12, 88,683 in all. A crosspoint word costs about 600 cells per slice, so
+every accepted depth lies above 66,000 and the smallest, 12, is nearest.
+``XP_DEPTH`` is therefore 12. The record *Crosspoint depth from the first
+synthesis* under ``runs/`` gives the runs.
 
 .. list-table:: Slice
    :header-rows: 1

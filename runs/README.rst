@@ -1,0 +1,91 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup slack at
+the slow corner; hold, overflow and DRC count are given once the stage that
+measures them has run. Records of each run are beside this table, and the
+layout pictures in ``images/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - reference model, plan's arbiter
+     - 62e7852
+     - model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Reference model: uniform workload below 3.6 words per cycle*
+   * - slice and top, ``XP_DEPTH`` 16
+     - 8f9cfc3
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice 156,983
+     - *Crosspoint depth from the first synthesis*
+   * - slice and top, ``XP_DEPTH`` 12
+     - 1ae7917
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice 135,223
+     - *Crosspoint depth from the first synthesis*
+   * - top, route table guide
+     - flow files not committed
+     - detailed placement
+     - -4.62
+     - -69.13
+     - 
+     - 
+     - 
+     - 
+     - *First placement of both levels at 82.5 MHz*
+   * - slice
+     - 240c39d
+     - detailed placement
+     - -0.08
+     - -0.19
+     - -0.21 (ideal clocks)
+     - 78 (trial global route)
+     - 
+     - 173,986
+     - *First placement of both levels at 82.5 MHz*
+   * - top
+     - 240c39d
+     - detailed placement
+     - -0.57
+     - -4.16
+     - 
+     - 66,112 (trial global route)
+     - 
+     - 3,862,465 with macros and slices
+     - *First placement of both levels at 82.5 MHz*
+   * - testbench and mutants
+     - 41fd592
+     - bench on RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Testbench on the RTL*
