@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. WNS and TNS are setup slack at
 the slow corner; hold, overflow and DRC count are given once the stage that
 measures them has run. Records of each run are beside this table, and the
-layout pictures in ``images/``.
+layout pictures in ``images/``, copied from the ``build/LEVEL/placed.png``
+that ``make images`` draws with ``scripts/layout_image.py``.
 
 .. list-table::
    :header-rows: 1
