@@ -5,7 +5,9 @@ One row for each run that decided something. WNS and TNS are setup slack at
 the slow corner; hold, overflow and DRC count are given once the stage that
 measures them has run. Records of each run are beside this table, and the
 layout pictures in ``images/``, copied from the ``build/LEVEL/placed.png``
-that ``make images`` draws with ``scripts/layout_image.py``.
+that ``make images`` draws with ``scripts/layout_image.py`` (the README's
+small copy is the same picture at half size, made by ImageMagick's
+``convert -resize 1200x600``).
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ crosspoint buffers, a triplicated packet-locked round-robin arbiter and the
 transmit port. The core runs at 82.5 MHz, with an APB register slave on its
 own 25 MHz clock.
 
-![placed top level](runs/images/xbar_top_placed.png)
+![placed top level](runs/images/xbar_top_placed_small.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and
