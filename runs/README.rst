@@ -7,7 +7,7 @@ measures them has run. Records of each run are beside this table, and the
 layout pictures in ``images/``, copied from the ``build/LEVEL/placed.png``
 that ``make images`` draws with ``scripts/layout_image.py`` (the README's
 small copy is the same picture at half size, made by ImageMagick's
-``convert -resize 1200x600``).
+``convert -filter point -resize 1200x600 -colors 16``).
 
 .. list-table::
    :header-rows: 1
