@@ -413,6 +413,11 @@ While the fault map marks the crosspoint from input ``i`` to output ``j``:
 * if output ``j`` is locked on that crosspoint, it sends a word with an error
   end (data zero, flags ``0b0011``) and is released.
 
+A packet that the crosspoint is already dropping after an overflow is
+closed the same way, with a zero-data error end if the output is locked on
+it, and every one of its words is counted once as delivered, ``OVERFLOW`` or
+``DISCARD``.
+
 When the mark is cleared, the crosspoint starts empty with full credit. New
 headers are routed around a marked crosspoint by the route rule above.
 

@@ -1406,11 +1406,51 @@ module xbar_tb;
     expected_count[source][CNT_RESYNC] = resync_after;
   endtask
 
+  // overflow close on crosspoint source to 0. A stalled fill of shift + 4 words first moves the entry
+  // that the close marks on by shift, since the tx register, two skid entries and the head take four.
+  task automatic overflow_close(int source, int shift, int filler);
+    int id;
+    int cut_at;
+    string what;
+    what = $sformatf("overflow close on crosspoint %0d to 0 after a shift of %0d", source, shift);
+    if (shift > 0) begin
+      stall[0] = 1'b1;
+      id = send_packet(source, 0, shift + 4);
+      wait_lane_idle(source, 30);
+      stall[0] = 1'b0;
+      wait_packet(id, 500, what);
+      wait_quiet(30);
+    end
+    cut_at = -1;
+    for (int attempt = 0; attempt < 4 && cut_at < 0; attempt++) begin
+      spurious_credit_stalled(source, 0, 40, filler, cut_at);
+    end
+    if (cut_at < 0) begin
+      complain($sformatf("%s: the spurious credit never reached the full crosspoint in four attempts", what));
+    end
+  endtask
+
   task automatic test_errors();
     int cut_at;
     int header_cut;
     bring_up(1'b1);
     apb_write_word(REG_SCRUB_INTERVAL, 0);
+
+    // overflow close on every crosspoint of output 0; entries count from zero after the bring-up,
+    // so the marked entry is at the wrap once and away from it otherwise
+    overflow_close(0, 3, 0);
+    overflow_close(1, 0, 6);
+    overflow_close(2, 6, 2);
+    overflow_close(3, 9, 11);
+    overflow_close(0, 4, 9);
+    // reports repair the scheduler's count only while output 0 is active, so RESYNC is taken as read
+    for (int s = 0; s < 4; s++) begin
+      count_free[s][CNT_RESYNC] = 1'b1;
+    end
+    check_counters("after overflow closes");
+    for (int s = 0; s < 4; s++) begin
+      count_free[s][CNT_RESYNC] = 1'b0;
+    end
 
     // single errors in the queue memory and in a crosspoint
     single_error(KIND_VOQ, 0, 1, 8, 3, 5, "voq single error in data");
@@ -1421,6 +1461,15 @@ module xbar_tb;
     single_error(KIND_CROSSPOINT, 1, 2, 8, 4, BIT_END, "crosspoint end flag set on a middle word");
     single_error(KIND_CROSSPOINT, 3, 3, 5, 2, 35, "crosspoint user bit");
     single_error(KIND_CROSSPOINT, 0, 0, 1, 0, 17, "crosspoint one-word packet");
+    // a check bit at every head decoder of output 0, and each check bit from input 2
+    for (int source = 0; source < 4; source++) begin
+      single_error(KIND_CROSSPOINT, source, 0, 5, source, 40, "crosspoint check bit into output 0");
+    end
+    for (int bit_a = 36; bit_a <= 42; bit_a++) begin
+      if (bit_a != 40) begin
+        single_error(bit_a % 2 == 0 ? KIND_VOQ : KIND_CROSSPOINT, 2, 0, 4, bit_a % 4, bit_a, "check bit from input 2 to output 0");
+      end
+    end
     check_counters("after single errors");
 
     // double errors on a last word, a middle word and a header
@@ -1442,6 +1491,10 @@ module xbar_tb;
     for (int copy = 0; copy < 3; copy += 2) begin
       fault_under_flow(KIND_STATION, 3, copy == 0 ? 0 : 1, copy, 0, "station copy flip");
       expected_count[copy == 0 ? 0 : 1][CNT_PARITY]++;
+    end
+    for (int copy = 0; copy < 3; copy++) begin
+      fault_under_flow(KIND_STATION, 2, 0, copy, 0, "station copy flip from input 2 to output 0");
+      expected_count[0][CNT_PARITY]++;
     end
     check_counters("after copy flips");
 
@@ -1497,6 +1550,77 @@ module xbar_tb;
     check_counters("before single clears");
     clear_singly("after the error paths");
     check_counters("after single clears");
+  endtask
+
+  // crosspoint 2 to 0 marked while it drops the rest of an overflowed packet; once cleared it must take a packet whole
+  task automatic mark_while_dropping();
+    int id;
+    int overflow_before;
+    int overflow_after;
+    int discard_in;
+    int discard_out;
+    int in_after;
+    int out_after;
+    bit dropped;
+    dropped = 1'b0;
+    for (int attempt = 0; attempt < 4 && !dropped; attempt++) begin
+      read_counter(0, CNT_OVERFLOW, overflow_before);
+      read_counter(2, CNT_DISCARD, discard_in);
+      read_counter(0, CNT_DISCARD, discard_out);
+      stall[0] = 1'b1;
+      id = make_packet(2, 0, 40, 0);
+      packet_mode[id] = MODE_CUT_ZERO;
+      expect_packet(id);
+      queue_words(id, 0, 39);
+      wait_cycles(150);
+      inject(KIND_EXTRA_CREDIT, 2, 0, 0, 0, 0, 1'b0);
+      wait_fired(500, "spurious credit before a mark");
+      wait_cycles(30);
+      read_counter(0, CNT_OVERFLOW, overflow_after);
+      dropped = overflow_after != overflow_before;
+      if (dropped) begin
+        apb_write_word(REG_FAULT_MAP, 32'h1 << (4 * 2 + 0));
+        wait_cycles(30);
+      end
+      stall[0] = 1'b0;
+      wait_packet(id, 500, "packet overflowed and then marked");
+      wait_cycles(30);
+      if (dropped) begin
+        read_counter(0, CNT_OVERFLOW, overflow_after);
+        read_counter(2, CNT_DISCARD, in_after);
+        read_counter(0, CNT_DISCARD, out_after);
+        if (packet_state[id] != STATE_CUT) begin
+          complain("a packet dropping at a crosspoint that was then marked did not end with an error end");
+        end
+        if (packet_delivered[id] + (overflow_after - overflow_before) + (in_after - discard_in) + (out_after - discard_out) != 40) begin
+          complain($sformatf("mark while dropping: 40 words sent, %0d out, OVERFLOW +%0d, DISCARD +%0d at input 2 and +%0d at output 0",
+                             packet_delivered[id], overflow_after - overflow_before, in_after - discard_in, out_after - discard_out));
+        end
+        note($sformatf("mark while dropping: %0d words out, OVERFLOW +%0d, DISCARD +%0d at input 2 and +%0d at output 0",
+                       packet_delivered[id], overflow_after - overflow_before, in_after - discard_in, out_after - discard_out));
+        expected_count[0][CNT_OVERFLOW] = overflow_after;
+        expected_count[2][CNT_DISCARD] = in_after;
+        expected_count[0][CNT_DISCARD] = out_after;
+        apb_write_word(REG_FAULT_MAP, 0);
+      end else begin
+        read_counter(0, CNT_OVERFLOW, overflow_after);
+        expected_count[0][CNT_OVERFLOW] = overflow_after;
+      end
+    end
+    if (!dropped) begin
+      complain("a spurious credit into a full crosspoint never made it drop in four attempts");
+    end
+    id = send_packet(2, 0, 30);
+    wait_packet(id, 500, "packet through a crosspoint cleared after a mark while dropping");
+    stall[0] = 1'b1;
+    id = send_packet(2, 0, XP_DEPTH + 3);
+    wait_lane_idle(2, 40);
+    stall[0] = 1'b0;
+    wait_packet(id, 500, "stalled fill after a mark while dropping");
+    drain(1000, "after a mark while dropping");
+    count_free[2][CNT_RESYNC] = 1'b1;
+    check_counters("after a mark while dropping");
+    count_free[2][CNT_RESYNC] = 1'b0;
   endtask
 
   // route misses and the fault map
@@ -1794,6 +1918,8 @@ module xbar_tb;
     end
     apb_write_word(REG_SCRUB_INTERVAL, SCRUB_INTERVAL_DEFAULT);
     check_counters("after the scrubber test");
+
+    mark_while_dropping();
   endtask
 
   // a whole sweep at an interval of 1, after the longest wait that the reset interval leaves

@@ -33,7 +33,7 @@ its early checks of constraints and taps.
 | size | about 66,000 cells | 88,683 synthesized at `XP_DEPTH` 12 (slice 15,893, top 25,111) | synthesis 1ae7917 |
 | partition starting utilization | 50% | slice outline sized for 50%, 56% after placement | placement 240c39d |
 | channels between partitions | at most 35 um | 33.9 um widest | floorplan check 240c39d |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench 41fd592 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | bench 41fd592 and this landing |
 | clock insertion, skew (flat) | 6.0 ns, 0.7 ns | not built yet | |
 | static IR drop | 3% per rail (top 2.0%, slice 1.0%) | not measured yet | |
 | idle standard-cell power | at most 15% of full load | not measured yet | |
