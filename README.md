@@ -62,6 +62,10 @@ Open:
   full sign-off yet. A trial global route of the top overflows (66,112), over
   the macro and slice rows.
 * Coverage is not yet in CI; it joins at RTL freeze.
+* No bench run yet forces a scrubber write-back onto a scheduler read of the
+  same entry (review finding R6).
+* `signoff/pending` lists every miss: the throughput goal, the cell count and
+  the missing collision test.
 * The reference model's 3.6 check stays in its tests as a strict expected
   failure (`model/test_model.py`).
 
