@@ -92,6 +92,13 @@ module xbar_slice
   logic [3:0]                voq_full;
   logic [3:0]                voq_push;
 
+  logic       inject_arm_q;
+  logic [2:0] inject_kind_q;
+  logic [1:0] inject_peer_q;
+  logic [1:0] inject_copy_q;
+  logic [5:0] inject_bit_a_q;
+  logic [5:0] inject_bit_b_q;
+  logic       inject_double_q;
   logic       inject_done;
   logic       scheduler_arm;
   logic       scheduler_fired;
@@ -129,18 +136,41 @@ module xbar_slice
     .enable     (gate_enable)
   );
 
+  // Injection settings are registered on the free-running clock as they
+  // enter, so that the top's decode and the arbitration cycle are timed
+  // apart. A setting rewritten while the gate is closed is still taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_arm_q <= 1'b0;
+      inject_kind_q <= '0;
+      inject_peer_q <= '0;
+      inject_copy_q <= '0;
+      inject_bit_a_q <= '0;
+      inject_bit_b_q <= '0;
+      inject_double_q <= 1'b0;
+    end else begin
+      inject_arm_q <= inject_arm;
+      inject_kind_q <= inject_kind;
+      inject_peer_q <= inject_peer;
+      inject_copy_q <= inject_copy;
+      inject_bit_a_q <= inject_bit_a;
+      inject_bit_b_q <= inject_bit_b;
+      inject_double_q <= inject_double;
+    end
+  end
+
   // one fault per arming
-  assign inject_open = inject_arm & ~inject_done & ~inject_fired;
-  assign ingress_arm = inject_open & (inject_kind == 3'd0);
-  assign scheduler_arm = inject_open & (inject_kind == 3'd7);
-  assign output_arm = inject_open & (inject_kind != 3'd0) & (inject_kind != 3'd7);
+  assign inject_open = inject_arm_q & ~inject_done & ~inject_fired;
+  assign ingress_arm = inject_open & (inject_kind_q == 3'd0);
+  assign scheduler_arm = inject_open & (inject_kind_q == 3'd7);
+  assign output_arm = inject_open & (inject_kind_q != 3'd0) & (inject_kind_q != 3'd7);
   assign inject_fired = ingress_fired | scheduler_fired | output_fired;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       inject_done <= 1'b0;
     end else begin
-      inject_done <= inject_arm & (inject_done | inject_fired);
+      inject_done <= inject_arm_q & (inject_done | inject_fired);
     end
   end
 
@@ -166,10 +196,10 @@ module xbar_slice
     .voq_wr_data     (voq_wr_data),
     .fault_row       (fault_row),
     .inject_arm      (ingress_arm),
-    .inject_peer     (inject_peer),
-    .inject_bit_a    (inject_bit_a),
-    .inject_bit_b    (inject_bit_b),
-    .inject_double   (inject_double),
+    .inject_peer     (inject_peer_q),
+    .inject_bit_a    (inject_bit_a_q),
+    .inject_bit_b    (inject_bit_b_q),
+    .inject_double   (inject_double_q),
     .inject_fired    (ingress_fired),
     .ev_route_miss   (ev_route_miss),
     .ev_discard      (ingress_discard),
@@ -198,8 +228,8 @@ module xbar_slice
     .peak_clear       (peak_clear),
     .credit_peak      (credit_peak),
     .inject_arm       (scheduler_arm),
-    .inject_peer      (inject_peer),
-    .inject_bit_a     (inject_bit_a),
+    .inject_peer      (inject_peer_q),
+    .inject_bit_a     (inject_bit_a_q),
     .inject_fired     (scheduler_fired),
     .ev_resync        (ev_resync),
     .ev_parity        (report_drops),
@@ -215,12 +245,12 @@ module xbar_slice
     .held_elsewhere   (held_elsewhere),
     .fault_col        (fault_col),
     .inject_arm       (output_arm),
-    .inject_kind      (inject_kind),
-    .inject_peer      (inject_peer),
-    .inject_copy      (inject_copy),
-    .inject_bit_a     (inject_bit_a),
-    .inject_bit_b     (inject_bit_b),
-    .inject_double    (inject_double),
+    .inject_kind      (inject_kind_q),
+    .inject_peer      (inject_peer_q),
+    .inject_copy      (inject_copy_q),
+    .inject_bit_a     (inject_bit_a_q),
+    .inject_bit_b     (inject_bit_b_q),
+    .inject_double    (inject_double_q),
     .inject_fired     (output_fired),
     .tx_data          (tx_data),
     .tx_valid         (tx_valid),
