@@ -28,8 +28,12 @@ define stamp
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-# settings of config.mk that synthesis reads
+# settings of config.mk that synthesis reads, those that the clock tree and
+# routing read, and the rest, which the floorplan and placement read
 synth_settings = $(shell grep -E '^export (DESIGN_NAME|SYNTH_|ABC_|ADDER_|SDC_FILE|ADDITIONAL_LIBS)' flow/$(1)/config.mk)
+late_names := SKIP_CTS_REPAIR_TIMING|POST_CTS_TCL|LEVEL_SDC|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|SKIP_REPORT_METRICS|CTS_[A-Z_]*|[A-Z_]*ROUTE[A-Z_]*|[A-Z_]*ANTENNA[A-Z_]*|[A-Z_]*FILL[A-Z_]*
+late_settings = $(shell grep -E '^export ($(late_names)) ' flow/$(1)/config.mk)
+early_settings = $(shell grep -vE '^export ($(late_names)) ' flow/$(1)/config.mk | grep '^export')
 
 .PHONY: FORCE
 FORCE:
@@ -53,7 +57,7 @@ $(SRAM_LIB): $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
 
 # slice
 SLICE := $(call results,xbar_slice)
-SLICE_CONFIG := flow/xbar_slice/config.mk flow/xbar_slice/setup.tcl
+SLICE_CONFIG := flow/xbar_slice/setup.tcl flow/xbar_slice/scan.tcl flow/common/scan_stitch.tcl
 
 build/xbar_slice/stamp/synth: FORCE
 	$(call stamp,$(rtl_xbar_slice) constraints/xbar_slice_func.sdc flow/xbar_slice/synth.tcl,$(call synth_settings,xbar_slice))
@@ -63,43 +67,55 @@ $(SLICE)/1_synth.odb: build/xbar_slice/stamp/synth
 	ln -sf results/sky130hd/xbar_slice/base/1_2_yosys.v build/xbar_slice/synth.v
 
 build/xbar_slice/stamp/floorplan: FORCE | $(SLICE)/1_synth.odb
-	$(call stamp,$(SLICE)/1_2_yosys.v $(SLICE)/1_synth.sdc $(SLICE_CONFIG) flow/xbar_slice/floorplan.tcl flow/xbar_slice/pdn.tcl flow/common/scan_replace.tcl)
+	$(call stamp,$(SLICE)/1_2_yosys.v $(SLICE)/1_synth.sdc $(SLICE_CONFIG) flow/xbar_slice/floorplan.tcl flow/xbar_slice/pdn.tcl flow/common/scan_replace.tcl,$(call early_settings,xbar_slice))
 
 $(SLICE)/2_floorplan.odb: build/xbar_slice/stamp/floorplan
 	$(call orfs,xbar_slice) do-floorplan
 
 build/xbar_slice/stamp/gpl: FORCE | $(SLICE)/2_floorplan.odb
-	$(call stamp,build/xbar_slice/stamp/floorplan $(SLICE_CONFIG))
+	$(call stamp,build/xbar_slice/stamp/floorplan $(SLICE_CONFIG),$(call early_settings,xbar_slice))
 
 $(SLICE)/3_3_place_gp.odb: build/xbar_slice/stamp/gpl
 	$(call orfs,xbar_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	ln -sf results/sky130hd/xbar_slice/base/3_3_place_gp.odb build/xbar_slice/gpl.odb
 
 build/xbar_slice/stamp/place: FORCE | $(SLICE)/3_3_place_gp.odb
-	$(call stamp,build/xbar_slice/stamp/gpl $(SLICE_CONFIG) flow/common/repair_setup.tcl)
+	$(call stamp,build/xbar_slice/stamp/gpl $(SLICE_CONFIG) flow/common/repair_setup.tcl,$(call early_settings,xbar_slice))
 
 $(SLICE)/3_place.odb: build/xbar_slice/stamp/place
 	$(call orfs,xbar_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -sf results/sky130hd/xbar_slice/base/3_place.odb build/xbar_slice/placed.odb
 
-# Abstract views of the placed slice for the top, one corner per session, so
-# that each view keeps its own corner's clock-to-output. CI takes them from
-# global placement (SLICE_VIEW_SOURCE=3_3_place_gp).
+# Timing and abstract views of the slice for the top, one corner per session,
+# so that each view keeps its own corner's clock-to-output. They come from the
+# routed slice; CI takes them from global placement instead
+# (SLICE_VIEW_SOURCE=3_3_place_gp). The abstract has no antenna figures, so
+# each input gets the gate area that the queue macros' pins get.
 SLICE_VIEWS := build/xbar_slice/views
-SLICE_VIEW_SOURCE ?= 3_place
-build/xbar_slice/stamp/views: FORCE | $(SLICE)/$(SLICE_VIEW_SOURCE).odb
-	$(call stamp,build/xbar_slice/stamp/gpl $(if $(filter 3_place,$(SLICE_VIEW_SOURCE)),build/xbar_slice/stamp/place),$(SLICE_VIEW_SOURCE))
+SLICE_VIEW_SOURCE ?= 6_final
+slice_view_stage = $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),$(SLICE)/6_final.gds,$(SLICE)/$(SLICE_VIEW_SOURCE).odb)
+build/xbar_slice/stamp/views: FORCE | $(slice_view_stage)
+	$(call stamp,$(slice_view_stage) flow/xbar_slice/views.tcl constraints/xbar_slice_func.sdc,$(SLICE_VIEW_SOURCE))
 
 $(SLICE_VIEWS)/xbar_slice.lef: build/xbar_slice/stamp/views
+	@mkdir -p $(@D)
+ifeq ($(SLICE_VIEW_SOURCE),6_final)
+	for corner in slow fast typical; do \
+		VIEW_CORNER=$$corner VIEW_RESULTS=$(SLICE) VIEW_DIR=$(@D) openroad -exit -no_init flow/xbar_slice/views.tcl \
+			> build/xbar_slice/views_$$corner.log; \
+	done
+else
 	$(call orfs,xbar_slice) ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) CORNERS=slow do-generate_abstract
 	$(call orfs,xbar_slice) ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) CORNERS=fast do-generate_abstract
 	$(call orfs,xbar_slice) ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) CORNERS=typical do-generate_abstract
-	@mkdir -p $(@D)
 	cp $(SLICE)/xbar_slice.lef $(SLICE)/xbar_slice_slow.lib $(SLICE)/xbar_slice_fast.lib $(SLICE)/xbar_slice_typical.lib $(@D)
+endif
+	awk '/^ *PIN /{pin = 1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; pin = 0; next} /DIRECTION/{pin = 0} {print}' $@ > $@.new
+	mv $@.new $@
 
 # top
 TOP := $(call results,xbar_top)
-TOP_CONFIG := flow/xbar_top/config.mk flow/xbar_top/setup.tcl
+TOP_CONFIG := flow/xbar_top/setup.tcl $(wildcard flow/xbar_top/scan.tcl) flow/common/scan_stitch.tcl
 TOP_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice.lef
 
 build/xbar_top/stamp/synth: FORCE | $(TOP_VIEWS)
@@ -110,32 +126,72 @@ $(TOP)/1_synth.odb: build/xbar_top/stamp/synth
 	ln -sf results/sky130hd/xbar_top/base/1_2_yosys.v build/xbar_top/synth.v
 
 build/xbar_top/stamp/floorplan: FORCE | $(TOP)/1_synth.odb
-	$(call stamp,$(TOP)/1_2_yosys.v $(TOP)/1_synth.sdc $(TOP_CONFIG) $(TOP_VIEWS) flow/xbar_top/floorplan.tcl flow/xbar_top/pdn.tcl flow/common/scan_replace.tcl)
+	$(call stamp,$(TOP)/1_2_yosys.v $(TOP)/1_synth.sdc $(TOP_CONFIG) $(TOP_VIEWS) flow/xbar_top/floorplan.tcl flow/xbar_top/pdn.tcl flow/common/scan_replace.tcl,$(call early_settings,xbar_top))
 
 $(TOP)/2_floorplan.odb: build/xbar_top/stamp/floorplan
 	$(call orfs,xbar_top) do-floorplan
 
 build/xbar_top/stamp/gpl: FORCE | $(TOP)/2_floorplan.odb
-	$(call stamp,build/xbar_top/stamp/floorplan $(TOP_CONFIG))
+	$(call stamp,build/xbar_top/stamp/floorplan $(TOP_CONFIG),$(call early_settings,xbar_top))
 
 $(TOP)/3_3_place_gp.odb: build/xbar_top/stamp/gpl
 	$(call orfs,xbar_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	ln -sf results/sky130hd/xbar_top/base/3_3_place_gp.odb build/xbar_top/gpl.odb
 
 build/xbar_top/stamp/place: FORCE | $(TOP)/3_3_place_gp.odb
-	$(call stamp,build/xbar_top/stamp/gpl $(TOP_CONFIG) flow/common/repair_setup.tcl)
+	$(call stamp,build/xbar_top/stamp/gpl $(TOP_CONFIG) flow/common/repair_setup.tcl,$(call early_settings,xbar_top))
 
 $(TOP)/3_place.odb: build/xbar_top/stamp/place
 	$(call orfs,xbar_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -sf results/sky130hd/xbar_top/base/3_place.odb build/xbar_top/placed.odb
 
+# clock tree, routing, fill and GDS of a level, each stage from the last
+# one's database
+define back_end
+build/$(1)/stamp/cts: FORCE | $(2)/3_place.odb
+	$$(call stamp,build/$(1)/stamp/place flow/$(1)/clock.tcl constraints/$(1)_func.sdc,$$(call late_settings,$(1)))
+
+$(2)/4_cts.odb: build/$(1)/stamp/cts
+	$$(call orfs,$(1)) do-4_1_cts do-4_cts
+
+build/$(1)/stamp/grt: FORCE | $(2)/4_cts.odb
+	$$(call stamp,build/$(1)/stamp/cts flow/$(1)/route.tcl flow/common/antenna.tcl,$$(call late_settings,$(1)))
+
+$(2)/5_1_grt.odb: build/$(1)/stamp/grt
+	$$(call orfs,$(1)) do-5_1_grt
+
+build/$(1)/stamp/route: FORCE | $(2)/5_1_grt.odb
+	$$(call stamp,build/$(1)/stamp/grt,$$(call late_settings,$(1)))
+
+$(2)/5_route.odb: build/$(1)/stamp/route
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+build/$(1)/stamp/final: FORCE | $(2)/5_route.odb
+	$$(call stamp,build/$(1)/stamp/route,$$(call late_settings,$(1)))
+
+$(2)/6_final.gds: build/$(1)/stamp/final
+	$$(call orfs,$(1)) do-finish do-gds
+	ln -sf results/sky130hd/$(1)/base/6_final.odb build/$(1)/final.odb
+endef
+$(eval $(call back_end,xbar_slice,$(SLICE)))
+$(eval $(call back_end,xbar_top,$(TOP)))
+
 # stage targets
-.PHONY: synth-slice gpl-slice place-slice synth-top place-top
+.PHONY: synth-slice gpl-slice place-slice cts-slice grt-slice route-slice gds-slice
+.PHONY: synth-top place-top cts-top grt-top route-top gds-top
 synth-slice: $(SLICE)/1_synth.odb
 gpl-slice: $(SLICE)/3_3_place_gp.odb
 place-slice: $(SLICE)/3_place.odb
+cts-slice: $(SLICE)/4_cts.odb
+grt-slice: $(SLICE)/5_1_grt.odb
+route-slice: $(SLICE)/5_route.odb
+gds-slice: $(SLICE)/6_final.gds
 synth-top: $(TOP)/1_synth.odb
 place-top: $(TOP)/3_place.odb
+cts-top: $(TOP)/4_cts.odb
+grt-top: $(TOP)/5_1_grt.odb
+route-top: $(TOP)/5_route.odb
+gds-top: $(TOP)/6_final.gds
 
 # floorplan and scan targets on each placed level, and once on a broken copy,
 # which the check must refuse

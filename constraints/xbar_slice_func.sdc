@@ -13,7 +13,14 @@ if {[info exists ::SIGNOFF_ROLE]} {
     set corner_role $::SIGNOFF_ROLE
 }
 set pin_arrival [dict get {slow 2.5 typical 1.7 fast 1.1} $corner_role]
-set_clock_latency -source $pin_arrival [get_clocks clk]
+
+# A timing view of the slice counts from its clock pin, so it is written
+# with no source latency and no driver on the clock port, which would
+# otherwise enter every arc.
+set timing_view [info exists ::env(SLICE_TIMING_VIEW)]
+if {!$timing_view} {
+    set_clock_latency -source $pin_arrival [get_clocks clk]
+}
 
 # Functional mode holds the test pins low. The flow sets SCAN_PINS_FREE and
 # times them as inputs instead, so that shift paths get hold repair too.
@@ -27,7 +34,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # drive and load at every port
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
+if {!$timing_view} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports clk]
+}
 set_load 0.010 [all_outputs]
 set_max_transition 1.5 [current_design]
 

@@ -149,6 +149,102 @@ foreach inst $gates {
 }
 expect [expr {$ungated == 0}] "every clock gate has a test enable ([llength $gates] gates)"
 
+# chains: each from its scan input to its scan output through SCD and Q and
+# buffers, in one clock domain, not ending on a synchronizer's first stage,
+# and every scan flop on exactly one chain
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set input [$cell findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$cell findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set chain_list [expr {$level eq "xbar_slice" ? {0 1 2 3} : {16 17 18}}]
+set on_chain {}
+set chain_faults {}
+set chain_lengths {}
+foreach chain $chain_list {
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+    set length 0
+    set domains {}
+    set last ""
+    set fault [expr {$net eq "NULL" ? "no scan_out\[$chain\] net" : "scan_in\[$chain\] not reached"}]
+    for {set step 0} {$net ne "NULL" && $step < 4 * [llength $flops] + 100} {incr step} {
+        if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$chain\]"] >= 0} {
+            set fault ""
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            set fault "[$net getName] has no driver"
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__se?df} $master] && [[$driver getMTerm] getName] eq "Q"} {
+            if {$last eq ""} {
+                set last [$inst getName]
+            }
+            dict incr on_chain [$inst getName]
+            dict set domains [clock_port $inst] 1
+            incr length
+            set net [[$inst findITerm SCD] getNet]
+        } elseif {[regexp {__(clk)?buf_} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            set fault "[$inst getName] ($master) on the chain"
+            break
+        }
+    }
+    if {$fault eq "" && [llength [dict keys $domains]] != 1} {
+        set fault "clock domains [dict keys $domains]"
+    }
+    if {$fault eq "" && [regexp {sync[./]first} $last]} {
+        set fault "ends on $last"
+    }
+    if {$fault ne ""} {
+        lappend chain_faults "chain $chain: $fault"
+    }
+    lappend chain_lengths $length
+}
+set missing 0
+set repeated 0
+foreach inst $flops {
+    if {![dict exists $on_chain [$inst getName]]} {
+        incr missing
+    } elseif {[dict get $on_chain [$inst getName]] > 1} {
+        incr repeated
+    }
+}
+expect [expr {[llength $chain_faults] == 0}] "chains [join $chain_list {, }] whole, one domain each, lengths [join $chain_lengths {, }] [lrange $chain_faults 0 2]"
+expect [expr {$missing == 0 && $repeated == 0}] "every scan flop on one chain ($missing on none, $repeated on several)"
+
 # routing layers and supply pins
 set top_layer [expr {$level eq "xbar_slice" ? "met4" : "met5"}]
 expect [expr {[setting MAX_ROUTING_LAYER] eq $top_layer}] "routing ends at $top_layer ([setting MAX_ROUTING_LAYER])"

@@ -37,10 +37,22 @@ export MAX_ROUTING_LAYER = met4
 # placement, with setup.tcl around each step
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = flow/xbar_slice/setup.tcl
-export POST_GLOBAL_PLACE_TCL = flow/xbar_slice/setup.tcl
+export POST_GLOBAL_PLACE_TCL = flow/xbar_slice/scan.tcl
 export PRE_RESIZE_TCL = flow/xbar_slice/setup.tcl
 export POST_RESIZE_TCL = flow/common/repair_setup.tcl
 export PRE_DETAIL_PLACE_TCL = flow/xbar_slice/setup.tcl
 export POST_DETAIL_PLACE_TCL = flow/xbar_slice/setup.tcl
 export PRE_CTS_TCL = flow/xbar_slice/setup.tcl
-export PRE_GLOBAL_ROUTE_TCL = flow/xbar_slice/setup.tcl
+
+# clock tree, then timing repair against it in clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/xbar_slice/clock.tcl
+export LEVEL_SDC = constraints/xbar_slice_func.sdc
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = flow/xbar_slice/route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = flow/common/antenna.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/xbar_slice/setup.tcl

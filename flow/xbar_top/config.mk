@@ -42,7 +42,7 @@ export MAX_ROUTING_LAYER = met5
 # placement, with setup.tcl around each step
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = flow/xbar_top/setup.tcl
-export POST_GLOBAL_PLACE_TCL = flow/xbar_top/setup.tcl
+export POST_GLOBAL_PLACE_TCL = flow/xbar_top/scan.tcl
 export PRE_RESIZE_TCL = flow/xbar_top/setup.tcl
 export POST_RESIZE_TCL = flow/common/repair_setup.tcl
 export PRE_DETAIL_PLACE_TCL = flow/xbar_top/setup.tcl

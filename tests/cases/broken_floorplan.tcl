@@ -1,6 +1,7 @@
 # Deliberately breaks a placed level for the floorplan check, which must then
-# fail: a lane pin moves to the wrong edge, and at the top a slice loses its
-# mirror and a queue macro turns a quarter.
+# fail: a lane pin moves to the wrong edge, at the top a slice loses its
+# mirror and a queue macro turns a quarter, and one scan flop takes its own
+# output as its scan input, which cuts its chain.
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -18,6 +19,14 @@ if {$::env(CHECK_LEVEL) eq "xbar_slice"} {
             $inst setPlacementStatus PLACED
             $inst setOrient R90
         }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[regexp {__sdf} [[$inst getMaster] getName]]} {
+        set scan_input [$inst findITerm SCD]
+        $scan_input disconnect
+        $scan_input connect [[$inst findITerm Q] getNet]
+        break
     }
 }
 write_db $::env(BROKEN_ODB)
