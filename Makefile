@@ -236,6 +236,9 @@ test:
 	signoff run signoff/xbar_slice.toml --only lock,design,bench,mutants --out build/signoff/xbar_slice.test
 	signoff run signoff/xbar_top.toml --only lock,design,bench,mutants --out build/signoff/xbar_top.test
 
+# the project's own sign-off scripts
+include mk/simchecks.mk
+
 # protocol models
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
