@@ -23,10 +23,12 @@ if {!$timing_view} {
 }
 
 # Functional mode holds the test pins low. The flow sets SCAN_PINS_FREE and
-# times them as inputs instead, so that shift paths get hold repair too.
-set test_pins [get_ports {scan_en scan_mode}]
+# times the shift enable as an input instead, so that shift paths get hold
+# repair too. The test mode pin stays low there, because it is constant in
+# every mode and its paths to the reset pins are never timed.
+set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::env(SCAN_PINS_FREE)]} {
-    set_case_analysis 0 $test_pins
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # on-chip variation
@@ -95,6 +97,6 @@ set_input_delay {*}$outside -max 4.0 [get_ports scan_in*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 set_output_delay {*}$outside -max 7.0 [get_ports scan_out*]
 if {[info exists ::env(SCAN_PINS_FREE)]} {
-    set_input_delay {*}$outside -min 0.0 $test_pins
-    set_input_delay {*}$outside -max 4.0 $test_pins
+    set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+    set_input_delay {*}$outside -max 4.0 [get_ports scan_en]
 }

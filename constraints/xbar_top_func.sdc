@@ -11,10 +11,12 @@ set_clock_uncertainty -setup 0.36 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
 # Functional mode holds the test pins low. The flow sets SCAN_PINS_FREE and
-# times them as inputs instead, so that shift paths get hold repair too.
-set test_pins [get_ports {scan_en scan_mode}]
+# times the shift enable as an input instead, so that shift paths get hold
+# repair too. The test mode pin stays low there, because it is constant in
+# every mode and its paths to the reset pins are never timed.
+set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::env(SCAN_PINS_FREE)]} {
-    set_case_analysis 0 $test_pins
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # on-chip variation, and 10% on the queue macros, whose Liberty is typical only
@@ -62,8 +64,8 @@ set_input_delay {*}$apb_outside -max 4.8 [get_ports {scan_in[18]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[18]}]
 set_output_delay {*}$apb_outside -max 4.8 [get_ports {scan_out[18]}]
 if {[info exists ::env(SCAN_PINS_FREE)]} {
-    set_input_delay {*}$core_outside -min 0.0 $test_pins
-    set_input_delay {*}$core_outside -max 4.8 $test_pins
+    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+    set_input_delay {*}$core_outside -max 4.8 [get_ports scan_en]
 }
 
 # The resets are asserted asynchronously and released through xbar_reset_sync
