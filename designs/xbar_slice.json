@@ -61,7 +61,8 @@
       "+test=starvation",
       "+test=sleep",
       "+test=credits",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=scrub_collision"
     ]
   },
   "spec": "doc/specification.rst",

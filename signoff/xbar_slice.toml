@@ -85,3 +85,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "xbar_egress"
+text = ["if (skid_count == 2'd2 && load) begin"]
+reason = "a word loads only on a grant or a close, which the arbiter gives only while room is high, that is while the skid buffer holds fewer than two words"
+
+[[coverage.exclude]]
+module = "xbar_scheduler"
+text = ["loaded_capped[t] = loaded > SUM_FULL ? CREDIT_FULL : credit_t'(loaded);"]
+reason = "a report with good parity carries a free count of at most XP_DEPTH, and the grants in flight are never negative. ERR_INJECT kind 5 inverts a single bit, which the parity always shows"

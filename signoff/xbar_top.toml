@@ -85,3 +85,19 @@ reason = "request and acknowledge levels of the apb handshake, each taken throug
 scheme = "qualified"
 from = ["u_apb.held_*", "u_apb.response_*"]
 reason = "address, data and answer are held while the sender's level is up and taken only after the other side has synchronized it"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "xbar_egress"
+text = ["if (skid_count == 2'd2 && load) begin"]
+reason = "a word loads only on a grant or a close, which the arbiter gives only while room is high, that is while the skid buffer holds fewer than two words"
+
+[[coverage.exclude]]
+module = "xbar_scheduler"
+text = ["loaded_capped[t] = loaded > SUM_FULL ? CREDIT_FULL : credit_t'(loaded);"]
+reason = "a report with good parity carries a free count of at most XP_DEPTH, and the grants in flight are never negative. ERR_INJECT kind 5 inverts a single bit, which the parity always shows"
+
+[[coverage.exclude]]
+module = "xbar_scrubber"
+text = ["if (&scrub_grant) begin"]
+reason = "during initialization rx_ready is low and the same reset has emptied every queue, so no ingress write or scheduler read takes port 0 of any pair from the scrubber"

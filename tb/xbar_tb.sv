@@ -11,6 +11,17 @@ module xbar_tb;
   localparam int QUIET_CYCLES = 200;
   // a pulse leaves a cycle or two after its word, and a counter takes its event a cycle or two after the report
   localparam int REPAIR_SLACK = 6;
+  // scrub collision: the scrubber reads entry FILL of pair 0 about 4 * FILL + 7 cycles after the stream and writes
+  // it back 3 cycles later, and the released scheduler reads it about FILL - XP_DEPTH + 5 cycles after the release
+  localparam int COLLISION_FILL = XP_DEPTH + 12;
+  localparam int COLLISION_STREAM = 200;
+  localparam int COLLISION_RELEASE = 3 * COLLISION_FILL + XP_DEPTH + 5;
+  // a read in any of the 4 cycles up to the write-back drops it, so the sweep starts 7 cycles early
+  localparam int COLLISION_FIRST = COLLISION_RELEASE - 7;
+  localparam int COLLISION_SPAN = 12;
+  localparam int COLLISION_READ_FIRST = 0;
+  localparam int COLLISION_DROPPED = 1;
+  localparam int COLLISION_WRITTEN = 2;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -161,6 +172,7 @@ module xbar_tb;
   int          packet_delivered [$];
   int          packet_seen_at [$];
   longint      packet_rx_cycle [$];
+  longint      packet_rx_end_cycle [$];
   longint      packet_tx_cycle [$];
   longint      packet_end_cycle [$];
 
@@ -241,6 +253,7 @@ module xbar_tb;
     packet_delivered.push_back(0);
     packet_seen_at.push_back(-1);
     packet_rx_cycle.push_back(-1);
+    packet_rx_end_cycle.push_back(-1);
     packet_tx_cycle.push_back(-1);
     packet_end_cycle.push_back(-1);
     return id;
@@ -615,6 +628,9 @@ module xbar_tb;
           void'(lane_word[s].pop_front());
           if (index == 0) begin
             packet_rx_cycle[id] = cycle;
+          end
+          if (index == packet_length[id] - 1) begin
+            packet_rx_end_cycle[id] = cycle;
           end
           rx_words[s]++;
           last_activity = cycle;
@@ -2155,6 +2171,7 @@ module xbar_tb;
     longint words_before;
     logic [31:0] interval;
     int stale;
+    longint opening [2];
 
     // power-on reset at its minimum length, both together
     #1;
@@ -2320,6 +2337,29 @@ module xbar_tb;
       end
       drain(3000, "after a minimum reset");
       check_counters("after a minimum reset");
+    end
+
+    // scan_mode hands rst_n straight to the flops, so the lanes open two edges sooner than through the synchronizer
+    for (int mode = 0; mode < 2; mode++) begin
+      @(negedge clk);
+      scan_mode = mode[0];
+      rst_n = 1'b0;
+      #(RESET_NS);
+      @(negedge clk);
+      #1.0;
+      rst_n = 1'b1;
+      wait_init_done(mode == 1 ? "core reset in scan mode" : "core reset before scan mode");
+      opening[mode] = rx_ready_since - reset_release_cycle;
+      scan_mode = 1'b0;
+      default_routes();
+      mixed_traffic(80);
+      wait_cycles(300);
+      drain(3000, "after a core reset in scan mode");
+      check_counters("after a core reset in scan mode");
+    end
+    note($sformatf("rx_ready rises %0d cycles after a core reset, %0d in scan mode", opening[0], opening[1]));
+    if (opening[0] - opening[1] != 2) begin
+      complain($sformatf("rx_ready rises %0d cycles after a core reset and %0d in scan mode, expected two fewer", opening[0], opening[1]));
     end
   endtask
 
@@ -2690,6 +2730,124 @@ module xbar_tb;
     check_counters("after the credit cases");
   endtask
 
+  // one attempt from a fresh reset. SCRUB_INTERVAL 0 holds the visit pointer at entry 0 of pair 0, and an
+  // ingress write to pair 0 in every cycle holds it there after the interval is set to 1, so the scrubber
+  // reads the corrupted entry a fixed number of cycles after the last word of the stream.
+  task automatic collision_attempt(int release_after, int bit_a, output int outcome);
+    int fill;
+    int corrupted;
+    int stream;
+    int corrected;
+    logic [31:0] scrubbed;
+    longint written;
+    longint last_word;
+    string what;
+    what = $sformatf("scrub collision, output 0 released %0d cycles after the stream", release_after);
+    bring_up(1'b0);
+    apb_write_word(REG_SCRUB_INTERVAL, 0);
+    apb_write_word(route_address(0), 32'h10 | 32'b0001);
+    apb_write_word(route_address(1), 32'h10 | 32'b0010);
+
+    // fill, then the corrupted word at entry COLLISION_FILL of queue 0 of input 0
+    stall[0] = 1'b1;
+    fill = send_packet(0, 0, COLLISION_FILL);
+    wait_lane_idle(0, 20);
+    inject(KIND_VOQ, 0, 0, 0, bit_a, 0, 1'b0);
+    corrupted = send_packet(0, 0, 4);
+    wait_fired(200, what);
+
+    // a gapless stream into queue 1 while the interval is set
+    stream = send_packet(0, 1, COLLISION_STREAM);
+    while (packet_rx_cycle[stream] < 0) begin
+      @(posedge clk);
+    end
+    apb_write_word(REG_SCRUB_INTERVAL, 1);
+    written = cycle;
+    while (packet_rx_end_cycle[stream] < 0) begin
+      @(posedge clk);
+    end
+    last_word = packet_rx_end_cycle[stream];
+    if (last_word - packet_rx_cycle[stream] != COLLISION_STREAM - 1 || last_word <= written) begin
+      complain($sformatf("%s: the stream of %0d words ran from cycle %0d to %0d, with SCRUB_INTERVAL written at %0d",
+                         what, COLLISION_STREAM, packet_rx_cycle[stream], last_word, written));
+    end
+
+    // release, then the counters after the write-back and before the next visit
+    wait_until(last_word + release_after);
+    stall[0] = 1'b0;
+    wait_packet(fill, 300, what);
+    wait_packet(corrupted, 300, what);
+    wait_packet(stream, 300, what);
+    wait_until(last_word + 4 * COLLISION_FILL + 40);
+    read_counter(0, CNT_CORRECTED, corrected);
+    apb_read_word(REG_SCRUB_CORRECTED, scrubbed);
+    if (corrected == 1 && scrubbed == 1) begin
+      outcome = COLLISION_READ_FIRST;
+    end else if (corrected == 1 && scrubbed == 0) begin
+      outcome = COLLISION_DROPPED;
+    end else if (corrected == 0 && scrubbed == 1) begin
+      outcome = COLLISION_WRITTEN;
+    end else begin
+      outcome = -1;
+      complain($sformatf("%s: CORRECTED of slice 0 reads %0d and SCRUB_CORRECTED %0d for one single error",
+                         what, corrected, scrubbed));
+    end
+    expected_count[0][CNT_CORRECTED] = corrected;
+    expected_scrub[0] = int'(scrubbed);
+
+    // a dropped write-back leaves the error in the free entry, which the next visit writes back
+    if (outcome == COLLISION_DROPPED) begin
+      written = cycle;
+      while (scrubbed == 0 && cycle - written < SCRUB_SWEEP + 64) begin
+        apb_read_word(REG_SCRUB_CORRECTED, scrubbed);
+      end
+      if (scrubbed != 1) begin
+        complain($sformatf("%s: SCRUB_CORRECTED reads %0d a sweep after the write-back was dropped, expected 1", what, scrubbed));
+      end
+      expected_scrub[0] = int'(scrubbed);
+    end
+    drain(500, what);
+    check_counters(what);
+  endtask
+
+  // a scrubber write-back and a scheduler read of its entry in one cycle
+  task automatic test_scrub_collision();
+    int outcome [COLLISION_SPAN];
+    int first_dropped;
+    int last_dropped;
+    string pattern;
+    first_dropped = -1;
+    last_dropped = -1;
+    pattern = "";
+    for (int k = 0; k < COLLISION_SPAN; k++) begin
+      collision_attempt(COLLISION_FIRST + k, (5 * k) % 43, outcome[k]);
+      pattern = {pattern, (outcome[k] < 0) ? "?" : $sformatf("%0d", outcome[k])};
+      if (outcome[k] == COLLISION_DROPPED) begin
+        if (first_dropped < 0) begin
+          first_dropped = k;
+        end
+        last_dropped = k;
+      end
+      if (k > 0 && outcome[k] < outcome[k - 1]) begin
+        complain($sformatf("scrub collision: the release %0d cycles after the stream gave outcome %0d after %0d",
+                           COLLISION_FIRST + k, outcome[k], outcome[k - 1]));
+      end
+    end
+    note($sformatf("scrub collision outcomes by release offset from %0d: %s (0 read first, 1 write-back dropped, 2 written back)",
+                   COLLISION_FIRST, pattern));
+
+    // the read moves one cycle per attempt, so the write-back cycle is the last dropped attempt
+    if (outcome[0] != COLLISION_READ_FIRST || outcome[COLLISION_SPAN - 1] != COLLISION_WRITTEN) begin
+      complain($sformatf("scrub collision: the sweep %s does not bracket the scrub read and the write-back", pattern));
+    end else if (last_dropped - first_dropped + 1 < 3 || last_dropped - first_dropped + 1 > 4) begin
+      complain($sformatf("scrub collision: %0d releases dropped the write-back, expected 3 or 4, from the scrub read to the write-back",
+                         last_dropped - first_dropped + 1));
+    end else begin
+      note($sformatf("scrub collision: the read met the write-back with the release %0d cycles after the stream",
+                     COLLISION_FIRST + last_dropped));
+    end
+  endtask
+
   // one process per test, so that each test compiles as a function of its own
   int test_running = -1;
   bit test_done = 1'b0;
@@ -2760,6 +2918,12 @@ module xbar_tb;
     test_done = 1'b1;
   end
 
+  initial begin
+    wait (test_running == 11);
+    test_scrub_collision();
+    test_done = 1'b1;
+  end
+
   // watchdog
   initial begin
     #8_000_000.0;
@@ -2789,6 +2953,7 @@ module xbar_tb;
       "starvation": test_running = 8;
       "sleep": test_running = 9;
       "credits": test_running = 10;
+      "scrub_collision": test_running = 11;
       default: complain({"unknown test ", test_name});
     endcase
     if (test_running >= 0) begin
