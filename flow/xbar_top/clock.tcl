@@ -1,0 +1,248 @@
+set ::db [ord::get_db]
+set ::block [ord::get_db_block]
+set db $::db
+set block $::block
+set ::dbu [$block getDbUnitsPerMicron]
+set dbu $::dbu
+
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+# one stage more in front of an instance's input, placed beside it
+proc clock_stage {inst master} {
+    set stage [insert_buffer -buffer_cell sky130_fd_sc_hd__$master -load_pins [get_pins [$inst getName]/A] \
+        -buffer_name clock_stage -net_name clock_stage_net]
+    set stage [$::block findInst [get_full_name $stage]]
+    lassign [$inst getLocation] x y
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    return $stage
+}
+
+# the clock pins that clock_split.tcl left unconnected
+set set_aside {}
+set gates {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+        lappend set_aside [$inst findITerm clk0] [$inst findITerm clk1]
+    } elseif {$master eq "xbar_slice"} {
+        lappend set_aside [$inst findITerm clk]
+    } elseif {[string match *__sdlclkp* $master] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+        lappend gates [$inst findITerm CLK]
+    }
+}
+foreach iterm $set_aside {
+    if {[$iterm getNet] ne "NULL"} {
+        utl::error FLW 936 "clock: [[$iterm getInst] getName] is still on a clock net"
+    }
+}
+
+# port
+# The tree builder puts its root in the middle of the die. A strong buffer at
+# the port takes the port's load, and a second one drives the long wire to
+# the tree's root, with the registers' delay stages in front of it.
+proc clock_buffer {name input output x y} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    return $buffer
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+lassign [[[$block findBTerm clk] getBBox] ll] port_x port_y
+set port_x [expr {$port_x + 5 * $dbu}]
+set tree [clock_net clock_tree]
+foreach iterm [[$block findNet clk] getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $tree
+    }
+}
+set port_net [clock_net clock_root]
+clock_buffer clock_root [$block findNet clk] $port_net $port_x $port_y
+set port_buffer [clock_buffer clock_port $port_net $tree $port_x $port_y]
+
+# gates
+# Each clock gate takes the net that drives one of its nearest leaf buffers,
+# so that the gate's delay stands in for the leaf buffer's. No such net takes
+# more than six gates, to keep its slew.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend leaves [list [[$inst findITerm A] getNet] $x $y]
+    }
+}
+if {[llength $leaves] == 0} {
+    utl::error FLW 934 "clock: the tree has no leaf buffers"
+}
+set taken {}
+foreach iterm $gates {
+    lassign [[$iterm getInst] getLocation] gate_x gate_y
+    set ranked [lsort -real -index 1 [lmap leaf $leaves {
+        lassign $leaf net x y
+        list $net [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    }]]
+    foreach candidate $ranked {
+        set net [lindex $candidate 0]
+        if {![dict exists $taken $net] || [dict get $taken $net] < 6} {
+            dict incr taken $net
+            $iterm connect $net
+            break
+        }
+    }
+}
+
+# feeds
+# Each macro or slice pin that was set aside gets a line of its own from the
+# clock port: east along the middle channel, then north or south through the
+# nearest channel between macro columns, then along the gap to the pin, with
+# a buffer at the port, a repeater every 1500 um and a buffer at the pin.
+# At the slow corner a clkbuf_16 takes about 0.3 ns whatever it drives
+# here, while 1500 um of wire adds under 0.05 ns, so few stages are fastest.
+set spacing [expr {1500 * $dbu}]
+set die [$block getDieArea]
+set spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+        lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+}
+set columns {}
+set free_from [$die xMin]
+foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$low > $free_from} {
+        lappend columns [expr {($free_from + $low) / 2}]
+    }
+    set free_from [expr {max($free_from, $high)}]
+}
+lappend columns [expr {($free_from + [$die xMax]) / 2}]
+
+set sinks {}
+foreach iterm $set_aside {
+    set inst [$iterm getInst]
+    set group [expr {[[$inst getMaster] getName] eq "xbar_slice" ? "slices" : "queues"}]
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    set name clock_[string map {/ _ . _} $pin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set column [lindex [lsort -integer -index 1 [lmap x $columns {list $x [expr {abs($x - $pin_x)}]}]] 0 0]
+    set corners [list $port_x $port_y $column $port_y $column $pin_y $pin_x $pin_y]
+
+    set input [clock_net ${name}_0]
+    clock_buffer ${name}_0 $port_net $input $port_x $port_y
+    set count 0
+    set travelled 0
+    for {set leg 0} {$leg < 3} {incr leg} {
+        lassign [lrange $corners [expr {2 * $leg}] [expr {2 * $leg + 3}]] x0 y0 x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        while {$travelled + $spacing < $length} {
+            set travelled [expr {$travelled + $spacing}]
+            set share [expr {double($travelled) / $length}]
+            set output [clock_net ${name}_[incr count]]
+            clock_buffer ${name}_$count $input $output [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]
+            set input $output
+        }
+        set travelled [expr {$travelled - $length}]
+    }
+    set output [clock_net $name]
+    set buffer [clock_buffer $name $input $output $pin_x $pin_y]
+    $iterm connect $output
+    lappend sinks [list $group $pin $buffer]
+}
+global_connect
+detailed_placement
+
+# balance
+# The top's registers, each queue macro pin and each slice's registers (its
+# pin plus the insertion that its timing view gives) should arrive together.
+# Whatever arrives early gets one delay stage more in each round: in front of
+# its pin's buffer, or for the registers in front of the tree's root.
+set view [open $::env(SLICE_SLOW_LIB)]
+set text [read $view]
+close $view
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> earliest]
+    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> latest]} {
+    utl::error FLW 935 "clock: no clock tree path in $::env(SLICE_SLOW_LIB)"
+}
+set slice_insertion [expr {($earliest + $latest) / 2}]
+
+proc register_arrival {} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk] -edge_triggered] -filter "direction == input"] {
+        if {[get_property $pin is_clock]} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+set stage_delay {clkdlybuf4s50_2 0.85 clkbuf_2 0.18}
+set tolerance 0.08
+for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [dict create registers [register_arrival]]
+    foreach sink $sinks {
+        lassign $sink group pin buffer
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        if {$group eq "slices"} {
+            set arrival [expr {$arrival + $slice_insertion}]
+        }
+        dict set arrivals $buffer $arrival
+    }
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set added 0
+    dict for {key arrival} $arrivals {
+        set gap [expr {$target - $arrival}]
+        set cell ""
+        foreach {master delay} $stage_delay {
+            if {$gap > $delay + $tolerance / 2} {
+                set cell $master
+                break
+            }
+        }
+        if {$cell eq ""} {
+            continue
+        }
+        if {$key eq "registers"} {
+            clock_stage $port_buffer $cell
+        } else {
+            clock_stage $key $cell
+        }
+        incr added
+    }
+    utl::info FLW 931 [format "clock: round %d, target %.3f ns, registers %.3f ns, %d stages added" \
+        $round $target [dict get $arrivals registers] $added]
+    if {$added == 0} {
+        break
+    }
+    global_connect
+    detailed_placement
+}
+
+# the arrivals that the repair below starts from
+foreach sink $sinks {
+    lassign $sink group pin
+    utl::info FLW 932 [format "clock: %-40s %.3f ns" $pin [get_property [get_pins $pin] arrival_max_rise]]
+}
+utl::info FLW 933 [format "clock: top registers %.3f ns, slice insertion %.3f ns" [register_arrival] $slice_insertion]
+
+# The constraints are read again, since port delays count from the mean
+# arrival, and then setup and hold are repaired.
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
