@@ -238,6 +238,7 @@ test:
 
 # the project's own sign-off scripts
 include mk/simchecks.mk
+include mk/stachecks.mk
 
 # protocol models
 ifneq ($(wildcard model/model.mk),)

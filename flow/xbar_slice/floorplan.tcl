@@ -116,7 +116,7 @@ spread $control $south 990.0 1370.0 met2
 
 # lane: receive nearer the ingress, transmit nearer the crosspoints
 spread [concat [bus rx_data 36] rx_valid rx_ready] $north 400.0 750.0 met2
-spread [concat [bus tx_data 36] tx_valid tx_ready] $north 850.0 1200.0 met2
+spread [concat [bus tx_data 36] tx_valid tx_ready] $north 1000.0 1350.0 met2
 
 # blockages
 # A soft blockage under the overhang's pin rows keeps the placer's cells a
@@ -125,3 +125,4 @@ set band [odb::dbBlockage_create $block \
     [expr {int($pair_width * $dbu)}] 0 \
     [expr {int($die_width * $dbu)}] [expr {int(($margin + 10.0) * $dbu)}]]
 $band setSoft
+
