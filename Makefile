@@ -233,12 +233,39 @@ ci-flow: $(SLICE)/3_3_place_gp.odb
 .PHONY: test
 test:
 	python3 -m pytest -q model/test_model.py
-	signoff run signoff/xbar_slice.toml --only lock,design,bench,mutants --out build/signoff/xbar_slice.test
-	signoff run signoff/xbar_top.toml --only lock,design,bench,mutants --out build/signoff/xbar_top.test
+	signoff run signoff/xbar_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/xbar_slice.test
+	signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/xbar_top.test
+
+# hand-off views of the slice: layout, abstract, timing by corner,
+# netlist, parasitics and constraints
+HANDOFF := build/handoff/xbar_slice
+.PHONY: handoff
+handoff: $(SLICE)/6_final.gds $(SLICE_VIEWS)/xbar_slice.lef
+	@mkdir -p $(HANDOFF)
+	cp $(SLICE)/6_final.gds $(HANDOFF)/xbar_slice.gds
+	cp $(SLICE)/6_final.v $(HANDOFF)/xbar_slice.v
+	cp $(SLICE)/6_final.spef $(HANDOFF)/xbar_slice.spef
+	cp $(SLICE_VIEWS)/xbar_slice.lef $(SLICE_VIEWS)/xbar_slice_slow.lib $(SLICE_VIEWS)/xbar_slice_typical.lib \
+		$(SLICE_VIEWS)/xbar_slice_fast.lib $(HANDOFF)
+	cp constraints/xbar_slice_func.sdc constraints/xbar_slice_shift.sdc $(HANDOFF)
+
+# Full sign-off: both levels to GDS, the command on each, then the project's
+# own checks. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: $(SLICE)/6_final.gds $(SLICE_VIEWS)/xbar_slice.lef $(TOP)/6_final.gds handoff
+	@failed=""; \
+	for step in "signoff run signoff/xbar_slice.toml" "signoff run signoff/xbar_top.toml" \
+		"$(MAKE) --no-print-directory floorplan-check" "$(MAKE) --no-print-directory simchecks" \
+		"$(MAKE) --no-print-directory stachecks" "$(MAKE) --no-print-directory idle-power"; do \
+		echo "== $$step"; \
+		$$step || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "failed:$$failed"; exit 1; fi
 
 # the project's own sign-off scripts
 include mk/simchecks.mk
 include mk/stachecks.mk
+include mk/power.mk
 
 # protocol models
 ifneq ($(wildcard model/model.mk),)
