@@ -640,6 +640,37 @@ top's stations and registers. The top tree delivers each slice's clock pin
 early by the slice's insertion, so slice flops, top flops and macro pins
 arrive together.
 
+Inside a slice the tree builder runs from the clock pin through the root
+gate, the gated tree and the storage gates to the crosspoint entries, and
+balances the free-running branch (rx register, activity detector, injection
+settings) to the same arrival. The slice's timing views carry its insertion
+as their clock tree path, and its SDC states the arrival at its clock pin at
+each corner (``SIGNOFF_ROLE``).
+
+At the top the tree builder sees the top's registers alone. The queue macros'
+clock pins, the slices' clock pins and the 290 clock gates of the route table
+and the error counters are taken off the clock net before the tree is built
+(``flow/xbar_top/clock_split.tcl``), because the builder otherwise put them on
+a separate macro tree and padded everything with chains of delay buffers, up
+to 10 ns of insertion. After the tree, ``flow/xbar_top/clock.tcl``:
+
+* puts a buffer at the clock port, which drives the long wire to the tree's
+  root in the middle of the die;
+* hangs each clock gate on the net that drives one of its nearest leaf
+  buffers, six gates at most on each, so that the gate's delay stands in for
+  the leaf buffer's;
+* gives each macro and slice clock pin a line of its own from the port: east
+  along the middle channel, through the nearest channel between macro columns
+  and along the gap to the pin, with a repeater every 1,500 um and a buffer
+  at the pin;
+* adds delay stages (``clkdlybuf4s50_2``, then ``clkbuf_2`` for the rest) in
+  front of whatever arrives early, the registers' tree at its root, until the
+  mean of the top's registers, each macro pin and each slice's registers (pin
+  arrival plus the view's mean insertion) lie within 0.08 ns of the latest.
+
+The balance is measured at the slow corner. The fast corner and the skew over
+the whole domain are measured flat by ``make clock-report``.
+
 Each slice has a root clock gate, ``xbar_clock_gate`` around
 ``sky130_fd_sc_hd__sdlclkp_4``, right after its clock pin. Its test enable is
 ``scan_en`` or ``scan_mode``. The rx register and the activity detector sit
@@ -660,6 +691,48 @@ per slice. ``presetn`` is synchronized into ``pclk``. ``rst_n`` is also
 synchronized into ``pclk`` so that the APB side sees the core in reset. In
 ``scan_mode`` every reset synchronizer is bypassed, and the reset ports drive
 the flops directly.
+
+Scan
+----
+
+Every flop is a scan flop. The flow replaces each flop by its scan twin after
+the floorplan (``flow/common/scan_replace.tcl``) and stitches the chains by
+location after global placement (``flow/common/scan_stitch.tcl``). A chain
+takes an equal share of its clock domain's flops in order of x and runs
+through them column by column, 20 um wide, up one column and down the next,
+starting at the column nearest its scan input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - clock
+     - flops
+   * - ``scan_in[k]`` to ``scan_out[k]``, k = 0 to 3, west to east
+     - slice
+     - ``clk``
+     - 812, 812, 812, 810
+   * - ``scan_in[4i+k]`` to ``scan_out[4i+k]``
+     - top, through slice i
+     - ``clk``
+     - as the slice
+   * - ``scan_in[16]``, ``scan_in[17]``, west and east
+     - top
+     - ``clk``
+     - 1,310 and 1,309
+   * - ``scan_in[18]``
+     - top
+     - ``pclk``
+     - 85
+
+No chain mixes clocks, and none ends on a synchronizer's first stage: where
+the order would end a chain on one, the last two flops change places. In
+``scan_mode`` the clock gates are open and the reset synchronizers bypassed,
+and ``scan_en`` selects the scan inputs. Each chain shifts on its own
+domain's clock at 50 ns. ``make scan-flush`` shifts a pattern through every
+chain of the final netlists, and the floorplan check follows each chain from
+its output to its input.
 
 APB handshake
 -------------
