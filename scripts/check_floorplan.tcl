@@ -57,7 +57,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# utilization: 50% at the start, with room for the repair that placement adds
+# utilization: 40% at the start for the slice (the specification's 50% does
+# not route, see signoff/pending), with room for the repair that placement adds
 set cell_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
@@ -70,7 +71,7 @@ foreach inst $blocks {
 }
 set utilization [expr {100 * $cell_area / ($core_area - $block_area)}]
 if {$level eq "xbar_slice"} {
-    expect [expr {$utilization > 40 && $utilization < 62}] [format "utilization %.1f%% (50%% at the start, with the repair)" $utilization]
+    expect [expr {$utilization > 36 && $utilization < 52}] [format "utilization %.1f%% (40%% at the start, with the repair)" $utilization]
 } else {
     expect [expr {$utilization < 60}] [format "utilization %.1f%% of the core beside the macros" $utilization]
 }

@@ -4,8 +4,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # outline
 # The slice spans its queue macro pair (two 683.1 um macros and a 35 um
-# channel) and overhangs the spine by 150 um. Its height gives 50% starting
-# utilization, with every flop counted at the area of its scan twin.
+# channel) and overhangs the spine by 150 um. Its height gives 40% starting
+# utilization, with every flop counted at the area of its scan twin. At the
+# specification's 50% the slice is seven times wider than tall, and the
+# east-west wiring overflowed met1 and met3 in global routing, or shorted
+# on met1 in detailed routing when they kept no reserve.
 set pair_width [expr {2 * 683.1 + 35.0}]
 set overhang 150.0
 set die_width [expr {$pair_width + $overhang}]
@@ -19,7 +22,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
 }
 set core_width [expr {$die_width - 2 * $margin}]
-set rows [expr {int(ceil($cell_area / 0.50 / $core_width / $row_height))}]
+set starting_utilization 0.40
+set rows [expr {int(ceil($cell_area / $starting_utilization / $core_width / $row_height))}]
 set die_height [expr {$rows * $row_height + 2 * $margin}]
 utl::info FLW 910 [format "slice: %.0f um2 of cells in %.1f x %.1f um" $cell_area $die_width $die_height]
 
