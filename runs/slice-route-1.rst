@@ -1,0 +1,64 @@
+Slice routing: the east-west wiring sets the slice's height
+===========================================================
+
+Runs: ``make gds-slice`` from commit ``107ef55`` on, with the slice's clock
+tree and timing repair of ``flow/xbar_slice/clock.tcl``, and trial global
+routes of its ``4_cts.odb`` in a session of their own (``global_route
+-congestion_iterations 2 -allow_congestion``, layer reserves as given).
+Overflow and usage are the global router's final congestion report.
+
+At 50% starting utilization the slice is 1,551.2 um wide and 214.0 um high,
+seven times wider than tall. Its buses run east to west: read data from the
+two macros, the outgoing word bus and the credits between the scheduler and
+the spine, the route and control pins towards the spine, and the
+crosspoints' own storage and selection. At the middle of the slice 683 nets
+crossed a vertical cut, and the horizontal layers, met1 and met3, carried
+almost all of the demand::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1             65693         58798           89.50%             5 /  0 / 998
+    met2             73769         36415           49.36%             1 /  1 / 3
+    met3             53280         44735           83.96%             6 /  1 / 1021
+    met4             34050          8035           23.60%             0 /  5 / 75
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - starting utilization
+     - reserve met1, met2, met3, met4
+     - global route
+     - detailed route
+   * - kit's reserve
+     - 50%
+     - 0.2, 0.2, 0.2, 0.2
+     - 2,097 overflow after two passes (met1 89%, met3 84%)
+     - not started
+   * - lower reserve on the horizontal layers
+     - 50%
+     - 0.1, 0.2, 0.05, 0.2
+     - 156 after two passes; the full run swung between 570 and 1,400 over 30
+       passes without settling, the hot spot moving with the transmit pins
+     - not started
+   * - no reserve on the horizontal layers
+     - 50%
+     - 0.0, 0.2, 0.0, 0.2
+     - no overflow (met1 74%, met3 69%)
+     - 46,216 violations after the first pass, 27,426 of them met1 shorts;
+       stopped
+   * - taller slice
+     - 40%
+     - 0.3, 0.2, 0.1, 0.2
+     - no overflow (met1 73%, met3 62%, met4 7%)
+     - see the table in ``runs/README.rst``
+
+A trial at 36% used 56% of met1 and 49% of met3. The fence that was tried to
+keep the output column in the east half failed in global placement
+(``GPL-0301``, the placer counts a region as closed to every other cell), and
+moving the transmit pins east only moved the hot spot.
+
+Met1 also carries each cell's pin access, so a global route that fills it
+does not survive detailed routing. The slice is therefore sized for 40%
+starting utilization (265.7 um high) and the horizontal layers keep 0.3 and
+0.1 in reserve. The miss against the specification's 50% is listed in
+``signoff/pending``; the top's die grows by 2 x 51.7 um.
