@@ -97,8 +97,11 @@ until its test or run passes.
      - ``xbar_qmem`` defers a write-back whose address equals the port 1
        read address, and cancels one whose entry was read or written since
        the scrub read.
-     - testbench: a write-back forced onto a read of the same entry
-     - open: the scrubber holds back and drops such a write-back, but no bench run has yet forced the collision
+     - testbench run ``test=scrub_collision``: the release of the reading
+       queue is swept over 12 cycles, one of which puts the read in the
+       write-back's cycle; outcomes in order, the dropped write-back seen on
+       the next sweep
+     - fixed
    * - R7
      - Marking a crosspoint failed does not move the traffic already queued
        for it. A packet half received towards the crosspoint fills VOQ
