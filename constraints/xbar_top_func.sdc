@@ -66,6 +66,11 @@ set_output_delay {*}$apb_outside -max 4.8 [get_ports {scan_out[18]}]
 if {[info exists ::env(SCAN_PINS_FREE)]} {
     set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
     set_input_delay {*}$core_outside -max 4.8 [get_ports scan_en]
+
+    # The flow times the shift enable only so that shift paths get hold
+    # repair. Its setup belongs to the shift mode at 50 ns, and functional
+    # sign-off holds it low.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # The resets are asserted asynchronously and released through xbar_reset_sync
