@@ -112,7 +112,7 @@ expect [expr {$loose == 0}] "every supply pin connected ($loose are not)"
 
 # the port behind a net, through buffers (pins A and X and four supplies)
 proc source_port {net} {
-    for {set depth 0} {$depth < 20} {incr depth} {
+    for {set depth 0} {$depth < 60} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }

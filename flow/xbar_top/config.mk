@@ -29,8 +29,8 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12121
 
-# floorplan: the outline, partitions, macros, pins and blockages are set by
-# floorplan.tcl, which replaces this first estimate
+# floorplan: the outline, partitions, macros, pins, channels and fences are
+# set by floorplan.tcl, which replaces this first estimate
 export CORE_UTILIZATION = 5
 export FOOTPRINT_TCL = flow/xbar_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_replace.tcl
@@ -41,11 +41,25 @@ export MAX_ROUTING_LAYER = met5
 
 # placement, with setup.tcl around each step
 export PLACE_DENSITY = 0.60
+# The lane ports drive slice pins 20 um away, and a port buffer would stand
+# in a lane strip, which the floorplan keeps clear.
+export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = flow/xbar_top/setup.tcl
 export POST_GLOBAL_PLACE_TCL = flow/xbar_top/scan.tcl
 export PRE_RESIZE_TCL = flow/xbar_top/setup.tcl
 export POST_RESIZE_TCL = flow/common/repair_setup.tcl
 export PRE_DETAIL_PLACE_TCL = flow/xbar_top/setup.tcl
 export POST_DETAIL_PLACE_TCL = flow/xbar_top/setup.tcl
-export PRE_CTS_TCL = flow/xbar_top/setup.tcl
-export PRE_GLOBAL_ROUTE_TCL = flow/xbar_top/setup.tcl
+
+# clock tree: the registers' tree first, then the macro and slice pins fed
+# and balanced by clock.tcl, then timing repair against the propagated clock
+export PRE_CTS_TCL = flow/xbar_top/clock_split.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/xbar_top/clock.tcl
+export LEVEL_SDC = constraints/xbar_top_func.sdc
+export SLICE_SLOW_LIB = $(SLICE_VIEWS)/xbar_slice_slow.lib
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = flow/xbar_top/route.tcl

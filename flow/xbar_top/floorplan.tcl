@@ -66,7 +66,9 @@ foreach macro $macros {
 # macros, with a channel as wide between them, and the slice overhangs the
 # spine between the pairs. The middle channel between the macro rows holds
 # the memory muxes, the scrubber and the apb slave. Gaps are planned at 34 um
-# because place_macro snaps each instance to the site and track grid.
+# because place_macro snaps each instance to the site and track grid. The
+# middle channel also holds the route table (see fences below). At 100 and
+# 140 um it had no room for the table, and its wires overflowed.
 set slice_master [[lindex $slices 0] getMaster]
 set macro_master [[lindex $macros 0] getMaster]
 set slice_width [microns [$slice_master getWidth]]
@@ -76,7 +78,7 @@ set macro_height [microns [$macro_master getHeight]]
 set gap 34.0
 set side 35.0
 set lane_edge 20.0
-set middle 100.0
+set middle 320.0
 
 set die_width [expr {2 * $side + 2 * $slice_width + $gap}]
 set die_height [expr {2 * $lane_edge + 2 * ($slice_height + $gap + $macro_height) + $middle}]
@@ -191,24 +193,84 @@ dict for {index spot} $slice_place {
     spread $chains west $low [expr {$low + $slice_height / 2 - 20.0}] met3
 }
 
-# blockages
-# The channels beside the macros carry wires between the slices and the
-# middle channel. Soft blockages keep the top's logic in the spine and the
-# middle channel, so that the channel mouths do not fill with cells.
+# lane strips
+# The lane strips hold no rows. No cell stands there, since the lane ports
+# drive the slices' pins directly, and their rails would need met5 straps
+# of their own, which the power grid could only add across the ends of its
+# met4 straps.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box yMax]] <= $south_row || [microns [$box yMin]] >= $north_row + $slice_height} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# channels kept clear
+# Global placement keeps the top's cells out of the narrow channels: the
+# margins and the gaps beside the macros and between the slices of a row.
+# Those channels carry the wires between the slices, the macros and the
+# middle channel. Each is a region that holds no group, which the placer
+# keeps clear while the legalizer may still put repair buffers there, as
+# with a soft blockage. The placer counts every blockage against a fence's
+# free area, so blockages would leave the fences below no room.
 proc keep_clear {x1 y1 x2 y2} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set blockage [odb::dbBlockage_create [ord::get_db_block] \
-        [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}] [expr {int($x2 * $dbu)}] [expr {int($y2 * $dbu)}]]
-    $blockage setSoft
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block channel_[llength [$block getRegions]]]
+    odb::dbBox_create $region [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}] [expr {int($x2 * $dbu)}] [expr {int($y2 * $dbu)}]
+}
+foreach {low high} [list 0 $middle_low $middle_high $die_height] {
+    keep_clear 0 $low $side $high
+    keep_clear [expr {$die_width - $side}] $low $die_width $high
+}
+foreach y [list $north_row $south_row] {
+    keep_clear [expr {$side + $slice_width}] $y $east_column [expr {$y + $slice_height}]
 }
 foreach y [list $north_macros $south_macros] {
     keep_clear [expr {$west_pair + $macro_width}] $y [expr {$west_pair + $macro_width + $gap}] [expr {$y + $macro_height}]
     keep_clear [expr {$east_pair + $macro_width}] $y [expr {$east_pair + $macro_width + $gap}] [expr {$y + $macro_height}]
-    keep_clear 0 $y $side [expr {$y + $macro_height}]
-    keep_clear [expr {$die_width - $side}] $y $die_width [expr {$y + $macro_height}]
 }
 set spine_west [expr {$west_pair + 2 * $macro_width + $gap}]
 foreach {low high} [list [expr {$north_macros + $macro_height}] $north_row [expr {$south_row + $slice_height}] $south_macros] {
     keep_clear 0 $low $spine_west $high
     keep_clear $east_pair $low $die_width $high
 }
+
+# fences
+# The route table is fenced into the middle channel, centred on the spine,
+# where its lookups meet the four stations and the registers. Its 15,000
+# cells are the densest wiring at the top and need a compact block. Left
+# free, the table spread along the middle channel. Fenced into the spine
+# alone, its wires needed more vertical tracks than the spine has, and in a
+# cross along the spine and the channel they overflowed both. The fence has
+# 2.2 times the table's synthesized cell area, so that the table fills about
+# half of it once its flops are scan flops. setup.tcl tops up its group
+# ahead of global placement and removes it after.
+set row [lindex [$block getRows] 0]
+set site_width [microns [[$row getSite] getWidth]]
+set core [$block getCoreArea]
+set table_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match u_route_table/* [$inst getName]]} {
+        set master [$inst getMaster]
+        set table_area [expr {$table_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+proc snap {value origin step} {
+    return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+set table_width [expr {2.2 * $table_area / ($middle_high - $middle_low)}]
+set spine_centre [expr {($spine_west + $east_pair) / 2}]
+set table_west [snap [expr {$spine_centre - $table_width / 2}] [microns [$core xMin]] $site_width]
+set table_east [snap [expr {$spine_centre + $table_width / 2}] [microns [$core xMin]] $site_width]
+set region [odb::dbRegion_create $block u_route_table]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {int($table_west * $dbu)}] [expr {int($middle_low * $dbu)}] \
+    [expr {int($table_east * $dbu)}] [expr {int($middle_high * $dbu)}]
+set group [odb::dbGroup_create $region u_route_table]
+foreach inst [$block getInsts] {
+    if {[string match u_route_table/* [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+utl::info FLW 926 [format "route table fence %.1f to %.1f um, %.0f um2 of cells" $table_west $table_east $table_area]

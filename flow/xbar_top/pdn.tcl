@@ -7,19 +7,114 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on met1, met4 straps in the channels and met5 straps over everything.
-# The chip's ring feeds the met5 straps at the west and east edges.
+# The chip's ring feeds the met5 straps at the west and east edges. The met5
+# straps lie on rails, VSS and VDD in turn on every fifth rail. A met5 strap
+# across the end of a met4 strap covers too little of it for a via
+# (PDN-0110). The slices' and macros' own met4 supply shapes end a few
+# microns inside them, so the straps are shifted by whole rows to cross as
+# few of those ends of their own net as the floorplan allows.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set strap_spacing [expr {5 * $row_height}]
+
+# met4 supply ends inside the slices and macros, by height and supply
+set ends [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set bottom [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "met4"} {
+                    continue
+                }
+                foreach y [list [$box yMin] [$box yMax]] {
+                    set y [expr {$y / double($dbu)}]
+                    if {[$inst getOrient] in {MX R180}} {
+                        set y [expr {$height - $y}]
+                    }
+                    dict incr ends [format %.3f/%s [expr {$bottom + $y}] [$mterm getSigType]]
+                }
+            }
+        }
+    }
+}
+
+set best {}
+for {set shift 0} {$shift < 5} {incr shift} {
+    set offset [expr {$strap_spacing - $shift * $row_height}]
+    set crossed 0
+    dict for {key count} $ends {
+        lassign [split $key /] end type
+        set strap [expr {round(($end - $core_bottom - $offset) / $strap_spacing)}]
+        set centre [expr {$core_bottom + $offset + $strap * $strap_spacing}]
+        set strap_type [expr {$strap % 2 == 0 ? "GROUND" : "POWER"}]
+        if {abs($end - $centre) < 1.0 && $strap_type eq $type} {
+            incr crossed $count
+        }
+    }
+    if {$best eq "" || $crossed < [lindex $best 1]} {
+        set best [list $shift $crossed]
+    }
+}
+lassign $best shift crossed
+set offset [expr {$strap_spacing - $shift * $row_height}]
+utl::info FLW 928 [format "power grid: met5 straps from %.2f um above the core, %d met4 ends crossed" $offset $crossed]
+
 define_pdn_grid -name top -voltage_domains CORE -pins met5
 add_pdn_stripe -grid top -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid top -layer met4 -width 1.6 -pitch 54.28 -offset 13.57
-add_pdn_stripe -grid top -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
+add_pdn_stripe -grid top -layer met5 -width 1.6 -pitch [expr {2 * $strap_spacing}] -offset $offset -starts_with GROUND
 add_pdn_connect -grid top -layers {met1 met4}
 add_pdn_connect -grid top -layers {met4 met5}
 
 # The queue macros' met4 rings and the slices' met4 straps meet the met5
-# straps that cross them.
-define_pdn_grid -name queue_macros -voltage_domains CORE -macro \
-    -cells sky130_sram_2kbyte_1rw1r_32x512_8 -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-add_pdn_connect -grid queue_macros -layers {met4 met5}
-define_pdn_grid -name slices -voltage_domains CORE -macro \
-    -cells xbar_slice -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-add_pdn_connect -grid slices -layers {met4 met5}
+# straps that cross them. The top's met4 straps stop at each row's halo and
+# then run on to the nearest rail. A halo that ends inside a rail, or short
+# of a rail under a met5 strap, leaves too little of a strap's end for a
+# via. So each row of slices or macros has its own halo, which ends halfway
+# across a row whose outer rail carries no met5 strap. The halo is given in
+# the instance's own orientation.
+proc halo_end {edge outward} {
+    global row_height core_bottom shift
+    set row [expr {int(floor(($edge - $core_bottom) / $row_height))}]
+    while 1 {
+        set middle [expr {$core_bottom + ($row + 0.5) * $row_height}]
+        set outer_rail [expr {$outward > 0 ? $row + 1 : $row}]
+        if {($middle - $edge) * $outward >= 0.5 && ($outer_rail + $shift) % 5 != 0} {
+            return $middle
+        }
+        incr row $outward
+    }
+}
+
+foreach {name master orients} {
+    north_macros sky130_sram_2kbyte_1rw1r_32x512_8 {R0 MY}
+    south_macros sky130_sram_2kbyte_1rw1r_32x512_8 {MX R180}
+    north_slices xbar_slice {R0 MY}
+    south_slices xbar_slice {MX R180}
+} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [$inst getOrient] in $orients} {
+            set low [expr {[[$inst getBBox] yMin] / double($dbu)}]
+            set high [expr {[[$inst getBBox] yMax] / double($dbu)}]
+        }
+    }
+    set below [expr {$low - [halo_end $low -1]}]
+    set above [expr {[halo_end $high 1] - $high}]
+    if {"MX" in $orients} {
+        lassign [list $above $below] below above
+    }
+    define_pdn_grid -name $name -voltage_domains CORE -macro -cells $master -orient $orients \
+        -halo [list 2.0 $below 2.0 $above] -grid_over_boundary
+    add_pdn_connect -grid $name -layers {met4 met5}
+}
