@@ -2,7 +2,7 @@ Top floorplan and placement against global route overflow
 =========================================================
 
 Runs: the flow's stages from synthesis to global routing of ``xbar_top`` on
-the working tree (commit to be filled in), one stage sequence per floorplan,
+the working tree (commit 1647bf4), one stage sequence per floorplan,
 with slice views of 1551.2 x 214.0 um. Each floorplan was judged by a trial
 global route of its detailed placement (``global_route -allow_congestion``
 with the kit's 0.2 layer adjustment, 2, 10 or 30 rip-up rounds), by the
