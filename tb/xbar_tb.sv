@@ -377,6 +377,8 @@ module xbar_tb;
   longint      window_words [4];
   longint      last_activity = 0;
   bit          core_in_reset = 1'b1;
+  bit          power_up_done = 1'b0;
+  bit          judging = 1'b0;
   longint      reset_release_cycle = 0;
   bit          idle_watch = 1'b0;
 
@@ -591,83 +593,88 @@ module xbar_tb;
     if (window_on) begin
       window_cycles++;
     end
-    if (!rst_n) begin
-      if (!core_in_reset) begin
-        flush_for_reset();
-      end
-      core_in_reset = 1'b1;
-    end else if (core_in_reset) begin
-      core_in_reset = 1'b0;
-      reset_release_cycle = cycle;
+    if (power_up_done && !rst_n) begin
+      judging = 1'b1;
     end
-    if (!rst_n || rx_ready == '0) begin
-      rx_ready_since = -1;
-    end else if (rx_ready_since < 0) begin
-      rx_ready_since = cycle;
-    end
-
-    if (!rst_n || cycle < reset_release_cycle + INIT_CYCLES) begin
-      if (rx_ready != '0) begin
-        complain($sformatf("rx_ready %b high during core reset or memory initialization (%0d cycles after release)",
-                           rx_ready, cycle - reset_release_cycle));
-      end
-      if (tx_valid != '0) begin
-        complain($sformatf("tx_valid %b high during core reset or memory initialization", tx_valid));
-      end
-    end
-
-    if (rst_n) begin
-      for (int s = 0; s < 4; s++) begin
-        bit taken;
-        taken = rx_valid[s] && rx_ready[s];
-        if (taken) begin
-          int id;
-          int index;
-          id = lane_packet[s].pop_front();
-          index = lane_index[s].pop_front();
-          void'(lane_word[s].pop_front());
-          if (index == 0) begin
-            packet_rx_cycle[id] = cycle;
-          end
-          if (index == packet_length[id] - 1) begin
-            packet_rx_end_cycle[id] = cycle;
-          end
-          rx_words[s]++;
-          last_activity = cycle;
+    if (judging) begin
+      if (!rst_n) begin
+        if (!core_in_reset) begin
+          flush_for_reset();
         end
-        if (taken || !offer_valid[s]) begin
-          if (lane_word[s].size() == 0 && generate_on[s]) begin
-            generate_packet(s);
-          end
-          if (lane_word[s].size() > 0 && (generate_gap_pct[s] == 0 || random_below(100) >= generate_gap_pct[s])) begin
-            offer_valid[s] = 1'b1;
-            offer_word[s] = word_store[lane_word[s][0]];
-          end else begin
-            offer_valid[s] = 1'b0;
-          end
+        core_in_reset = 1'b1;
+      end else if (core_in_reset) begin
+        core_in_reset = 1'b0;
+        reset_release_cycle = cycle;
+      end
+      if (!rst_n || rx_ready == '0) begin
+        rx_ready_since = -1;
+      end else if (rx_ready_since < 0) begin
+        rx_ready_since = cycle;
+      end
+
+      if (!rst_n || cycle < reset_release_cycle + INIT_CYCLES) begin
+        if (rx_ready != '0) begin
+          complain($sformatf("rx_ready %b high during core reset or memory initialization (%0d cycles after release)",
+                             rx_ready, cycle - reset_release_cycle));
+        end
+        if (tx_valid != '0) begin
+          complain($sformatf("tx_valid %b high during core reset or memory initialization", tx_valid));
         end
       end
 
-      for (int j = 0; j < 4; j++) begin
-        if (hold_valid[j] && (!tx_valid[j] || tx_data[j] !== hold_data[j])) begin
-          complain($sformatf("tx%0d withdrew or changed a word before it was taken: %09h became %09h (valid %b)",
-                             j, hold_data[j], tx_data[j], tx_valid[j]));
-        end
-        if (tx_valid[j]) begin
-          last_activity = cycle;
-          if (idle_watch) begin
-            complain($sformatf("tx%0d valid during an idle window", j));
+      if (rst_n) begin
+        for (int s = 0; s < 4; s++) begin
+          bit taken;
+          taken = rx_valid[s] && rx_ready[s];
+          if (taken) begin
+            int id;
+            int index;
+            id = lane_packet[s].pop_front();
+            index = lane_index[s].pop_front();
+            void'(lane_word[s].pop_front());
+            if (index == 0) begin
+              packet_rx_cycle[id] = cycle;
+            end
+            if (index == packet_length[id] - 1) begin
+              packet_rx_end_cycle[id] = cycle;
+            end
+            rx_words[s]++;
+            last_activity = cycle;
+          end
+          if (taken || !offer_valid[s]) begin
+            if (lane_word[s].size() == 0 && generate_on[s]) begin
+              generate_packet(s);
+            end
+            if (lane_word[s].size() > 0 && (generate_gap_pct[s] == 0 || random_below(100) >= generate_gap_pct[s])) begin
+              offer_valid[s] = 1'b1;
+              offer_word[s] = word_store[lane_word[s][0]];
+            end else begin
+              offer_valid[s] = 1'b0;
+            end
           end
         end
-        if (tx_valid[j] && tx_ready[j]) begin
-          take_word(j, tx_data[j]);
-          tx_words[j]++;
-          if (window_on) begin
-            window_words[j]++;
+
+        for (int j = 0; j < 4; j++) begin
+          if (hold_valid[j] && (!tx_valid[j] || tx_data[j] !== hold_data[j])) begin
+            complain($sformatf("tx%0d withdrew or changed a word before it was taken: %09h became %09h (valid %b)",
+                               j, hold_data[j], tx_data[j], tx_valid[j]));
           end
+          if (tx_valid[j]) begin
+            last_activity = cycle;
+            if (idle_watch) begin
+              complain($sformatf("tx%0d valid during an idle window", j));
+            end
+          end
+          if (tx_valid[j] && tx_ready[j]) begin
+            take_word(j, tx_data[j]);
+            tx_words[j]++;
+            if (window_on) begin
+              window_words[j]++;
+            end
+          end
+          hold_valid[j] = tx_valid[j] && !tx_ready[j];
+          hold_data[j] = tx_data[j];
         end
-        hold_valid[j] = tx_valid[j] && !tx_ready[j];
-        hold_data[j] = tx_data[j];
       end
     end
     traffic_pending = !(lanes_empty() && outstanding() == 0);
@@ -690,7 +697,7 @@ module xbar_tb;
   end
 
   always @(posedge pclk) begin
-    if (!presetn && apb_ready) begin
+    if (power_up_done && !presetn && apb_ready) begin
       complain("apb_ready high while presetn is asserted");
     end
   end
@@ -2941,6 +2948,19 @@ module xbar_tb;
     for (int n = 0; n < 8; n++) begin
       void'(random_word());
     end
+
+    // power-up pulse, not judged. a simulator resets a flop only at a falling reset edge or a clock edge, and a
+    // synchronizer that starts low gives no edge, so flops behind a closed clock gate keep their random start.
+    // the release lets every synchronizer and the reset pipeline rise, so the test's own reset reaches them all
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #(RESET_NS);
+    power_up_done = 1'b1;
+
     case (test_name)
       "workload": test_running = 0;
       "backpressure": test_running = 1;
