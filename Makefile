@@ -86,6 +86,21 @@ $(SLICE)/3_place.odb: build/xbar_slice/stamp/place
 	$(call orfs,xbar_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -sf results/sky130hd/xbar_slice/base/3_place.odb build/xbar_slice/placed.odb
 
+# ECO on the routed slice: the repairs of flow/xbar_slice/eco.tcl, then the
+# flow's final report and GDS on its database, as the flow variant eco
+SLICE_ECO := build/xbar_slice/results/sky130hd/xbar_slice/eco
+build/xbar_slice/stamp/eco: FORCE | $(SLICE)/6_final.gds
+	$(call stamp,build/xbar_slice/stamp/final flow/xbar_slice/eco.tcl flow/xbar_slice/route.tcl constraints/xbar_slice_func.sdc)
+
+$(SLICE_ECO)/6_final.gds: build/xbar_slice/stamp/eco
+	@mkdir -p $(@D)
+	ECO_IN=$(SLICE) ECO_OUT=$(@D) LEVEL_SDC=constraints/xbar_slice_func.sdc \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/xbar_slice/eco.tcl > build/xbar_slice/eco.log
+	$(call orfs,xbar_slice) FLOW_VARIANT=eco do-6_report do-gds
+
+.PHONY: eco-slice
+eco-slice: $(SLICE_ECO)/6_final.gds
+
 # Timing and abstract views of the slice for the top, one corner per session,
 # so that each view keeps its own corner's clock-to-output. They come from the
 # routed slice; CI takes them from global placement instead
@@ -93,7 +108,7 @@ $(SLICE)/3_place.odb: build/xbar_slice/stamp/place
 # each input gets the gate area that the queue macros' pins get.
 SLICE_VIEWS := build/xbar_slice/views
 SLICE_VIEW_SOURCE ?= 6_final
-slice_view_stage = $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),$(SLICE)/6_final.gds,$(SLICE)/$(SLICE_VIEW_SOURCE).odb)
+slice_view_stage = $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),$(SLICE_ECO)/6_final.gds,$(SLICE)/$(SLICE_VIEW_SOURCE).odb)
 build/xbar_slice/stamp/views: FORCE | $(slice_view_stage)
 	$(call stamp,$(slice_view_stage) flow/xbar_slice/views.tcl constraints/xbar_slice_func.sdc,$(SLICE_VIEW_SOURCE))
 
@@ -101,7 +116,7 @@ $(SLICE_VIEWS)/xbar_slice.lef: build/xbar_slice/stamp/views
 	@mkdir -p $(@D)
 ifeq ($(SLICE_VIEW_SOURCE),6_final)
 	for corner in slow fast typical; do \
-		VIEW_CORNER=$$corner VIEW_RESULTS=$(SLICE) VIEW_DIR=$(@D) openroad -exit -no_init flow/xbar_slice/views.tcl \
+		VIEW_CORNER=$$corner VIEW_RESULTS=$(SLICE_ECO) VIEW_DIR=$(@D) openroad -exit -no_init flow/xbar_slice/views.tcl \
 			> build/xbar_slice/views_$$corner.log; \
 	done
 else
@@ -240,11 +255,11 @@ test:
 # netlist, parasitics and constraints
 HANDOFF := build/handoff/xbar_slice
 .PHONY: handoff
-handoff: $(SLICE)/6_final.gds $(SLICE_VIEWS)/xbar_slice.lef
+handoff: $(SLICE_ECO)/6_final.gds $(SLICE_VIEWS)/xbar_slice.lef
 	@mkdir -p $(HANDOFF)
-	cp $(SLICE)/6_final.gds $(HANDOFF)/xbar_slice.gds
-	cp $(SLICE)/6_final.v $(HANDOFF)/xbar_slice.v
-	cp $(SLICE)/6_final.spef $(HANDOFF)/xbar_slice.spef
+	cp $(SLICE_ECO)/6_final.gds $(HANDOFF)/xbar_slice.gds
+	cp $(SLICE_ECO)/6_final.v $(HANDOFF)/xbar_slice.v
+	cp $(SLICE_ECO)/6_final.spef $(HANDOFF)/xbar_slice.spef
 	cp $(SLICE_VIEWS)/xbar_slice.lef $(SLICE_VIEWS)/xbar_slice_slow.lib $(SLICE_VIEWS)/xbar_slice_typical.lib \
 		$(SLICE_VIEWS)/xbar_slice_fast.lib $(HANDOFF)
 	cp constraints/xbar_slice_func.sdc constraints/xbar_slice_shift.sdc $(HANDOFF)
@@ -252,7 +267,7 @@ handoff: $(SLICE)/6_final.gds $(SLICE_VIEWS)/xbar_slice.lef
 # Full sign-off: both levels to GDS, the command on each, then the project's
 # own checks. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff
-signoff: $(SLICE)/6_final.gds $(SLICE_VIEWS)/xbar_slice.lef $(TOP)/6_final.gds handoff
+signoff: $(SLICE_ECO)/6_final.gds $(SLICE_VIEWS)/xbar_slice.lef $(TOP)/6_final.gds handoff
 	@failed=""; \
 	for step in "signoff run signoff/xbar_slice.toml" "signoff run signoff/xbar_top.toml" \
 		"$(MAKE) --no-print-directory floorplan-check" "$(MAKE) --no-print-directory simchecks" \

@@ -6,16 +6,18 @@ FLAT_SLICE_NETLIST ?= build/signoff/xbar_slice/layout/final.v
 FLAT_TOP_NETLIST ?= build/signoff/xbar_top/layout/final.v
 FLAT_SLICE_PARASITICS ?= build/signoff/xbar_slice/parasitics
 FLAT_TOP_PARASITICS ?= build/signoff/xbar_top/parasitics
-HOLD_SLICE_ODB ?= build/xbar_slice/results/sky130hd/xbar_slice/base/6_final.odb
+HOLD_SLICE_ODB ?= build/xbar_slice/results/sky130hd/xbar_slice/eco/6_final.odb
 HOLD_TOP_ODB ?= build/xbar_top/results/sky130hd/xbar_top/base/6_final.odb
 HOLD_SLICE_LOGS ?= build/xbar_slice/logs/sky130hd/xbar_slice/base
 HOLD_TOP_LOGS ?= build/xbar_top/logs/sky130hd/xbar_top/base
 
 # one session a mode and corner, each given an hour
 STA_SESSION ?= timeout 3600 sta -no_init -no_splash -exit
+spef_slow := ss_100C_1v60
+spef_fast := ff_n40C_1v95
 flat_inputs = PDK_ROOT=$(PDK_ROOT) SRAM_LIB=$(SRAM_LIB) FLAT_CORNER=$(1) \
 	FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$(1).spef FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(1).spef
+	FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$(spef_$(1)).spef FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(spef_$(1)).spef
 
 .PHONY: stachecks flat-timing clock-report latency-check hold-area stachecks-selftest
 stachecks: flat-timing clock-report latency-check hold-area
@@ -116,7 +118,7 @@ stachecks-selftest:
 	@$(call refuses,$(call flat_inputs,slow) FLAT_MODE=func FLAT_SDC=tests/cases/flat_uncertainty.sdc \
 		FLAT_REPORT=$(SELFTEST_DIR)/uncertainty.rpt $(STA_SESSION) scripts/flat_timing.tcl,$(SELFTEST_DIR)/uncertainty.log,FAIL: negative slack)
 	@echo "clock report with a delay chain spliced into one macro clock pin"
-	@python3 tests/cases/clock_delay_chain.py $(FLAT_TOP_NETLIST) $(FLAT_TOP_PARASITICS)/slow.spef \
+	@python3 tests/cases/clock_delay_chain.py $(FLAT_TOP_NETLIST) $(FLAT_TOP_PARASITICS)/$(spef_slow).spef \
 		$(SELFTEST_DIR)/top_delay_chain.v $(SELFTEST_DIR)/top_delay_chain.spef u_qmem0.u_a/u_macro/clk0
 	@$(call refuses,$(call flat_inputs,slow) FLAT_TOP_NETLIST=$(SELFTEST_DIR)/top_delay_chain.v FLAT_TOP_SPEF=$(SELFTEST_DIR)/top_delay_chain.spef \
 		FLAT_SDC=constraints/xbar_top_func.sdc FLAT_REPORT=$(SELFTEST_DIR)/delay_chain.rst $(STA_SESSION) scripts/clock_report.tcl,$(SELFTEST_DIR)/delay_chain.log,FAIL: clock report.*latest u_qmem0.u_a/u_macro/clk0)

@@ -3,8 +3,8 @@ design = "designs/xbar_slice.json"
 
 [files]
 synth = "build/xbar_slice/results/sky130hd/xbar_slice/base/1_2_yosys.v"
-odb = "build/xbar_slice/results/sky130hd/xbar_slice/base/6_final.odb"
-gds = "build/xbar_slice/results/sky130hd/xbar_slice/base/6_final.gds"
+odb = "build/xbar_slice/results/sky130hd/xbar_slice/eco/6_final.odb"
+gds = "build/xbar_slice/results/sky130hd/xbar_slice/eco/6_final.gds"
 
 # the queue macros stand in the top's bench, which tests the slice in place
 [[macro]]

@@ -24,7 +24,7 @@ lef = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[macro]]
 name = "xbar_slice"
 lef = "build/xbar_slice/views/xbar_slice.lef"
-gds = "build/xbar_slice/results/sky130hd/xbar_slice/base/6_final.gds"
+gds = "build/xbar_slice/results/sky130hd/xbar_slice/eco/6_final.gds"
 lib = { slow = "build/xbar_slice/views/xbar_slice_slow.lib", typical = "build/xbar_slice/views/xbar_slice_typical.lib", fast = "build/xbar_slice/views/xbar_slice_fast.lib" }
 
 # The kit's Liberty limits the slew at the macros' address and mask pins to
