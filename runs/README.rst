@@ -4,8 +4,11 @@ Runs
 One row for each run that decided something. WNS and TNS are setup slack at
 the slow corner; hold, overflow and DRC count are given once the stage that
 measures them has run. Records of each run are beside this table, and the
-layout pictures in ``images/``, copied from the ``build/LEVEL/placed.png``
-that ``make images`` draws with ``scripts/layout_image.py`` (the README's
+layout pictures in ``images/``: the placed levels copied from the
+``build/LEVEL/placed.png`` that ``make images`` draws with
+``scripts/layout_image.py``, the routed slice from the flow's own final
+picture (``final_all.webp.png``) reduced by ImageMagick to 2,400 pixels and
+64 colours (the README's
 small copy is the same picture at half size, made by ImageMagick's
 ``convert -filter point -resize 1200x600 -colors 16``).
 
@@ -92,3 +95,53 @@ small copy is the same picture at half size, made by ImageMagick's
      - 
      - 
      - *Testbench on the RTL*
+   * - slice, 50% start, kit's routing reserve
+     - 107ef55
+     - global route (trial)
+     - +0.03 (after the tree)
+     - 0.00
+     - +0.05 (after the tree)
+     - 2,097 after two passes
+     - 
+     - 
+     - *Slice routing: the east-west wiring sets the slice's height*
+   * - slice, 50% start, no reserve on met1 and met3
+     - 3c468cf
+     - detailed route, first pass
+     - 
+     - 
+     - 
+     - 0
+     - 46,216 (stopped)
+     - 
+     - *Slice routing: the east-west wiring sets the slice's height*
+   * - slice, 40% start
+     - 028d1d5
+     - GDS, whole sign-off run
+     - +0.080 (sign-off, all modes and corners)
+     - 0.00
+     - +0.013 (ff)
+     - 0
+     - 0 (sign-off DRC, LVS clean)
+     - 183,257 cells in 412,123 die
+     - *Slice routing: the east-west wiring sets the slice's height*
+   * - top, stock clock tree
+     - 107ef55
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Top clock tree: from the stock builder to balanced lines*
+   * - top, balanced clock lines, compact route table
+     - 1647bf4
+     - global route (failed)
+     - -0.09 (after the tree, placement parasitics)
+     - -0.09
+     - 
+     - 9,670 (met2 5,837)
+     - 
+     - 
+     - *Top floorplan and placement against global route overflow*

@@ -19,55 +19,61 @@ the notes for chip integration in `doc/integration.rst`.
 ## Targets and results
 
 Figures come from the runs in `runs/` (table and records there), at the
-commits named. Nothing here is signed off: the design has reached placement,
-and `signoff run` has run only its lock, design, bench and mutant checks and
-its early checks of constraints and taps.
+commits named. Nothing here is signed off. The slice has reached GDS and one
+whole `signoff run`; the top has reached its clock tree, and its global
+route still overflows.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns, WNS no worse than -0.6 ns at placement | slice -0.08 ns, top -0.57 ns, placed, ideal clocks | placement, 240c39d |
-| sustained throughput, uniform workload | at least 3.6 words per cycle | 3.18 (bench); 3.37 (reference model) | bench 41fd592; model |
-| each port, permutation | 1.0 word per cycle | 1.0 | bench 41fd592 |
-| idle first word in to first word out | at most 15 cycles | 12 | bench 41fd592 |
-| credit loop | at most 12 cycles | 8 | bench 41fd592 |
-| size | about 66,000 cells | 88,683 synthesized at `XP_DEPTH` 12 (slice 15,893, top 25,111) | synthesis 1ae7917 |
-| partition starting utilization | 50% | slice outline sized for 50%, 56% after placement | placement 240c39d |
-| channels between partitions | at most 35 um | 33.9 um widest | floorplan check 240c39d |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | bench 41fd592 and this landing |
-| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | not built yet | |
-| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | not measured yet | |
-| idle standard-cell power | at most 15% of full load | not measured yet | |
-| hold buffers | under 8% of cell area | not measured yet | |
-| hold at ff, flat timing in func and shift | no negative slack | not measured yet | |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.080 ns (sign-off, extracted); top -0.09 ns after the tree (placement parasitics) | slice 028d1d5, top 1647bf4 |
+| hold at ff | no negative slack | slice +0.013 ns (sign-off) | 028d1d5 |
+| sustained throughput, uniform workload | at least 3.6 words per cycle | 3.24 (bench); 3.37 (reference model) | bench, this landing |
+| each port, permutation | 1.0 word per cycle | 1.0 | bench |
+| idle first word in to first word out | at most 15 cycles | 12 | bench |
+| credit loop | at most 12 cycles | 8 | bench |
+| size | about 66,000 cells | 88,683 synthesized at `XP_DEPTH` 12 (slice 15,969 at the last synthesis) | synthesis 1ae7917, 028d1d5 |
+| partition starting utilization | 50% | slice 40%: at 50% it does not route on met1 to met4 | 028d1d5 |
+| channels between partitions | at most 35 um | 33.9 um widest | floorplan 1647bf4 |
+| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | not measured flat yet; top tree balanced to 5.55 ns at ss on placement parasitics; skew inside the slice 0.484 ns (sign-off) | top 1647bf4, slice 028d1d5 |
+| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.013% | 028d1d5 |
+| idle standard-cell power | at most 15% of full load | not measured on the final layout; 0.112 on development netlists | `make idle-power` |
+| hold buffers | under 8% of cell area | slice 0.16% | 028d1d5 |
+| DRC, LVS, antennas | clean | slice clean | 028d1d5 |
+| scan shift, four-state reset | every chain flushes, no unknown control output | slice's four chains flush (812, 812, 812, 810); reset check passes | 028d1d5 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | this landing |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | this landing |
+
+![routed slice](runs/images/xbar_slice_routed.png)
 
 ## State
 
 Closed: specification, interface, review table, reference model and Murphi
-models of the credit protocol, the full RTL at full size, the self-checking
-testbench (eleven runs, all passing, with FIGURE lines) and its mutants,
-constraints by mode and level, floorplan, power grid and scan replacement
-scripts, and both levels placed at 82.5 MHz within the target.
+models of the credit protocol, the full RTL, the self-checking testbench
+(twelve runs, passing on RTL and on both levels' synthesized netlists from
+random starts), coverage in CI, scan replacement and stitching by location,
+the slice to GDS with a whole sign-off run, the top's clock structure, and
+the project's own checks (`make signoff` runs them after the command).
 
 Open:
 
-* Sustained throughput is 3.18 words per cycle against 3.6. Each input's
-  512 entries are split into four fixed queues of 128, as the requirements
-  state, and a lane stalls whenever the queue of its current packet is full.
-  One shared pool per input reaches about 3.55 in the reference model. It is
-  listed in `signoff/pending`.
-* The size is 88,683 cells against the planned 66,000, at the smallest
-  accepted `XP_DEPTH`, 12: the flow maps for speed, and the route table and
-  error counters are larger than their estimates.
-* Scan chains are swapped in but not stitched; no clock tree, routing, GDS or
-  full sign-off yet. A trial global route of the top overflows (66,112), over
-  the macro and slice rows.
-* Coverage is not yet in CI; it joins at RTL freeze.
-* No bench run yet forces a scrubber write-back onto a scheduler read of the
-  same entry (review finding R6).
-* `signoff/pending` lists every miss: the throughput goal, the cell count and
-  the missing collision test.
-* The reference model's 3.6 check stays in its tests as a strict expected
-  failure (`model/test_model.py`).
+* The slice's sign-off fails on one register left on a trunk of its clock
+  tree (port skew 0.343 ns, clock-pin slew 254 ps), slew and capacitance on
+  long nets to the spine pins, two unbuffered scan ports, and the stale
+  bench; `flow/xbar_slice/eco.tcl` repairs the layout and has not yet run
+  through sign-off.
+* The top does not route: global route overflows 9,670, most of it on met2
+  at the route table block and the spine's mouths. The route table's lookup
+  also misses setup at global route. Flat timing, the flat clock report,
+  the latency agreement and the idle power ratio wait for it.
+* The slice starts at 40% utilization against the specification's 50%.
+* Sustained throughput is 3.24 words per cycle against 3.6 with four fixed
+  queues of 128 entries per input, as the requirements state; one shared
+  pool per input reaches about 3.55 in the reference model.
+* The size is 88,683 cells against the planned 66,000 at the smallest
+  accepted `XP_DEPTH`, 12.
+* The RTL is not frozen, and the die outline is not derived yet: both wait
+  for a top that routes.
+* `signoff/pending` lists every miss with its figure.
 
 ## Use
 
@@ -79,8 +85,11 @@ the rest (make, pytest).
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: `signoff run --only lock,design,bench,mutants` on both levels, and the reference model's tests |
-| `make synth-slice place-slice synth-top place-top` | synthesis and placement of each level, under `build/` |
+| `make test` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, and the reference model's tests |
+| `make gds-slice eco-slice cts-top grt-top gds-top` | each level through its stages, under `build/` (also `synth-*`, `place-*`, `cts-*`, `grt-*`, `route-*`) |
+| `make signoff` | both levels to GDS, `signoff run` on each, then every own check below |
+| `make handoff` | the slice's GDS, LEF, Liberty by corner, netlist, SPEF and SDC under `build/handoff/` |
+| `make simchecks stachecks idle-power` | own checks: four-state reset and scan flush; flat timing, flat clock report, latency agreement, hold-buffer area; idle power ratio (each has a `*-selftest` that shows it refusing a bad input) |
 | `make floorplan-check` | holds the placed levels to the floorplan and scan targets |
 | `make ci-early ci-flow` | early sign-off of both levels, and the slice through global placement |
 | `make images` | the layout pictures of the placed levels |
