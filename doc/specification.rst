@@ -794,10 +794,13 @@ Slices
 
 A slice spans the two macros of its pair and the 35 um gap between them
 (1,401.2 um) and overhangs the spine by 150 um, which makes it 1,551.2 um
-wide. The cell budget gives a slice about 180,000 um2 of cells (estimate). At
-50% utilization this needs 360,000 um2, or 232 um of height, which is rounded
-up to 86 rows of 2.72 um. The slice is then 233.9 um high (estimate) and
-starts at 49.6% utilization.
+wide. Its cells take 156,057 um2 with every flop counted as its scan twin.
+The slice starts at 40% utilization, 98 rows of 2.72 um, and is 265.7 um
+high. At the requirements' 50% (214.0 um) the slice is seven times wider
+than tall, its east-west wiring overflowed met1 and met3 in global routing,
+and with no reserve on them detailed routing left 46,216 violations; the run
+record *Slice routing: the east-west wiring sets the slice's height* gives
+the runs. This miss is listed in ``signoff/pending``.
 
 A slice has 575 pins. The 76 lane pins are on its outer edge and the rest on
 its inner edge, which faces the macros. The 309 pins that go to the spine
