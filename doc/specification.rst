@@ -930,6 +930,14 @@ are 10 um, because the lane pins enter the slices directly. The die is then
      -
      - height is an estimate
 
+The middle channel is 320 um high. The route table, which placement had
+spread along a 100 um channel, stands fenced as a compact block at the
+channel's centre, between the spine's two halves; narrower shapes overflowed
+either the spine's vertical or the channel's horizontal tracks (run record
+*Top floorplan and placement against global route overflow*). With the
+slice at 265.7 um the die is 3,206.4 x 1,792.4 um. The top does not yet
+route without overflow, so this outline is not final.
+
 Cell budget
 -----------
 
