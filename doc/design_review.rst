@@ -142,7 +142,8 @@ until its test or run passes.
        in the slice's clock budget.
      - flat clock report of insertion and skew, and the sign-off clock check
        at the rx ports
-     - open: no clock tree yet
+     - open: the slice's tree balances the free branch (skew 0.484 ns over
+       the slice in sign-off); the flat report waits for the routed top
    * - R11
      - One source latency in the slice SDC cannot match the flat value at
        both corners. The slice clock pin is reached at about 2.5 ns at ss
@@ -153,7 +154,9 @@ until its test or run passes.
        within 0.3 ns is checked at ss and ff, and the partition budgets give
        the clock for each corner.
      - flat latency comparison at ss and ff
-     - open: no clock tree yet
+     - open: the slice SDC states 2.5 ns at ss and 1.1 ns at ff; the top's
+       tree delivers the slice pins at 2.54 to 2.74 ns at ss on placement
+       parasitics; the flat comparison waits for the routed top
    * - C1
      - The arbiter's preference can starve a waiting packet. Output 2 is
        locked on input 3, which has a backlog of 64-word packets. Input 0
