@@ -62,3 +62,26 @@ does not survive detailed routing. The slice is therefore sized for 40%
 starting utilization (265.7 um high) and the horizontal layers keep 0.3 and
 0.1 in reserve. The miss against the specification's 50% is listed in
 ``signoff/pending``; the top's die grows by 2 x 51.7 um.
+
+ECO on the routed slice
+-----------------------
+
+The whole sign-off run of the routed slice (commit ``028d1d5``) passed setup
+(+0.080 ns) and hold (+0.013 ns) over both modes and corners, DRC, LVS,
+antennas and IR drop, and failed on three layout items::
+
+    fail port_skew/func/ss_100C_1v60/clk: 0.34337 ns (at most 0.3), u_ingress/fifo[43]$_DFFE_PP_/CLK at 5.397, mean 5.74
+    fail slew/func/tt_025C_1v80: 254.18 ps (at most 150), u_ingress/fifo[43]$_DFFE_PP_/CLK; 6 of 3246 pins over
+    fail slew/func/ss_100C_1v60: 173 pins over; worst xo_code[25] 2.726 ns (at most 1.5), output531/X 2.72 ns (at most 1.5)
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[3], scan_out[1]
+
+The tree builder had left one register on ``clknet_3_0__leaf_gclk_regs``,
+a net that drives 17 leaf buffers over 200 um, and the flow's repair after
+routing does not see the slew of the long nets to the spine pins on
+placement estimates. ``flow/xbar_slice/eco.tcl`` moved the register to the
+net of its nearest leaf buffer, buffered the scan ports, and
+``repair_design -max_wire_length 600`` inserted 168 buffers in 164 long
+nets. Its first run (six threads) passed the incremental global route but
+did not finish detailed routing within its hour and was stopped, so these
+items stay open. The port check also buffered four scan ports that already
+had a delay cell from hold repair.
