@@ -27,21 +27,21 @@ route still overflows.
 |---|---|---|---|
 | core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.080 ns (sign-off, extracted); top -0.09 ns after the tree (placement parasitics) | slice 028d1d5, top 1647bf4 |
 | hold at ff | no negative slack | slice +0.013 ns (sign-off) | 028d1d5 |
-| sustained throughput, uniform workload | at least 3.6 words per cycle | 3.24 (bench); 3.37 (reference model) | bench, this landing |
-| each port, permutation | 1.0 word per cycle | 1.0 | bench |
-| idle first word in to first word out | at most 15 cycles | 12 | bench |
-| credit loop | at most 12 cycles | 8 | bench |
+| sustained throughput, uniform workload | at least 3.6 words per cycle | 3.24 (bench); 3.37 (reference model) | bench 1d697f1; model 62e7852 |
+| each port, permutation | 1.0 word per cycle | 1.0 | bench 1d697f1 |
+| idle first word in to first word out | at most 15 cycles | 12 | bench 1d697f1 |
+| credit loop | at most 12 cycles | 8 | bench 1d697f1 |
 | size | about 66,000 cells | 88,683 synthesized at `XP_DEPTH` 12 (slice 15,969 at the last synthesis) | synthesis 1ae7917, 028d1d5 |
 | partition starting utilization | 50% | slice 40%: at 50% it does not route on met1 to met4 | 028d1d5 |
 | channels between partitions | at most 35 um | 33.9 um widest | floorplan 1647bf4 |
 | clock insertion, skew (flat) | 6.0 ns, 0.7 ns | not measured flat yet; top tree balanced to 5.55 ns at ss on placement parasitics; skew inside the slice 0.484 ns (sign-off) | top 1647bf4, slice 028d1d5 |
 | static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.013% | 028d1d5 |
-| idle standard-cell power | at most 15% of full load | not measured on the final layout; 0.112 on development netlists | `make idle-power` |
+| idle standard-cell power | at most 15% of full load | not measured on the final layout; 0.112 on development netlists (placed top, slice after its tree) | `make idle-power` at 1d697f1 |
 | hold buffers | under 8% of cell area | slice 0.16% | 028d1d5 |
 | DRC, LVS, antennas | clean | slice clean | 028d1d5 |
 | scan shift, four-state reset | every chain flushes, no unknown control output | slice's four chains flush (812, 812, 812, 810); reset check passes | 028d1d5 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | this landing |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | this landing |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 98958f2 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | signoff mutants, 1d697f1 |
 
 ![routed slice](runs/images/xbar_slice_routed.png)
 
