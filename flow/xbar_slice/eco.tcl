@@ -1,6 +1,7 @@
 # Repairs on the routed slice that the flow's stages leave: register clock
-# pins hanging on a trunk net of the tree, ports with no buffer, and slew and
-# capacitance misses on long nets. Only the nets that change are routed again.
+# pins hanging on a trunk net of the tree, ports with no buffer, and slew,
+# capacitance and hold misses. Only the nets that change are routed again,
+# and with no change the database is written as it was read.
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 define_corners slow fast
 read_liberty -corner slow $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -16,71 +17,18 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_8 */sky130_fd_sc_hd__pro
 set block [ord::get_db_block]
 set places {}
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 source flow/xbar_slice/route.tcl
 global_route -start_incremental
 
-# clock pins on trunks
-# The tree builder left a few registers on a net that drives leaf buffers,
-# where they arrive early and with a slow edge. Each moves to the net of its
-# nearest leaf buffer.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        lappend leaves [list [[$inst findITerm X] getNet] $x $y]
-    }
-}
-set moved 0
-foreach inst [$block getInsts] {
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![regexp {__s?e?df} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set trunk 0
-    foreach iterm [[$clock getNet] getITerms] {
-        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
-            set trunk 1
-        }
-    }
-    if {!$trunk} {
-        continue
-    }
-    lassign [$inst getLocation] flop_x flop_y
-    set nearest [lindex [lsort -real -index 1 [lmap leaf $leaves {
-        lassign $leaf net x y
-        list $net [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-    }]] 0 0]
-    odb::dbWire_destroy [[$clock getNet] getWire]
-    $clock disconnect
-    $clock connect $nearest
-    odb::dbWire_destroy [$nearest getWire]
-    incr moved
-}
-utl::info FLW 940 "eco: $moved register clock pins moved to leaf nets"
-
-# ports with no buffer
-estimate_parasitics -placement
-foreach name {scan_in scan_out} {
-    foreach bterm [$block getBTerms] {
-        if {![string match ${name}* [$bterm getName]]} {
-            continue
-        }
-        set net [$bterm getNet]
-        set buffered 0
-        set iterms [$net getITerms]
-        if {[llength $iterms] == 1} {
-            set cell [[lindex $iterms 0] getInst]
-            set buffered [expr {[$cell findITerm A] ne "NULL" && [$cell findITerm X] ne "NULL"
-                && [llength [$cell getITerms]] == 6}]
-        }
-        if {!$buffered} {
-            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] \
-                -buffer_name eco_port -net_name eco_port_net
-            utl::info FLW 941 "eco: buffer at port [$bterm getName]"
-        }
+# the repairs of repairs.tcl, whose nets lose their wiring
+source flow/xbar_slice/repairs.tcl
+set touched [concat [move_trunk_registers] [buffer_scan_ports]]
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
 
@@ -88,14 +36,30 @@ foreach name {scan_in scan_out} {
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 600
 repair_timing -hold -hold_margin 0.02
-detailed_placement
 
-# every net whose pins moved or changed is routed again
+# Cells that kept their place and master are locked while the new and resized
+# cells are legalized, so that no other net loses its wiring.
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+# every net whose pins moved or changed is routed again
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         continue
     }
+    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -103,10 +67,28 @@ foreach inst [$block getInsts] {
         }
     }
 }
+utl::info FLW 942 "eco: $changed cells new, resized or moved, [llength $touched] nets reconnected"
+if {$changed == 0 && [llength $touched] == 0} {
+    file copy -force $::env(ECO_IN)/6_1_fill.odb $::env(ECO_OUT)/6_1_fill.odb
+    file copy -force $::env(ECO_IN)/6_1_fill.sdc $::env(ECO_OUT)/6_1_fill.sdc
+    utl::info FLW 944 "eco: nothing to repair, the routed database stands"
+    exit
+}
 global_connect
 global_route -end_incremental
-detailed_route -droute_end_iter 30 -verbose 0 \
+detailed_route -droute_end_iter 30 -verbose 1 \
     -output_drc $::env(ECO_OUT)/eco_drc.rpt
+# Long nets routed again can break the antenna rule: repair and route again.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    utl::info FLW 943 "eco: antenna round $round, $violations nets over the ratio"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas -ratio_margin 30
+    detailed_route -droute_end_iter 30 -verbose 1 \
+        -output_drc $::env(ECO_OUT)/eco_drc.rpt
+}
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
 check_placement
