@@ -4,13 +4,14 @@ set dbu [$block getDbUnitsPerMicron]
 
 # outline
 # The slice spans its queue macro pair (two 683.1 um macros and a 35 um
-# channel) and overhangs the spine by 150 um. Its height gives 40% starting
+# channel) and overhangs the spine by 200 um, which holds every pin that
+# meets the top's logic in the spine. Its height gives 40% starting
 # utilization, with every flop counted at the area of its scan twin. At the
 # specification's 50% the slice is seven times wider than tall, and the
 # east-west wiring overflowed met1 and met3 in global routing, or shorted
 # on met1 in detailed routing when they kept no reserve.
 set pair_width [expr {2 * 683.1 + 35.0}]
-set overhang 150.0
+set overhang 200.0
 set die_width [expr {$pair_width + $overhang}]
 set margin 5.0
 set row_height 2.72
@@ -73,19 +74,37 @@ spread [concat scan_mode [bus scan_out 4]] $south 703.0 715.0 met2
 # write port, down the channel to the memory muxes
 spread [concat voq_wr_en [bus voq_wr_addr 9] [bus voq_wr_data 43]] $south 722.0 855.0 met2
 
-# Crossbar, lock and credit pins drop straight into the spine from the
-# overhang. Over 300 of them share it, on met2 and met4 tracks in turn, and
-# the first few stand 15 um short of the spine's edge. Met4 pins keep clear
-# of the straps of pdn.tcl, which are 1.6 um wide every 27.14 um from 13.57.
-set spine {}
-foreach pattern {xo_* lock_* credit_pulse* report_valid report_count* report_parity* credit_want* wake held_elsewhere* own_locks* credit_in_pulse* report_in_* xi_valid* xi_code*} {
+# Crossbar, lock and credit pins, and those of the route table, registers
+# and counters, drop straight into the spine from the overhang. Nearly 400
+# of them share it, on met2 and met4 tracks in turn, from the spine's edge
+# on. At 150 um the overhang held only the crossbar group, 15 um of it short
+# of the spine, and the rest stood over macro b: at the top their wires met
+# in the gaps under the slices and overflowed where the gaps meet the spine.
+# Met4 pins keep clear of the straps of pdn.tcl, which are 1.6 um wide
+# every 27.14 um from 13.57.
+set placed {}
+foreach pattern {voq_* scan_* clk rst_n rx_* tx_*} {
     foreach port [get_ports $pattern] {
-        lappend spine [get_full_name $port]
+        lappend placed [get_full_name $port]
     }
 }
+set crossbar {}
+foreach pattern {xo_* lock_* credit_pulse* report_valid report_count* report_parity* credit_want* wake held_elsewhere* own_locks* credit_in_pulse* report_in_* xi_valid* xi_code*} {
+    foreach port [get_ports $pattern] {
+        lappend crossbar [get_full_name $port]
+    }
+}
+set control {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $placed && $name ni $crossbar} {
+        lappend control $name
+    }
+}
+set spine [concat $control $crossbar]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set slots {}
-set first [expr {int(ceil(($pair_width - 15.0 - 0.46) / 0.92))}]
+set first [expr {int(ceil(($pair_width + 1.0 - 0.46) / 0.92))}]
 for {set x [expr {0.46 + 0.92 * $first}]} {$x < $die_width - 1.0} {set x [expr {$x + 0.92}]} {
     set phase [expr {fmod($x - $core_left - 13.57 + 1.6, 27.14)}]
     if {$phase > 3.2} {
@@ -96,27 +115,12 @@ for {set x [expr {0.46 + 0.92 * $first}]} {$x < $die_width - 1.0} {set x [expr {
 if {[llength $slots] < [llength $spine]} {
     utl::error FLW 911 "[llength $spine] spine pins for [llength $slots] slots"
 }
+utl::info FLW 912 "slice: [llength $control] control and [llength $crossbar] crossbar pins in [llength $slots] overhang slots"
 foreach port $spine slot [lrange $slots 0 [llength $spine]-1] {
     lassign $slot x layer
     place_pin -pin_name $port -layer $layer -pin_size {0.30 1.0} \
         -location [list $x $south] -force_to_die_boundary
 }
-
-# Route table, registers, counters and any port not named above take the
-# stretch towards the spine.
-set control {}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {[llength [[$block findBTerm $name] getBPins]] == 0} {
-        lappend control $name
-    }
-}
-foreach pattern {rx_* tx_*} {
-    foreach port [get_ports $pattern] {
-        set control [lsearch -all -inline -not -exact $control [get_full_name $port]]
-    }
-}
-spread $control $south 990.0 1370.0 met2
 
 # lane: receive nearer the ingress, transmit nearer the crosspoints
 spread [concat [bus rx_data 36] rx_valid rx_ready] $north 400.0 750.0 met2
