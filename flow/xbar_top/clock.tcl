@@ -242,6 +242,19 @@ utl::info FLW 933 [format "clock: top registers %.3f ns, slice insertion %.3f ns
 # arrival, and then setup and hold are repaired.
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+
+# The lane ports drive slice pins 20 um away across a strip without rows.
+# A hold buffer on such a net stands in the nearest rows, behind the slice,
+# and its wires cross the slice twice where no vertical track is free.
+# Their hold slack without a buffer is positive but under the flow's margin
+# (+0.04 ns at the fast corner on the clock tree's database), so the repair
+# leaves them alone and sign-off judges them.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(rx|tx)\d_} [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

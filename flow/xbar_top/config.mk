@@ -41,6 +41,13 @@ export MAX_ROUTING_LAYER = met5
 
 # placement, with setup.tcl around each step
 export PLACE_DENSITY = 0.60
+# Routability-driven placement counts every tile over a macro or slice as
+# overflowed (58% of the tiles, where only met5 is free), and its cell
+# inflation then follows that noise rather than the real congestion. Without
+# it, and with the lane nets left out of hold repair (clock.tcl), a trial
+# global route of the clock tree's database overflowed 5,424 against 8,059
+# (10 rounds each).
+export GPL_ROUTABILITY_DRIVEN = 0
 # The lane ports drive slice pins 20 um away, and a port buffer would stand
 # in a lane strip, which the floorplan keeps clear.
 export DONT_BUFFER_PORTS = 1

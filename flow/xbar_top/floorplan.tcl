@@ -237,21 +237,25 @@ foreach {low high} [list [expr {$north_macros + $macro_height}] $north_row [expr
 }
 
 # fences
+source flow/xbar_top/fences.tcl
 # The route table is fenced into the middle channel, centred on the spine,
 # where its lookups meet the four stations and the registers. Its 15,000
 # cells are the densest wiring at the top and need a compact block. Left
 # free, the table spread along the middle channel. Fenced into the spine
 # alone, its wires needed more vertical tracks than the spine has, and in a
 # cross along the spine and the channel they overflowed both. The fence has
-# 2.2 times the table's synthesized cell area, so that the table fills about
-# half of it once its flops are scan flops. setup.tcl tops up its group
-# ahead of global placement and removes it after.
+# 3.2 times the table's synthesized cell area, so that the table fills about
+# a third of it once its flops are scan flops: the fence bounds the table,
+# and the placement density sets its spread. At 2.2 times, global routing
+# overflowed along the fence's west edge (5,424 after 10 rounds, against
+# 2,580 at 3.2 times, both from the clock tree's database). setup.tcl tops
+# up its group ahead of global placement and removes it after.
 set row [lindex [$block getRows] 0]
 set site_width [microns [[$row getSite] getWidth]]
 set core [$block getCoreArea]
 set table_area 0.0
 foreach inst [$block getInsts] {
-    if {[string match u_route_table/* [$inst getName]]} {
+    if {[fence_member u_route_table [$inst getName]]} {
         set master [$inst getMaster]
         set table_area [expr {$table_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
@@ -259,7 +263,7 @@ foreach inst [$block getInsts] {
 proc snap {value origin step} {
     return [expr {$origin + round(($value - $origin) / $step) * $step}]
 }
-set table_width [expr {2.2 * $table_area / ($middle_high - $middle_low)}]
+set table_width [expr {3.2 * $table_area / ($middle_high - $middle_low)}]
 set spine_centre [expr {($spine_west + $east_pair) / 2}]
 set table_west [snap [expr {$spine_centre - $table_width / 2}] [microns [$core xMin]] $site_width]
 set table_east [snap [expr {$spine_centre + $table_width / 2}] [microns [$core xMin]] $site_width]
@@ -269,7 +273,7 @@ odb::dbBox_create $region [expr {int($table_west * $dbu)}] [expr {int($middle_lo
     [expr {int($table_east * $dbu)}] [expr {int($middle_high * $dbu)}]
 set group [odb::dbGroup_create $region u_route_table]
 foreach inst [$block getInsts] {
-    if {[string match u_route_table/* [$inst getName]]} {
+    if {[fence_member u_route_table [$inst getName]]} {
         $group addInst $inst
     }
 }

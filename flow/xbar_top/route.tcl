@@ -1,8 +1,13 @@
 source flow/xbar_top/setup.tcl
 
 # layer adjustments
-# The kit's 0.2 on every layer. The top's overflow in trial global routes
-# stood over the macros and slices, where only met5 is free and no
-# adjustment adds a track, and where the middle channel's wires leave the
-# route table. Those are floorplan faults, so no layer is opened further.
-set_global_routing_layer_adjustment met1-met5 0.2
+# The top's congestion stands at the four mouths of the spine, where the
+# gaps under the slices meet it, and in a few spots of the middle channel;
+# most of the die is nearly empty, and only met5 crosses the macros and
+# slices. A reserve of 0.1 on met2 to met5 gives those spots the tracks that
+# they lack: a trial global route of the same clock tree's database
+# overflowed 1,486 with it against 2,602 with the kit's 0.2 (10 rounds
+# each). met1 keeps 0.2, since its pin access is the hardest for the
+# detailed router.
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2-met5 0.1

@@ -6,6 +6,7 @@ set_routing_layers -clock met3-met5
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # fences
+source flow/xbar_top/fences.tcl
 # floorplan.tcl fences a unit in with a region named after its instance,
 # and keeps global placement out of the narrow channels with regions that
 # hold no group. Ahead of global placement the unit's cells join their
@@ -23,7 +24,7 @@ foreach region [[ord::get_db_block] getRegions] {
     }
     foreach group [$region getGroups] {
         foreach inst [[ord::get_db_block] getInsts] {
-            if {[string match [$region getName]/* [$inst getName]] && [$inst getGroup] eq "NULL"} {
+            if {[fence_member [$region getName] [$inst getName]] && [$inst getGroup] eq "NULL"} {
                 $group addInst $inst
             }
         }
