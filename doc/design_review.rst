@@ -120,8 +120,11 @@ until its test or run passes.
        slice ending at the spine's edge, about 300 pins must pass the 35 um
        gap above the macros, which has about 164 horizontal tracks.
      - high
-     - Each slice overhangs the spine by 150 um, so these pins drop straight
-       into it. The spine is 335 um wide.
+     - Each slice overhangs the spine, so these pins drop straight into
+       it. At 150 um the first of them stood short of the spine's edge,
+       and the top's global route overflowed where the gaps under the
+       slices meet the spine; at 200 um they start at its edge, and the
+       spine is 434 um wide.
      - top global route with no overflow in the spine, and the pin placement
        report
      - open: a trial global route of the top overflows over the macro rows

@@ -793,26 +793,29 @@ Slices
 ~~~~~~
 
 A slice spans the two macros of its pair and the 35 um gap between them
-(1,401.2 um) and overhangs the spine by 150 um, which makes it 1,551.2 um
+(1,401.2 um) and overhangs the spine by 200 um, which makes it 1,601.2 um
 wide. Its cells take 156,057 um2 with every flop counted as its scan twin.
-The slice starts at 40% utilization, 98 rows of 2.72 um, and is 265.7 um
-high. At the requirements' 50% (214.0 um) the slice is seven times wider
-than tall, its east-west wiring overflowed met1 and met3 in global routing,
+The slice starts at 40% utilization, 91 rows of 2.72 um, and is 257.5 um
+high. At the requirements' 50% (214.0 um at the earlier width of 1,551.2 um)
+the slice is seven times wider than tall, its east-west wiring overflowed met1 and met3 in global routing,
 and with no reserve on them detailed routing left 46,216 violations; the run
 record *Slice routing: the east-west wiring sets the slice's height* gives
 the runs. This miss is listed in ``signoff/pending``.
 
 A slice has 575 pins. The 76 lane pins are on its outer edge and the rest on
-its inner edge, which faces the macros. The 309 pins that go to the spine
+its inner edge, which faces the macros. The 305 pins that go to the spine
 (outgoing and incoming crossbar words, locks, credits, reports,
 ``credit_want`` and ``wake``) sit on the overhang and drop straight into the
-spine. With a pin on each met4 track and on alternate met2 tracks, one pin
-per 0.46 um, they need 142 um of edge, which sets the overhang at 150 um.
-Without the overhang they would have to pass the 35 um gap above the macros,
-whose 164 horizontal tracks (met1, met3, met5) are too few. The read port
-pins stand above the macros' ``dout1`` pins, the write bus at the gap between
-the two macros, and the 72 route, configuration and event pins over macro
-``b`` next to the overhang.
+spine, spread over 407 slots from the spine's edge on (a pin on each met4
+track clear of the straps and on alternate met2 tracks). At 150 um the
+first of them stood 15 um short of the spine's edge, and the top's global
+route overflowed where the gaps under the slices meet the spine (run record
+*Top routing: the spine's mouths*); the 200 um overhang also widens the
+spine by 100 um. Without the overhang these pins would have to pass the
+35 um gap above the macros, whose 164 horizontal tracks (met1, met3, met5)
+are too few. The read port pins stand above the macros' ``dout1`` pins, the
+write bus at the gap between the two macros, and the 72 route,
+configuration and event pins over macro ``b`` next to the overhang.
 
 The slice is placed mirrored so that its overhang always faces the spine and
 its inner edge the macros.
@@ -826,13 +829,13 @@ The gap within a pair carries the pair's write bus and part of its read
 address, about 70 wires on 114 vertical tracks.
 
 The spine is as wide as two overhangs and the gap between the slices,
-2 x 150 + 35 = 335 um. The station registers of each slice stand in the spine below
+2 x 200 + 34 = 434 um. The station registers of each slice stand in the spine below
 its overhang, and the route table, the error counters and the registers stand
-at the spine's centre. The spine has about 1,090 vertical tracks (met2 at 0.46
+at the spine's centre. The spine has about 1,410 vertical tracks (met2 at 0.46
 um and met4 at 0.92 um pitch). About 290 wires run its full length (crossbar
 words between the rows, credits, reports, locks, ``wake`` and
 ``credit_want``), and about 140 more run from the two slices of a row to the
-centre. The busiest section therefore uses about 40% of the tracks (estimate).
+centre. The busiest section therefore uses about 30% of the tracks (estimate).
 
 The middle channel holds the queue memory muxes at the foot of each pair's
 gap, the scrubber beside the spine and the APB slave at the west end. Its
@@ -851,7 +854,7 @@ The west and east margins are 35 um. They carry the side pins of the outer
 macros and the ends of the met5 supply straps. The north and south margins
 are 10 um, because the lane pins enter the slices directly. The die is then
 
-* 35 + 1,551.2 + 35 + 1,551.2 + 35 = 3,207.4 um wide, and
+* 35 + 1,601.2 + 34 + 1,601.2 + 35 = 3,306.4 um wide, and
 * 10 + 233.9 + 35 + 416.5 + 140 + 416.5 + 35 + 233.9 + 10, about 1,531 um
   high (estimate).
 
@@ -902,12 +905,12 @@ are 10 um, because the lane pins enter the slices directly. The die is then
      -
      - macro LEF
    * - slice
-     - 1,551.2 x 233.9 um
-     - 50% starting utilization, 49.6% planned
-     - height is an estimate
+     - 1,601.2 x 257.5 um
+     - 50% starting utilization; 40% set (listed in ``signoff/pending``)
+     - floorplan stage
    * - overhang
-     - 150 um
-     - 142 um for 309 pins
+     - 200 um
+     - 305 pins on 407 slots
      - derived
    * - gap between slices of a row, slice to macros, within a pair
      - 35 um
@@ -935,8 +938,8 @@ spread along a 100 um channel, stands fenced as a compact block at the
 channel's centre, between the spine's two halves; narrower shapes overflowed
 either the spine's vertical or the channel's horizontal tracks (run record
 *Top floorplan and placement against global route overflow*). With the
-slice at 265.7 um the die is 3,206.4 x 1,792.4 um. The top does not yet
-route without overflow, so this outline is not final.
+slice of 1,601.2 x 257.5 um the die is 3,306.4 x 1,776.1 um. The top does
+not yet route without overflow, so this outline is not final.
 
 Cell budget
 -----------

@@ -35,7 +35,12 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 
 # placement, with setup.tcl around each step
-export PLACE_DENSITY = 0.60
+# The slice starts at 40%, so a target density of 0.60 leaves the placer free
+# to pack the cells towards the pins: with every spine pin on the overhang it
+# left the west eighth of the slice empty, and global routing overflowed
+# across the crosspoints' storage (918 after 30 rounds). At 0.50 the cells
+# fill the width.
+export PLACE_DENSITY = 0.50
 export PRE_GLOBAL_PLACE_TCL = flow/xbar_slice/setup.tcl
 export POST_GLOBAL_PLACE_TCL = flow/xbar_slice/scan.tcl
 export PRE_RESIZE_TCL = flow/xbar_slice/setup.tcl

@@ -4,8 +4,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # outline
 # The slice spans its queue macro pair (two 683.1 um macros and a 35 um
-# channel) and overhangs the spine by 200 um, which holds every pin that
-# meets the top's logic in the spine. Its height gives 40% starting
+# channel) and overhangs the spine by 200 um, which holds the crossbar,
+# lock and credit pins. Its height gives 40% starting
 # utilization, with every flop counted at the area of its scan twin. At the
 # specification's 50% the slice is seven times wider than tall, and the
 # east-west wiring overflowed met1 and met3 in global routing, or shorted
@@ -74,14 +74,16 @@ spread [concat scan_mode [bus scan_out 4]] $south 703.0 715.0 met2
 # write port, down the channel to the memory muxes
 spread [concat voq_wr_en [bus voq_wr_addr 9] [bus voq_wr_data 43]] $south 722.0 855.0 met2
 
-# Crossbar, lock and credit pins, and those of the route table, registers
-# and counters, drop straight into the spine from the overhang. Nearly 400
-# of them share it, on met2 and met4 tracks in turn, from the spine's edge
-# on. At 150 um the overhang held only the crossbar group, 15 um of it short
-# of the spine, and the rest stood over macro b: at the top their wires met
-# in the gaps under the slices and overflowed where the gaps meet the spine.
-# Met4 pins keep clear of the straps of pdn.tcl, which are 1.6 um wide
-# every 27.14 um from 13.57.
+# Crossbar, lock and credit pins drop straight into the spine from the
+# overhang, on met2 and met4 tracks in turn from the spine's edge on, spread
+# over the whole overhang. Met4 pins keep clear of the straps of pdn.tcl,
+# which are 1.6 um wide every 27.14 um from 13.57. At 150 um the first of
+# them stood 15 um short of the spine's edge, and the top's global route
+# overflowed where the gaps under the slices meet the spine. The wider
+# overhang widens the spine by 100 um. The other inner-edge pins stay over
+# macro b, as in the layout whose top overflowed least so far; a top with
+# all of them on the overhang was not judged cleanly (run record
+# *Top routing: the spine's mouths*).
 set placed {}
 foreach pattern {voq_* scan_* clk rst_n rx_* tx_*} {
     foreach port [get_ports $pattern] {
@@ -94,14 +96,6 @@ foreach pattern {xo_* lock_* credit_pulse* report_valid report_count* report_par
         lappend crossbar [get_full_name $port]
     }
 }
-set control {}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name ni $placed && $name ni $crossbar} {
-        lappend control $name
-    }
-}
-set spine [concat $control $crossbar]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set slots {}
 set first [expr {int(ceil(($pair_width + 1.0 - 0.46) / 0.92))}]
@@ -112,15 +106,28 @@ for {set x [expr {0.46 + 0.92 * $first}]} {$x < $die_width - 1.0} {set x [expr {
     }
     lappend slots [list [expr {$x + 0.23}] met2]
 }
-if {[llength $slots] < [llength $spine]} {
-    utl::error FLW 911 "[llength $spine] spine pins for [llength $slots] slots"
+if {[llength $slots] < [llength $crossbar]} {
+    utl::error FLW 911 "[llength $crossbar] spine pins for [llength $slots] slots"
 }
-utl::info FLW 912 "slice: [llength $control] control and [llength $crossbar] crossbar pins in [llength $slots] overhang slots"
-foreach port $spine slot [lrange $slots 0 [llength $spine]-1] {
-    lassign $slot x layer
+utl::info FLW 912 "slice: [llength $crossbar] crossbar pins spread over [llength $slots] overhang slots"
+set index 0
+foreach port $crossbar {
+    lassign [lindex $slots [expr {int($index * [llength $slots] / double([llength $crossbar]))}]] x layer
     place_pin -pin_name $port -layer $layer -pin_size {0.30 1.0} \
         -location [list $x $south] -force_to_die_boundary
+    incr index
 }
+
+# Route table, registers, counters and any port not named above take the
+# stretch towards the spine, over macro b.
+set control {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $placed && $name ni $crossbar} {
+        lappend control $name
+    }
+}
+spread $control $south 1010.0 1395.0 met2
 
 # lane: receive nearer the ingress, transmit nearer the crosspoints
 spread [concat [bus rx_data 36] rx_valid rx_ready] $north 400.0 750.0 met2
