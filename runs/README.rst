@@ -145,3 +145,63 @@ small copy is the same picture at half size, made by ImageMagick's
      - 
      - 
      - *Top floorplan and placement against global route overflow*
+   * - top, trial e1 (lane hold buffers off, no routability mode)
+     - dd048b3 (trial files)
+     - global route (trial, 10 rounds)
+     - -3.37 (trial, no repair)
+     - -104.8
+     - 
+     - 5,424
+     - 
+     - 
+     - *Top routing: the spine's mouths*
+   * - top, trial e4 (wider table fence, lookup registers in it)
+     - dd048b3 (trial files)
+     - global route (trial, 10 rounds)
+     - -2.32 (trial, no repair)
+     - 
+     - 
+     - 2,602; 1,486 at a 0.1 reserve
+     - 
+     - 
+     - *Top routing: the spine's mouths*
+   * - top, kept setup, routed slice views of 028d1d5
+     - dd048b3
+     - global route (failed)
+     - 
+     - 
+     - 
+     - 3,973 (met2 2,344)
+     - 
+     - 
+     - *Top routing: the spine's mouths*
+   * - top, every spine pin on a 200 um overhang, placed slice views
+     - 4cf30ba
+     - global route (failed)
+     - -4.45 (after the tree, placed views)
+     - 
+     - 
+     - 10,094 (met2 6,534)
+     - 
+     - 
+     - *Top routing: the spine's mouths*
+   * - top, crossbar pins spread over a 200 um overhang, placed slice views
+     - 428bcc0
+     - global route (failed)
+     - 
+     - 
+     - 
+     - 9,223
+     - 
+     - 
+     - *Top routing: the spine's mouths*
+   * - slice, every spine pin on a 200 um overhang, density 0.60
+     - 4cf30ba
+     - global route (trial, 30 rounds)
+     - -1.66 (trial, no repair)
+     - -156.8
+     - 
+     - 918
+     - 
+     - 
+     - *Top routing: the spine's mouths*
