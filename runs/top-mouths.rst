@@ -135,4 +135,12 @@ density of 0.50 it had none.
 Open after these runs
 ---------------------
 
-PENDING
+* The top has not yet run on the views of the routed 1601.2 x 257.5 um
+  slice, so the spread crossbar pins and the 434 um spine are not judged.
+* The kept setup's 3,973 overflow stands where the configuration wires meet
+  the spine under the north slices. Not tried: fewer configuration pins
+  (the fault injection settings are static and could be shifted in), and
+  the registers that drive them placed at the mouths rather than at the
+  spine's centre.
+* The trial's setup slack (-2.3 to -2.5 ns before any repair after global
+  routing) rests on congested routes and was not repaired.

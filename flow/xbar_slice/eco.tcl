@@ -8,6 +8,12 @@ read_liberty -corner slow $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner fast $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_db $::env(ECO_IN)/6_1_fill.odb
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+# The routed database's own extraction at both corners: placement estimates
+# had missed 111 slew and 26 capacitance misses and a setup miss of
+# -0.40 ns that sign-off found (commit 428bcc0). Nets that the repairs add
+# are estimated.
+read_spef -corner slow $::env(ECO_IN)/6_final.spef
+read_spef -corner fast $::env(ECO_IN)/6_final.spef
 
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
@@ -25,16 +31,16 @@ global_route -start_incremental
 
 # the repairs of repairs.tcl, whose nets lose their wiring
 source flow/xbar_slice/repairs.tcl
-set touched [concat [move_trunk_registers] [buffer_scan_ports]]
+set touched [concat [move_trunk_registers] [buffer_scan_ports 0] [recluster_far_sinks]]
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 
-# slew, capacitance and hold
-estimate_parasitics -placement
+# slew, capacitance, setup and hold
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 600
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.02
 
 # Cells that kept their place and master are locked while the new and resized

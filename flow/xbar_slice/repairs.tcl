@@ -47,9 +47,11 @@ proc move_trunk_registers {} {
 # can meet a register or a gate directly (sign-off: scan_in[3], scan_out[1]).
 # A port counts as buffered when a buffer or delay cell sits on its net;
 # antenna diodes do not count. Returns the nets changed.
-proc buffer_scan_ports {} {
+proc buffer_scan_ports {{estimate 1}} {
     set block [ord::get_db_block]
-    estimate_parasitics -placement
+    if {$estimate} {
+        estimate_parasitics -placement
+    }
     set changed {}
     foreach bterm [$block getBTerms] {
         if {![regexp {^scan_(in|out)\[} [$bterm getName]]} {
@@ -70,4 +72,52 @@ proc buffer_scan_ports {} {
         }
     }
     return $changed
+}
+
+# A leaf net of the tree can reach registers far from its buffer (sign-off
+# at commit 428bcc0: 158.8 ps against 150 at typical on a leaf net whose
+# registers stood up to 358 um from its buffer). A register more than 100 um
+# from its leaf buffer moves to the nearest leaf buffer of the same tree, if
+# that one stands at least 20 um nearer. Returns the nets changed.
+proc recluster_far_sinks {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+            lassign [$inst getLocation] x y
+            lappend leaves [list $tree [[$inst findITerm X] getNet] $x $y]
+        }
+    }
+    set changed {}
+    foreach leaf $leaves {
+        lassign $leaf tree net x y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [string match *__diode* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set distance [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / 1000.0}]
+            if {$distance <= 100.0} {
+                continue
+            }
+            set best $net
+            set best_distance $distance
+            foreach other $leaves {
+                lassign $other other_tree other_net other_x other_y
+                set d [expr {(abs($sink_x - $other_x) + abs($sink_y - $other_y)) / 1000.0}]
+                if {$other_tree eq $tree && $d < $best_distance - 20.0} {
+                    set best $other_net
+                    set best_distance $d
+                }
+            }
+            if {$best ne $net} {
+                lappend changed $net $best
+                $iterm disconnect
+                $iterm connect $best
+                utl::info FLW 945 [format "repair: %s moved from %s (%.0f um) to %s (%.0f um)" \
+                    [[$iterm getInst] getName] [$net getName] $distance [$best getName] $best_distance]
+            }
+        }
+    }
+    return [lsort -unique $changed]
 }
