@@ -70,3 +70,8 @@ export SKIP_REPORT_METRICS = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/xbar_top/route.tcl
+# After 30 rounds the last overflow (189 at commit of this line, 24 in the
+# report's boxes, scattered along the spine's west edge) is left to the
+# detailed router, whose violations sign-off's DRC then judges; the flow
+# goes on to its repairs after global routing instead of stopping.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

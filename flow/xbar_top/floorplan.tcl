@@ -107,7 +107,9 @@ dict for {index spot} $slice_place {
 # Macros keep their own orientation family, so that their vertical met4 rings
 # meet the horizontal met5 straps. The read port faces the slice. A macro's
 # read edge lies 0.8 um above a multiple of 6.9 um, which routed where other
-# offsets overflowed, and within 35 um of its slice.
+# offsets overflowed, and as far from its slice as the 35 um limit allows:
+# planned at 34 um, the north gaps came out at 27.9 um against 34.1 in the
+# south, and the flow's global route overflowed almost only there (891).
 proc pin_edge {limit direction} {
     set step 6.9
     set grid [expr {floor(($limit - 0.8) / $step) * $step + 0.8}]
@@ -116,8 +118,9 @@ proc pin_edge {limit direction} {
     }
     return $grid
 }
-set north_macros [expr {[pin_edge [expr {$north_row - $gap}] 1] - $macro_height}]
-set south_macros [pin_edge [expr {$south_row + $slice_height + $gap}] -1]
+set channel_limit 35.0
+set north_macros [expr {[pin_edge [expr {$north_row - $channel_limit}] 1] - $macro_height}]
+set south_macros [pin_edge [expr {$south_row + $slice_height + $channel_limit}] -1]
 set west_pair $side
 set east_pair [expr {$die_width - $side - 2 * $macro_width - $gap}]
 set macro_place [dict create \
