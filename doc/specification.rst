@@ -933,11 +933,16 @@ are 10 um, because the lane pins enter the slices directly. The die is then
      -
      - height is an estimate
 
-The middle channel is 320 um high. The route table, which placement had
+The middle channel is 319.2 um high (planned at 320 um; the macro rows
+snap to their pins' grid, each as far from its slice as the 35 um limit
+allows). The route table, which placement had
 spread along a 100 um channel, stands fenced as a compact block at the
 channel's centre, between the spine's two halves; narrower shapes overflowed
 either the spine's vertical or the channel's horizontal tracks (run record
-*Top floorplan and placement against global route overflow*). With the
+*Top floorplan and placement against global route overflow*). Its fence,
+3.2 times the table's cell area, also holds the stations' lookup
+registers, which drive the table's select trees (run record *Top routing:
+the spine's mouths*). With the
 slice of 1,601.2 x 257.5 um the die is 3,306.4 x 1,776.1 um. The top does
 not yet route without overflow, so this outline is not final.
 

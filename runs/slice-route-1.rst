@@ -85,3 +85,57 @@ nets. Its first run (six threads) passed the incremental global route but
 did not finish detailed routing within its hour and was stopped, so these
 items stay open. The port check also buffered four scan ports that already
 had a delay cell from hold repair.
+
+Second ECO run and the repairs moved into the flow
+--------------------------------------------------
+
+A second run of the same ECO with locked cells also stopped at its limit
+(90 minutes) inside detailed routing (a stack sample showed the router
+searching, with no progress output at ``-verbose 0``). The repairs then moved
+into the flow (``flow/xbar_slice/repairs.tcl``, called after the tree by
+``clock.tcl``): the trunk-register move, scan-port buffers and
+``repair_design -max_wire_length 600`` ahead of timing repair. The slice was
+laid out again at 1601.2 x 257.5 um (run record *Top routing: the spine's
+mouths*), routed in about 20 minutes of detailed routing at 8 threads, and
+the ECO kept what the flow leaves. Each sign-off run below is whole, on the
+ECO's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - commit
+     - setup at ss (ns)
+     - slew at ss (pins over)
+     - capacitance at ss (pins over)
+     - clock-pin slew at tt
+     - other fails
+   * - placement estimates, margins 10% (7 buffers)
+     - 428bcc0
+     - -0.397 (30 endpoints, input ``route_ans_port[1]``)
+     - 111, worst 1.96 ns
+     - 26
+     - 158.8 ps on 8 pins of one leaf net
+     - none
+   * - the flow's extraction, setup repair, far registers moved (25)
+     - e11d7d3
+     - -0.044 (5 endpoints)
+     - 7, worst 1.568 ns
+     - 2
+     - passes
+     - none
+   * - same, margins 20% and 0.15 ns
+     - 6268cb6
+     - -0.268 (7 endpoints)
+     - 53, worst 2.517 ns
+     - 9
+     - passes
+     - none
+
+The leaf net with the slow clock edge reached registers up to 358 um from
+its buffer; ``recluster_far_sinks`` moves a register more than 100 um from
+its leaf buffer to the nearest leaf buffer of the same tree. With larger
+margins the ECO inserted more buffers, which the legalizer placed farther
+from their loads among the locked cells, and the extracted nets read worse;
+the margins went back to 10% and 0.05 ns. Gate-level simulation, port skew,
+port buffers, DRC, LVS, antennas, equivalence and IR drop pass in all three.

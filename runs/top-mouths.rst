@@ -132,15 +132,43 @@ at 0.60, global placement left the west eighth of the slice empty and a
 trial global route overflowed 918 across the crosspoints' storage; at a
 density of 0.50 it had none.
 
+The routed slice's views
+-------------------------
+
+The slice with the crossbar group spread over the 200 um overhang routed
+(below), and the top ran on its views from commit 428bcc0 on. The top's
+clock tree then needed 41 hold buffers (33 before), and:
+
+* the flow's global route ended with 891 overflow, against 3,973 with the
+  old slice: the mouths' corners were nearly clear, and 763 of the report's
+  boxes stood in the north gaps only. The north gaps had come out at 27.9 um
+  against 34.1 um in the south, since each macro row snaps to a 6.9 um grid
+  from its slice and the north row was rounded towards its slice;
+* with each macro row as far from its slice as the 35 um limit allows (north
+  gaps 34.8 um, commit 6268cb6), it ended with 189 (met3 135), 24
+  in the report's boxes, scattered along the spine's west edge. The flow now
+  leaves that to the detailed router (``-allow_congestion``) and goes on to
+  its repairs after global routing, which were still running at the end of
+  this record.
+
+The slice on the 200 um overhang
+--------------------------------
+
+With every spine pin on the overhang, the slice's placement at a density of
+0.60 left its west eighth empty, and a trial global route overflowed 918
+across the crosspoints' storage; at 0.50 it had none. With the crossbar
+group spread over the overhang and the other pins over macro ``b``, the
+flow's global route overflowed 52 (met1 reserve 0.3), then 9 (0.2) after
+relaxing the clock tree's non-default rule net by net, and none with that
+rule taken off the clock nets ahead of global routing. Detailed routing then
+took about 20 minutes at 8 threads. The sign-off runs of its ECO are in the
+run record *Slice routing: the east-west wiring sets the slice's height*.
+
 Open after these runs
 ---------------------
 
-* The top has not yet run on the views of the routed 1601.2 x 257.5 um
-  slice, so the spread crossbar pins and the 434 um spine are not judged.
-* The kept setup's 3,973 overflow stands where the configuration wires meet
-  the spine under the north slices. Not tried: fewer configuration pins
-  (the fault injection settings are static and could be shifted in), and
-  the registers that drive them placed at the mouths rather than at the
-  spine's centre.
+* The top has not been routed in detail; its global route with repairs was
+  not finished when this record was written.
 * The trial's setup slack (-2.3 to -2.5 ns before any repair after global
-  routing) rests on congested routes and was not repaired.
+  routing) rested on congested routes; the top's timing after its own
+  repairs on the kept floorplan is not yet known.

@@ -39,12 +39,13 @@ foreach net $touched {
 }
 
 # slew, capacitance, setup and hold
-# The flow's own extraction reads lower than sign-off's slow corner: with
-# margins of 10% and 0.05 ns, sign-off still found 7 slew and 2 capacitance
-# misses at ss (1.568 ns against 1.495) and -0.044 ns of setup (commit
-# e11d7d3).
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 600
-repair_timing -setup -setup_margin 0.15
+# The flow's own extraction reads lower than sign-off's slow corner. Margins
+# of 10% and 0.05 ns left 7 slew and 2 capacitance misses at ss and -0.044 ns
+# of setup at sign-off (commit e11d7d3); 20% and 0.15 ns left more (53, 9 and
+# -0.268 ns), as the added buffers stood farther from their loads once
+# legalized among locked cells.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 600
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.02
 
 # Cells that kept their place and master are locked while the new and resized
