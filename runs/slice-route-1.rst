@@ -139,3 +139,11 @@ margins the ECO inserted more buffers, which the legalizer placed farther
 from their loads among the locked cells, and the extracted nets read worse;
 the margins went back to 10% and 0.05 ns. Gate-level simulation, port skew,
 port buffers, DRC, LVS, antennas, equivalence and IR drop pass in all three.
+
+A second round of the same ECO on the first round's database (scratch run,
+not kept in the flow) changed 5 cells and left the same misses: setup
+-0.048 ns on 4 endpoints, 7 slew and 2 capacitance misses at ss on the same
+crosspoint nets (``u_output.g_crosspoint[3].u_crosspoint/_1166_/X``: 1.569 ns
+against 1.495). The ECO's own extraction reads those nets under the limits,
+so it does not touch them; the next step is to repair against sign-off's
+slow-corner parasitics, or with a tighter slew limit in the ECO alone.

@@ -148,8 +148,10 @@ clock tree then needed 41 hold buffers (33 before), and:
   gaps 34.8 um, commit 6268cb6), it ended with 189 (met3 135), 24
   in the report's boxes, scattered along the spine's west edge. The flow now
   leaves that to the detailed router (``-allow_congestion``) and goes on to
-  its repairs after global routing, which were still running at the end of
-  this record.
+  its repairs after global routing: ``repair_design`` found 258 slew and 63
+  capacitance misses and inserted 303 buffers, and the incremental global
+  route that follows, which the flow runs without ``-allow_congestion``,
+  stopped after 40 minutes with ``GRT-0232`` (routing congestion too high).
 
 The slice on the 200 um overhang
 --------------------------------
@@ -167,8 +169,9 @@ run record *Slice routing: the east-west wiring sets the slice's height*.
 Open after these runs
 ---------------------
 
-* The top has not been routed in detail; its global route with repairs was
-  not finished when this record was written.
+* The top has not been routed in detail. Its global route needs no
+  overflow at all before the flow's repairs can run, or the repairs must
+  move to a stage of their own that allows it.
 * The trial's setup slack (-2.3 to -2.5 ns before any repair after global
   routing) rested on congested routes; the top's timing after its own
   repairs on the kept floorplan is not yet known.

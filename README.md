@@ -19,26 +19,26 @@ the notes for chip integration in `doc/integration.rst`.
 ## Targets and results
 
 Figures come from the runs in `runs/` (table and records there), at the
-commits named. Nothing here is signed off. The slice has reached GDS and one
-whole `signoff run`; the top has reached its clock tree, and its global
-route still overflows.
+commits named. Nothing here is signed off. The slice has reached GDS and
+whole `signoff run`s (25 checks pass, setup misses by 0.044 ns); the top
+has reached global routing, which ends with 189 overflow.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.080 ns (sign-off, extracted); top -0.09 ns after the tree (placement parasitics) | slice 028d1d5, top 1647bf4 |
-| hold at ff | no negative slack | slice +0.013 ns (sign-off) | 028d1d5 |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice -0.044 ns on 5 endpoints (sign-off, extracted); top not routed yet | slice 42198ae |
+| hold at ff | no negative slack | slice +0.038 ns (sign-off) | 42198ae |
 | sustained throughput, uniform workload | at least 3.6 words per cycle | 3.24 (bench); 3.37 (reference model) | bench 1d697f1; model 62e7852 |
 | each port, permutation | 1.0 word per cycle | 1.0 | bench 1d697f1 |
 | idle first word in to first word out | at most 15 cycles | 12 | bench 1d697f1 |
 | credit loop | at most 12 cycles | 8 | bench 1d697f1 |
 | size | about 66,000 cells | 88,683 synthesized at `XP_DEPTH` 12 (slice 15,969 at the last synthesis) | synthesis 1ae7917, 028d1d5 |
-| partition starting utilization | 50% | slice 40%: at 50% it does not route on met1 to met4 | 028d1d5 |
-| channels between partitions | at most 35 um | 33.9 um widest | floorplan 1647bf4 |
-| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | not measured flat yet; top tree balanced to 5.55 ns at ss on placement parasitics; skew inside the slice 0.484 ns (sign-off) | top 1647bf4, slice 028d1d5 |
-| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.013% | 028d1d5 |
+| partition starting utilization | 50% | slice 40% (1601.2 x 257.5 um): at 50% it does not route on met1 to met4 | 42198ae |
+| channels between partitions | at most 35 um | 34.7 um widest (floorplan check) | floorplan 6268cb6 |
+| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | not measured flat yet; top tree balanced to 5.55 ns at ss on placement parasitics; slice port skew 0.166 ns at ss, mean arrival 5.94 ns (sign-off) | top 1647bf4, slice 42198ae |
+| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.014% | 42198ae |
 | idle standard-cell power | at most 15% of full load | not measured on the final layout; 0.112 on development netlists (placed top, slice after its tree) | `make idle-power` at 1d697f1 |
-| hold buffers | under 8% of cell area | slice 0.16% | 028d1d5 |
-| DRC, LVS, antennas | clean | slice clean | 028d1d5 |
+| hold buffers | under 8% of cell area | slice 0.16% (layout of 028d1d5; not measured on the new layout) | 028d1d5 |
+| DRC, LVS, antennas | clean | slice clean | 42198ae |
 | scan shift, four-state reset | every chain flushes, no unknown control output | slice's four chains flush (812, 812, 812, 810); reset check passes | 028d1d5 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 98958f2 |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | signoff mutants, 1d697f1 |
@@ -51,19 +51,20 @@ Closed: specification, interface, review table, reference model and Murphi
 models of the credit protocol, the full RTL, the self-checking testbench
 (twelve runs, passing on RTL and on both levels' synthesized netlists from
 random starts), coverage in CI, scan replacement and stitching by location,
-the slice to GDS with a whole sign-off run, the top's clock structure, and
+the slice to GDS with whole sign-off runs, the top's clock structure, and
 the project's own checks (`make signoff` runs them after the command).
 
 Open:
 
-* The slice's sign-off fails on one register left on a trunk of its clock
-  tree (port skew 0.343 ns, clock-pin slew 254 ps), slew and capacitance on
-  long nets to the spine pins, two unbuffered scan ports, and the stale
-  bench; `flow/xbar_slice/eco.tcl` repairs the layout and has not yet run
-  through sign-off.
-* The top does not route: global route overflows 9,670, most of it on met2
-  at the route table block and the spine's mouths. The route table's lookup
-  also misses setup at global route. Flat timing, the flat clock report,
+* The slice's sign-off (ECO at 42198ae) misses setup by 0.044 ns on five
+  endpoints and has 7 slew and 2 capacitance misses at ss on one
+  crosspoint's nets; the flow's own extraction, which the ECO repairs
+  against, reads lower than sign-off's.
+* The top does not route yet: its global route on the routed slice's views
+  ends with 189 overflow (3,973 before the slice's overhang grew to 200 um
+  and the north gaps to 34.7 um); the flow's incremental global route after
+  its repairs then stops on the remaining congestion (``GRT-0232``), so
+  the top has no detailed routing yet. Flat timing, the flat clock report,
   the latency agreement and the idle power ratio wait for it.
 * The slice starts at 40% utilization against the specification's 50%.
 * Sustained throughput is 3.24 words per cycle against 3.6 with four fixed
