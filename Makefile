@@ -90,7 +90,7 @@ $(SLICE)/3_place.odb: build/xbar_slice/stamp/place
 # flow's final report and GDS on its database, as the flow variant eco
 SLICE_ECO := build/xbar_slice/results/sky130hd/xbar_slice/eco
 build/xbar_slice/stamp/eco: FORCE | $(SLICE)/6_final.gds
-	$(call stamp,build/xbar_slice/stamp/final flow/xbar_slice/eco.tcl flow/xbar_slice/route.tcl constraints/xbar_slice_func.sdc)
+	$(call stamp,build/xbar_slice/stamp/final flow/xbar_slice/eco.tcl flow/xbar_slice/repairs.tcl flow/xbar_slice/route.tcl constraints/xbar_slice_func.sdc)
 
 $(SLICE_ECO)/6_final.gds: build/xbar_slice/stamp/eco
 	@mkdir -p $(@D)
@@ -130,7 +130,7 @@ endif
 
 # top
 TOP := $(call results,xbar_top)
-TOP_CONFIG := flow/xbar_top/setup.tcl $(wildcard flow/xbar_top/scan.tcl) flow/common/scan_stitch.tcl
+TOP_CONFIG := flow/xbar_top/setup.tcl flow/xbar_top/fences.tcl $(wildcard flow/xbar_top/scan.tcl) flow/common/scan_stitch.tcl
 TOP_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice.lef
 
 build/xbar_top/stamp/synth: FORCE | $(TOP_VIEWS)
@@ -164,7 +164,7 @@ $(TOP)/3_place.odb: build/xbar_top/stamp/place
 # one's database
 define back_end
 build/$(1)/stamp/cts: FORCE | $(2)/3_place.odb
-	$$(call stamp,build/$(1)/stamp/place flow/$(1)/clock.tcl constraints/$(1)_func.sdc,$$(call late_settings,$(1)))
+	$$(call stamp,build/$(1)/stamp/place flow/$(1)/clock.tcl $$(wildcard flow/$(1)/repairs.tcl) constraints/$(1)_func.sdc,$$(call late_settings,$(1)))
 
 $(2)/4_cts.odb: build/$(1)/stamp/cts
 	$$(call orfs,$(1)) do-4_1_cts do-4_cts
