@@ -147,3 +147,14 @@ crosspoint nets (``u_output.g_crosspoint[3].u_crosspoint/_1166_/X``: 1.569 ns
 against 1.495). The ECO's own extraction reads those nets under the limits,
 so it does not touch them; the next step is to repair against sign-off's
 slow-corner parasitics, or with a tighter slew limit in the ECO alone.
+
+A tighter slew limit in the ECO alone (1.35 ns) with a setup margin of
+0.1 ns (scratch run on 0b3c3ff's files, not kept) read 94 slew misses,
+resized 82 cells and inserted 15 buffers, and sign-off then found more:
+setup -0.334 ns on 12 endpoints, 33 slew misses at ss (worst 2.63 ns on a
+net that a long-wire buffer, ``wire4044``, drives with 144.6 fF against
+81.5 fF) and misses at typical too. As with the 20% margins, the added
+buffers stood far from their loads once legalized among locked cells. The
+ECO stays at 42198ae's settings; the next step is to place each added buffer
+on its net's route, or to move these repairs ahead of detailed routing.
+
