@@ -205,3 +205,63 @@ small copy is the same picture at half size, made by ImageMagick's
      - 
      - 
      - *Top routing: the spine's mouths*
+   * - slice, 200 um overhang, ECO on placement estimates
+     - 428bcc0
+     - GDS, whole sign-off run
+     - -0.397 (sign-off)
+     - 
+     - 
+     - 0
+     - 0 (sign-off DRC, LVS clean)
+     - 
+     - *Slice routing: the east-west wiring sets the slice's height*
+   * - slice, ECO on the flow's extraction (kept)
+     - 42198ae, rerun at fe67b93
+     - GDS, whole sign-off run (25 checks pass)
+     - -0.044 (sign-off, 5 endpoints)
+     - -0.10
+     - +0.038 (ff)
+     - 0
+     - 0 (sign-off DRC, LVS clean)
+     - 187,387 cells in 412,340 die
+     - *Slice routing: the east-west wiring sets the slice's height*
+   * - slice, ECO margins 20% and 0.15 ns
+     - 6268cb6
+     - GDS, whole sign-off run
+     - -0.268 (sign-off)
+     - -0.38
+     - 
+     - 0
+     - 0
+     - 
+     - *Slice routing: the east-west wiring sets the slice's height*
+   * - slice, ECO slew limit 1.35 ns, setup margin 0.1 ns
+     - 0b3c3ff (scratch)
+     - GDS, whole sign-off run
+     - -0.334 (sign-off)
+     - -0.91
+     - +0.035 (ff)
+     - 0
+     - 0
+     - 
+     - *Slice routing: the east-west wiring sets the slice's height*
+   * - top on the routed slice's views
+     - 428bcc0
+     - global route (failed)
+     - 
+     - 
+     - 
+     - 891
+     - 
+     - 
+     - *Top routing: the spine's mouths*
+   * - top, macro rows 34.7 um from their slices
+     - 6268cb6
+     - global route, then repairs (stopped, GRT-0232)
+     - 
+     - 
+     - 
+     - 189 (met3 135)
+     - 
+     - 
+     - *Top routing: the spine's mouths*

@@ -37,9 +37,9 @@ has reached global routing, which ends with 189 overflow.
 | clock insertion, skew (flat) | 6.0 ns, 0.7 ns | not measured flat yet; top tree balanced to 5.55 ns at ss on placement parasitics; slice port skew 0.166 ns at ss, mean arrival 5.94 ns (sign-off) | top 1647bf4, slice 42198ae |
 | static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.014% | 42198ae |
 | idle standard-cell power | at most 15% of full load | not measured on the final layout; 0.112 on development netlists (placed top, slice after its tree) | `make idle-power` at 1d697f1 |
-| hold buffers | under 8% of cell area | slice 0.16% (layout of 028d1d5; not measured on the new layout) | 028d1d5 |
+| hold buffers | under 8% of cell area | slice 0.22% (41 buffers, `scripts/hold_area.tcl`) | fe67b93 |
 | DRC, LVS, antennas | clean | slice clean | 42198ae |
-| scan shift, four-state reset | every chain flushes, no unknown control output | slice's four chains flush (812, 812, 812, 810); reset check passes | 028d1d5 |
+| scan shift, four-state reset | every chain flushes, no unknown control output | slice's four chains flush (812, 812, 812, 810) on its sign-off netlist; reset check passes; the top's chains wait for its netlist | `make scan-flush-slice` at fe67b93; reset 028d1d5 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 98958f2 |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | signoff mutants, 1d697f1 |
 
