@@ -86,17 +86,39 @@ $(SLICE)/3_place.odb: build/xbar_slice/stamp/place
 	$(call orfs,xbar_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -sf results/sky130hd/xbar_slice/base/3_place.odb build/xbar_slice/placed.odb
 
-# ECO on the routed slice: the repairs of flow/xbar_slice/eco.tcl, then the
-# flow's final report and GDS on its database, as the flow variant eco
+# extraction of a routed database at the kit's maximum and minimum RC, the
+# slow and fast corners' parasitics as sign-off reads them:
+# $(call extract,RESULTS,EXTRA_LIBS)
+define extract
+	for rc in max min; do \
+		EXTRACT_DB=$(1)/6_1_fill.odb EXTRACT_RC=$$rc EXTRACT_SPEF=$(1)/6_final_$$rc.spef EXTRACT_LIBS="$(2)" \
+			openroad -exit -no_init flow/common/extract.tcl > $(1)/extract_$$rc.log || exit 1; \
+	done
+endef
+
+# One round of flow/common/eco.tcl on a routed level, on that level's
+# extraction: $(call eco_round,LEVEL,IN,OUT,SLOW_LIBS,FAST_LIBS,TYPICAL_LIBS).
+# A second round sees the wires of the first round's buffers, which the
+# first timed without wires.
+define eco_round
+	@mkdir -p $(3)
+	$(call extract,$(2),$(6))
+	ECO_IN=$(2) ECO_OUT=$(3) LEVEL=$(1) LEVEL_SDC=constraints/$(1)_func.sdc ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/common/eco.tcl > build/$(1)/eco_$(notdir $(3)).log
+endef
+
+# ECO on the routed slice in two rounds, then the flow's final report and
+# GDS on its database, as the flow variant eco
+SLICE_ECO1 := build/xbar_slice/results/sky130hd/xbar_slice/eco1
 SLICE_ECO := build/xbar_slice/results/sky130hd/xbar_slice/eco
 build/xbar_slice/stamp/eco: FORCE | $(SLICE)/6_final.gds
-	$(call stamp,build/xbar_slice/stamp/final flow/xbar_slice/eco.tcl flow/xbar_slice/repairs.tcl flow/xbar_slice/route.tcl constraints/xbar_slice_func.sdc)
+	$(call stamp,build/xbar_slice/stamp/final flow/common/eco.tcl flow/xbar_slice/repairs.tcl flow/xbar_slice/route.tcl flow/common/extract.tcl constraints/xbar_slice_func.sdc)
 
 $(SLICE_ECO)/6_final.gds: build/xbar_slice/stamp/eco
-	@mkdir -p $(@D)
-	ECO_IN=$(SLICE) ECO_OUT=$(@D) LEVEL_SDC=constraints/xbar_slice_func.sdc \
-		openroad -exit -no_init -threads $(NUM_CORES) flow/xbar_slice/eco.tcl > build/xbar_slice/eco.log
+	$(call eco_round,xbar_slice,$(SLICE),$(SLICE_ECO1))
+	$(call eco_round,xbar_slice,$(SLICE_ECO1),$(SLICE_ECO))
 	$(call orfs,xbar_slice) FLOW_VARIANT=eco do-6_report do-gds
+	$(call extract,$(@D))
 
 .PHONY: eco-slice
 eco-slice: $(SLICE_ECO)/6_final.gds
@@ -191,6 +213,23 @@ endef
 $(eval $(call back_end,xbar_slice,$(SLICE)))
 $(eval $(call back_end,xbar_top,$(TOP)))
 
+# ECO on the routed top in two rounds, with the queue macros and the
+# slice's views at each corner, then the flow's final report and GDS
+TOP_ECO1 := build/xbar_top/results/sky130hd/xbar_top/eco1
+TOP_ECO := build/xbar_top/results/sky130hd/xbar_top/eco
+top_libs = $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice_$(1).lib
+build/xbar_top/stamp/eco: FORCE | $(TOP)/6_final.gds
+	$(call stamp,build/xbar_top/stamp/final flow/common/eco.tcl flow/xbar_top/route.tcl flow/common/extract.tcl constraints/xbar_top_func.sdc $(SLICE_VIEWS)/xbar_slice_slow.lib $(SLICE_VIEWS)/xbar_slice_fast.lib)
+
+$(TOP_ECO)/6_final.gds: build/xbar_top/stamp/eco
+	$(call eco_round,xbar_top,$(TOP),$(TOP_ECO1),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical))
+	$(call eco_round,xbar_top,$(TOP_ECO1),$(TOP_ECO),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical))
+	$(call orfs,xbar_top) FLOW_VARIANT=eco do-6_report do-gds
+	$(call extract,$(@D),$(call top_libs,typical))
+
+.PHONY: eco-top
+eco-top: $(TOP_ECO)/6_final.gds
+
 # stage targets
 .PHONY: synth-slice gpl-slice place-slice cts-slice grt-slice route-slice gds-slice
 .PHONY: synth-top place-top cts-top grt-top route-top gds-top
@@ -252,14 +291,16 @@ test:
 	signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/xbar_top.test
 
 # hand-off views of the slice: layout, abstract, timing by corner,
-# netlist, parasitics and constraints
+# netlist, parasitics at nominal, maximum and minimum RC, and constraints
 HANDOFF := build/handoff/xbar_slice
 .PHONY: handoff
 handoff: $(SLICE_ECO)/6_final.gds $(SLICE_VIEWS)/xbar_slice.lef
 	@mkdir -p $(HANDOFF)
 	cp $(SLICE_ECO)/6_final.gds $(HANDOFF)/xbar_slice.gds
 	cp $(SLICE_ECO)/6_final.v $(HANDOFF)/xbar_slice.v
-	cp $(SLICE_ECO)/6_final.spef $(HANDOFF)/xbar_slice.spef
+	cp $(SLICE_ECO)/6_final.spef $(HANDOFF)/xbar_slice_nom.spef
+	cp $(SLICE_ECO)/6_final_max.spef $(HANDOFF)/xbar_slice_max.spef
+	cp $(SLICE_ECO)/6_final_min.spef $(HANDOFF)/xbar_slice_min.spef
 	cp $(SLICE_VIEWS)/xbar_slice.lef $(SLICE_VIEWS)/xbar_slice_slow.lib $(SLICE_VIEWS)/xbar_slice_typical.lib \
 		$(SLICE_VIEWS)/xbar_slice_fast.lib $(HANDOFF)
 	cp constraints/xbar_slice_func.sdc constraints/xbar_slice_shift.sdc $(HANDOFF)
@@ -267,7 +308,7 @@ handoff: $(SLICE_ECO)/6_final.gds $(SLICE_VIEWS)/xbar_slice.lef
 # Full sign-off: both levels to GDS, the command on each, then the project's
 # own checks. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff
-signoff: $(SLICE_ECO)/6_final.gds $(SLICE_VIEWS)/xbar_slice.lef $(TOP)/6_final.gds handoff
+signoff: $(SLICE_ECO)/6_final.gds $(SLICE_VIEWS)/xbar_slice.lef $(TOP_ECO)/6_final.gds handoff
 	@failed=""; \
 	for step in "signoff run signoff/xbar_slice.toml" "signoff run signoff/xbar_top.toml" \
 		"$(MAKE) --no-print-directory floorplan-check" "$(MAKE) --no-print-directory simchecks" \

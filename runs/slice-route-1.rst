@@ -158,3 +158,55 @@ buffers stood far from their loads once legalized among locked cells. The
 ECO stays at 42198ae's settings; the next step is to place each added buffer
 on its net's route, or to move these repairs ahead of detailed routing.
 
+
+Extraction at sign-off's RC corners
+-----------------------------------
+
+Sign-off times the slow corner with the kit's maximum-RC extraction rules
+and the fast corner with the minimum-RC rules, while the flow's own
+extraction uses nominal rules. ``flow/common/extract.tcl`` extracts a routed
+database with the kit's rules for either corner; on the ECO database of
+fe67b93 its maximum-RC extraction gave exactly sign-off's figures (setup
+-0.044 ns, the same 7 slew and 2 capacitance pins), where the nominal one
+had read those nets under the limits. The ECO now reads the maximum-RC
+extraction at the slow corner and the minimum-RC one at the fast corner,
+and the slice's slow and fast timing views are written from them.
+
+Scratch rounds with the ECO files of this record, each round on the last
+one's database, each followed by a whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - change
+     - setup at ss (ns)
+     - slew and capacitance at ss
+   * - 1, on the routed slice
+     - maximum and minimum RC
+     - -0.035 (3 endpoints, ``route_ans_port[1]`` to the scheduler)
+     - the same 7 and 2 pins: repair_design left the two 430 um nets from
+       an ``xor2_4`` to a ``buf_4`` alone
+   * - 2
+     - long slow nets split: a ``buf_8`` halfway between driver and loads
+       where the driver is over 250 um from its loads and its slew over
+       1.3 ns (5 nets)
+     - -0.047 (1 endpoint, the same input)
+     - pass
+   * - 3
+     - setup margin 0.15 ns
+     - pass
+     - 13 pins over by up to 0.015 ns and one at the capacitance limit,
+       behind 9 gates that the setup repair upsized
+
+The input path of round 2 starts at a port whose input buffer the hold
+repair had made a delay cell (``clkdlybuf4s15_1``, 0.78 ns), and the setup
+repair at a 0.05 ns margin left it. The ECO now repairs setup at a 0.1 ns
+margin and then slew and capacitance once more, ahead of hold, and the
+flow runs it in two rounds, the second on the first round's extraction.
+
+With those files the flow's two rounds from the routed slice (round 1: 52
+slew and 10 capacitance misses repaired, 6 long nets split, 19 gates
+upsized for setup; round 2: 3 gates resized, 1 net split, 4 gates upsized)
+gave a sign-off run with setup +0.081 ns and hold +0.036 ns, no slew or
+capacitance miss, and every other check as before.

@@ -9,7 +9,8 @@ set results $::env(VIEW_RESULTS)
 
 read_db $results/6_final.odb
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[dict get $libraries $corner]
-read_spef $results/6_final.spef
+# each corner's RC: maximum at slow, minimum at fast (flow/common/extract.tcl)
+read_spef $results/[dict get {slow 6_final_max.spef typical 6_final.spef fast 6_final_min.spef} $corner]
 
 set ::env(SLICE_TIMING_VIEW) 1
 set ::SIGNOFF_ROLE $corner

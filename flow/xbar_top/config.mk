@@ -75,3 +75,12 @@ export PRE_GLOBAL_ROUTE_TCL = flow/xbar_top/route.tcl
 # detailed router, whose violations sign-off's DRC then judges; the flow
 # goes on to its repairs after global routing instead of stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The flow's repairs after global routing inserted 303 buffers on that
+# route, and its incremental route then stopped after 40 minutes with
+# GRT-0232 (commit 6268cb6). Slew, capacitance, setup and hold are repaired
+# on the routed top's extraction instead (flow/common/eco.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair after global routing found 1,431 nets over the ratio, and
+# the incremental route behind its 3,682 diodes stopped with GRT-0232 after
+# 40 minutes. The repair after detailed routing takes them instead.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =

@@ -11,3 +11,17 @@ source flow/xbar_top/setup.tcl
 # detailed router.
 set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2-met5 0.1
+
+# The flow's incremental global routes after the first one run without
+# -allow_congestion, so the last overflow that the first one leaves to the
+# detailed router (config.mk) stops them with GRT-0116 even where nothing
+# changed. They get the flag too.
+if {[info commands ::global_route_stock] eq ""} {
+    rename ::global_route ::global_route_stock
+    proc ::global_route {args} {
+        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        uplevel 1 [list ::global_route_stock {*}$args]
+    }
+}

@@ -1,0 +1,190 @@
+# Repairs on a routed level that the flow's stages leave: slew,
+# capacitance, setup and hold misses, and in the slice register clock pins
+# hanging on a trunk net of the tree and ports with no buffer. Only the
+# nets that change are routed again, and with no change the database is
+# written as it was read.
+#   ECO_IN, ECO_OUT  results folders (6_1_fill.odb and the extraction in,
+#                    6_1_fill.odb out)
+#   LEVEL            xbar_slice or xbar_top
+#   LEVEL_SDC        the level's functional constraints
+#   ECO_SLOW_LIBS, ECO_FAST_LIBS  macro and partition views at each corner
+foreach name {ECO_IN ECO_OUT LEVEL LEVEL_SDC} {
+    if {![info exists ::env($name)]} {
+        utl::error FLW 945 "eco.tcl needs $name"
+    }
+}
+set level $::env(LEVEL)
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+define_corners slow fast
+read_liberty -corner slow $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach corner {slow fast} {
+    set name ECO_[string toupper $corner]_LIBS
+    if {[info exists ::env($name)]} {
+        foreach lib $::env($name) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+read_db $::env(ECO_IN)/6_1_fill.odb
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+# The routed database's extraction at each corner's RC, as sign-off reads
+# it (flow/common/extract.tcl: maximum RC at the slow corner, minimum at the
+# fast one). Placement estimates had missed 111 slew and 26 capacitance
+# misses and a setup miss of -0.40 ns that sign-off found (commit 428bcc0),
+# and the flow's nominal extraction missed 7 slew and 2 capacitance misses
+# and -0.044 ns of setup on the ECO's result (commit fe67b93), which the
+# maximum-RC extraction reads as sign-off does. Nets that the repairs add
+# are timed without wires (the resizer warns EST-0027), which the repairs'
+# margins below stand in for.
+read_spef -corner slow $::env(ECO_IN)/6_final_max.spef
+read_spef -corner fast $::env(ECO_IN)/6_final_min.spef
+
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_8 */sky130_fd_sc_hd__probec_p_8 */sky130_fd_sc_hd__lpflow_*}]
+
+set block [ord::get_db_block]
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+source flow/$level/route.tcl
+global_route -start_incremental
+
+# the slice's repairs of repairs.tcl, whose nets lose their wiring
+set touched {}
+if {$level eq "xbar_slice"} {
+    source flow/xbar_slice/repairs.tcl
+    set touched [concat [move_trunk_registers] [buffer_scan_ports 0] [recluster_far_sinks]]
+}
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# slew, capacitance, setup and hold
+# On the flow's nominal extraction, margins of 10% and 0.05 ns left 7 slew
+# and 2 capacitance misses at ss and -0.044 ns of setup at sign-off (commit
+# e11d7d3); 20% and 0.15 ns left more (53, 9 and -0.268 ns), as the added
+# buffers stood farther from their loads once legalized among locked cells.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 600
+
+# long nets still slow
+# repair_design left two 430 um nets from an xor2_4 to a buf_4 in the slice
+# at 1.56 ns (commit of this line), with the wire as extracted. Such a net
+# gets a buffer halfway between its driver and its loads.
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || [$net getBTerms] ne ""} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set load_x [expr {$sum_x / [llength $loads]}]
+    set load_y [expr {$sum_y / [llength $loads]}]
+    if {abs($load_x - $driver_x) + abs($load_y - $driver_y) < 250 * [$block getDbUnitsPerMicron]} {
+        continue
+    }
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {[get_property $pin slew_max] < 1.3} {
+        continue
+    }
+    set pins {}
+    foreach iterm $loads {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
+        -buffer_name eco_split -net_name eco_split_net]
+    set buffer [sta::sta_to_db_inst $buffer]
+    $buffer setLocation [expr {int(($driver_x + $load_x) / 2)}] [expr {int(($driver_y + $load_y) / 2)}]
+    $buffer setPlacementStatus PLACED
+    incr split
+}
+utl::info FLW 946 "eco: $split long nets split"
+repair_timing -setup -setup_margin 0.1
+
+# Setup repair upsizes gates, and the nets that drive them can then exceed
+# the slew or capacitance limit (13 pins by up to 0.015 ns in a scratch
+# round at a 0.15 ns margin), so slew and capacitance are repaired again.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 600
+repair_timing -hold -hold_margin 0.02
+
+# Cells that kept their place and master are locked while the new and resized
+# cells are legalized, so that no other net loses its wiring.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+# every net whose pins moved or changed is routed again
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+utl::info FLW 942 "eco: $changed cells new, resized or moved, [llength $touched] nets reconnected"
+if {$changed == 0 && [llength $touched] == 0} {
+    file copy -force $::env(ECO_IN)/6_1_fill.odb $::env(ECO_OUT)/6_1_fill.odb
+    file copy -force $::env(ECO_IN)/6_1_fill.sdc $::env(ECO_OUT)/6_1_fill.sdc
+    utl::info FLW 944 "eco: nothing to repair, the routed database stands"
+    exit
+}
+global_connect
+global_route -end_incremental
+detailed_route -droute_end_iter 30 -verbose 1 \
+    -output_drc $::env(ECO_OUT)/eco_drc.rpt
+# Long nets routed again can break the antenna rule: repair and route again.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    utl::info FLW 943 "eco: antenna round $round, $violations nets over the ratio"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas -ratio_margin 30
+    detailed_route -droute_end_iter 30 -verbose 1 \
+        -output_drc $::env(ECO_OUT)/eco_drc.rpt
+}
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+check_placement
+write_db $::env(ECO_OUT)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_OUT)/6_1_fill.sdc
