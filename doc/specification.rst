@@ -946,6 +946,31 @@ the spine's mouths*). With the
 slice of 1,601.2 x 257.5 um the die is 3,306.4 x 1,776.1 um. The top does
 not yet route without overflow, so this outline is not final.
 
+Routing and repair
+------------------
+
+The slice routes on met1 to met4 and the top on met1 to met5, with the
+flow's global and detailed routers. The top's global route leaves its last
+overflow (189, along the spine's west edge) to the detailed router, and its
+antennas are repaired after detailed routing, since the flow's incremental
+global routes after repair and antenna diodes stopped on that congestion.
+
+Slew, capacitance, setup and hold misses left after routing are repaired on
+the routed database of each level (``flow/common/eco.tcl``), in two rounds,
+the second on the first one's wires. Each round reads the level's extraction
+at the slow corner with the kit's maximum-RC rules and at the fast corner
+with its minimum-RC rules (``flow/common/extract.tcl``), as sign-off does;
+the flow's own nominal extraction read some long nets under their limits.
+A round repairs slew and capacitance with a 10% margin, puts a buffer
+halfway along any net whose driver stands over 250 um from its loads with a
+slew still over 1.3 ns, repairs setup with a 0.1 ns margin, then slew and
+capacitance again behind the upsized gates, and hold with a 0.02 ns margin.
+Unchanged cells stay locked, and only the nets whose pins changed are
+routed again, followed by up to three rounds of antenna repair. In the
+slice, registers more than 100 um from their leaf buffer also move to the
+nearest leaf of the same tree. The slice's timing views are written from
+the same extraction of its final database, one corner per session.
+
 Cell budget
 -----------
 
