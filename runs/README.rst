@@ -265,3 +265,33 @@ small copy is the same picture at half size, made by ImageMagick's
      - 
      - 
      - *Top routing: the spine's mouths*
+   * - slice, ECO round 1 on maximum- and minimum-RC extraction
+     - b233d52's extraction, scratch
+     - GDS, whole sign-off run
+     - -0.035 (sign-off, 3 endpoints)
+     - -0.09
+     - +0.037 (ff)
+     - 0
+     - 0
+     - 
+     - *Slice routing: the east-west wiring sets the slice's height*
+   * - slice, ECO round 2, long slow nets split
+     - b233d52's extraction, scratch
+     - GDS, whole sign-off run
+     - -0.047 (sign-off, 1 endpoint)
+     - -0.05
+     - 
+     - 0
+     - 0
+     - 
+     - *Slice routing: the east-west wiring sets the slice's height*
+   * - slice, two-round ECO of b233d52 (kept)
+     - 3f8ad7a
+     - GDS, ``SIGNOFF PASS``
+     - +0.081 (sign-off)
+     - 0
+     - +0.036 (ff)
+     - 0
+     - 0 (sign-off DRC, LVS clean)
+     - 187,589 cells in 412,341 die
+     - *Slice routing: the east-west wiring sets the slice's height*

@@ -19,14 +19,13 @@ the notes for chip integration in `doc/integration.rst`.
 ## Targets and results
 
 Figures come from the runs in `runs/` (table and records there), at the
-commits named. Nothing here is signed off. The slice has reached GDS and
-whole `signoff run`s (25 checks pass, setup misses by 0.044 ns); the top
-has reached global routing, which ends with 189 overflow.
+commits named. The slice is signed off (`SIGNOFF PASS` at 3f8ad7a, its
+figures in `runs/signoff.csv`). The top is not signed off yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice -0.044 ns on 5 endpoints (sign-off, extracted); top not routed yet | slice 42198ae |
-| hold at ff | no negative slack | slice +0.038 ns (sign-off) | 42198ae |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.081 ns (sign-off, extracted) | slice 3f8ad7a |
+| hold at ff | no negative slack | slice +0.036 ns (sign-off) | 3f8ad7a |
 | sustained throughput, uniform workload | at least 3.6 words per cycle | 3.24 (bench); 3.37 (reference model) | bench 1d697f1; model 62e7852 |
 | each port, permutation | 1.0 word per cycle | 1.0 | bench 1d697f1 |
 | idle first word in to first word out | at most 15 cycles | 12 | bench 1d697f1 |
@@ -34,12 +33,12 @@ has reached global routing, which ends with 189 overflow.
 | size | about 66,000 cells | 88,683 synthesized at `XP_DEPTH` 12 (slice 15,969 at the last synthesis) | synthesis 1ae7917, 028d1d5 |
 | partition starting utilization | 50% | slice 40% (1601.2 x 257.5 um): at 50% it does not route on met1 to met4 | 42198ae |
 | channels between partitions | at most 35 um | 34.7 um widest (floorplan check) | floorplan 6268cb6 |
-| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | not measured flat yet; top tree balanced to 5.55 ns at ss on placement parasitics; slice port skew 0.166 ns at ss, mean arrival 5.94 ns (sign-off) | top 1647bf4, slice 42198ae |
-| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.014% | 42198ae |
+| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | not measured flat yet; top tree balanced to 5.55 ns at ss on placement parasitics; slice port skew 0.160 ns at ss, mean arrival 5.93 ns (sign-off) | top 1647bf4, slice 3f8ad7a |
+| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.014% | 3f8ad7a |
 | idle standard-cell power | at most 15% of full load | not measured on the final layout; 0.112 on development netlists (placed top, slice after its tree) | `make idle-power` at 1d697f1 |
-| hold buffers | under 8% of cell area | slice 0.22% (41 buffers, `scripts/hold_area.tcl`) | fe67b93 |
-| DRC, LVS, antennas | clean | slice clean | 42198ae |
-| scan shift, four-state reset | every chain flushes, no unknown control output | slice's four chains flush (812, 812, 812, 810) on its sign-off netlist; reset check passes; the top's chains wait for its netlist | `make scan-flush-slice` at fe67b93; reset 028d1d5 |
+| hold buffers | under 8% of cell area | slice 0.22% (41 buffers, `scripts/hold_area.tcl`) | 3f8ad7a |
+| DRC, LVS, antennas | clean | slice clean | 3f8ad7a |
+| scan shift, four-state reset | every chain flushes, no unknown control output | slice's four chains flush (812, 812, 812, 810) on its sign-off netlist; reset check passes; the top's chains wait for its netlist | `make scan-flush-slice` at 3f8ad7a; reset 028d1d5 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 98958f2 |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | signoff mutants, 1d697f1 |
 
@@ -56,10 +55,6 @@ the project's own checks (`make signoff` runs them after the command).
 
 Open:
 
-* The slice's sign-off (ECO at 42198ae) misses setup by 0.044 ns on five
-  endpoints and has 7 slew and 2 capacitance misses at ss on one
-  crosspoint's nets; the flow's own extraction, which the ECO repairs
-  against, reads lower than sign-off's.
 * The top does not route yet: its global route on the routed slice's views
   ends with 189 overflow (3,973 before the slice's overhang grew to 200 um
   and the north gaps to 34.7 um); the flow's incremental global route after
