@@ -295,3 +295,43 @@ small copy is the same picture at half size, made by ImageMagick's
      - 0 (sign-off DRC, LVS clean)
      - 187,589 cells in 412,341 die
      - *Slice routing: the east-west wiring sets the slice's height*
+   * - top, no repairs after global routing, antenna repair there
+     - 6268cb6's placement, b233d52's flow
+     - global route (stopped, GRT-0232 behind 3,682 diodes)
+     - 
+     - 
+     - 
+     - 189 (met3 135)
+     - 
+     - 
+     - *Top routing: detailed routing over the route table*
+   * - top, antenna repair left to detailed routing
+     - 6268cb6's placement, b233d52's flow
+     - detailed route, stopped after pass 8
+     - -4.39 (global route, no repair)
+     - -57.4
+     - +0.117 (ss, global route)
+     - 189 (met3 135)
+     - 7,491 after pass 8
+     - 
+     - *Top routing: detailed routing over the route table*
+   * - top, placement density 0.42
+     - 6268cb6's floorplan, scratch
+     - detailed route, stopped after pass 1
+     - 
+     - 
+     - 
+     - 191
+     - 59,060 after pass 0
+     - 
+     - *Top routing: detailed routing over the route table*
+   * - top, route table region keeps back 0.6 of met1 and 0.45 of met2
+     - 6268cb6's placement, scratch
+     - detailed route, stopped after pass 0
+     - 
+     - 
+     - 
+     - 19,352 (met2 9,193)
+     - 119,302 after pass 0
+     - 
+     - *Top routing: detailed routing over the route table*

@@ -12,6 +12,15 @@ source flow/xbar_top/setup.tcl
 set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2-met5 0.1
 
+# The global router relaxes the tree's non-default rule one net at a time,
+# with 30 more rounds each, while overflow remains (the slice's route.tcl
+# met the same). The clock nets route at the default width and spacing.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # The flow's incremental global routes after the first one run without
 # -allow_congestion, so the last overflow that the first one leaves to the
 # detailed router (config.mk) stops them with GRT-0116 even where nothing
