@@ -52,8 +52,10 @@ proc clock_buffer {name input output x y} {
     return $buffer
 }
 
+# Nets take a suffix, since a netlist cannot give a net and an instance the
+# same name (sign-off's gate-level simulation refused clock_root).
 proc clock_net {name} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     return $net
 }
@@ -73,8 +75,11 @@ set port_buffer [clock_buffer clock_port $port_net $tree $port_x $port_y]
 
 # gates
 # Each clock gate takes the net that drives one of its nearest leaf buffers,
-# so that the gate's delay stands in for the leaf buffer's. No such net takes
-# more than six gates, to keep its slew.
+# so that the gate's delay stands in for the leaf buffer's. The tree has few
+# such nets (8 for 290 gates), and each takes at most its share of the gates
+# and a quarter more, to keep its slew. With six at most, 242 gates of the
+# route table found no net and their 1,210 registers went unclocked, which
+# only sign-off's constrained check showed (commit of this line).
 set leaves {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf_leaf_* [$inst getName]]} {
@@ -85,6 +90,8 @@ foreach inst [$block getInsts] {
 if {[llength $leaves] == 0} {
     utl::error FLW 934 "clock: the tree has no leaf buffers"
 }
+set feeds [lsort -unique [lmap leaf $leaves {lindex $leaf 0}]]
+set share [expr {int(ceil(1.25 * [llength $gates] / [llength $feeds]))}]
 set taken {}
 foreach iterm $gates {
     lassign [[$iterm getInst] getLocation] gate_x gate_y
@@ -94,13 +101,17 @@ foreach iterm $gates {
     }]]
     foreach candidate $ranked {
         set net [lindex $candidate 0]
-        if {![dict exists $taken $net] || [dict get $taken $net] < 6} {
+        if {![dict exists $taken $net] || [dict get $taken $net] < $share} {
             dict incr taken $net
             $iterm connect $net
             break
         }
     }
+    if {[$iterm getNet] eq "NULL"} {
+        utl::error FLW 937 "clock: [[$iterm getInst] getName] found no net with room"
+    }
 }
+utl::info FLW 938 "clock: [llength $gates] gates on [dict size $taken] nets, at most $share on each"
 
 # feeds
 # Each macro or slice pin that was set aside gets a line of its own from the
