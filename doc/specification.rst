@@ -657,8 +657,9 @@ to 10 ns of insertion. After the tree, ``flow/xbar_top/clock.tcl``:
 * puts a buffer at the clock port, which drives the long wire to the tree's
   root in the middle of the die;
 * hangs each clock gate on the net that drives one of its nearest leaf
-  buffers, six gates at most on each, so that the gate's delay stands in for
-  the leaf buffer's;
+  buffers, so that the gate's delay stands in for the leaf buffer's; the
+  tree has few such nets (7 took the 290 gates), and each takes at most its
+  share of the gates and a quarter more;
 * gives each macro and slice clock pin a line of its own from the port: east
   along the middle channel, through the nearest channel between macro columns
   and along the gap to the pin, with a repeater every 1,500 um and a buffer

@@ -15,9 +15,12 @@ HOLD_TOP_LOGS ?= build/xbar_top/logs/sky130hd/xbar_top/base
 STA_SESSION ?= timeout 3600 sta -no_init -no_splash -exit
 spef_slow := ss_100C_1v60
 spef_fast := ff_n40C_1v95
+# The corner may be a shell variable of the recipe's loop, so its SPEF is
+# named by the shell.
+spef_of = $$(if [ $(1) = slow ]; then echo $(spef_slow); else echo $(spef_fast); fi)
 flat_inputs = PDK_ROOT=$(PDK_ROOT) SRAM_LIB=$(SRAM_LIB) FLAT_CORNER=$(1) \
 	FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$(spef_$(1)).spef FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(spef_$(1)).spef
+	FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$(call spef_of,$(1)).spef FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(call spef_of,$(1)).spef
 
 .PHONY: stachecks flat-timing clock-report latency-check hold-area stachecks-selftest
 stachecks: flat-timing clock-report latency-check hold-area

@@ -335,3 +335,13 @@ small copy is the same picture at half size, made by ImageMagick's
      - 119,302 after pass 0
      - 
      - *Top routing: detailed routing over the route table*
+   * - top, detailed route stopped after five passes, no ECO
+     - fdcb97d's flow, scratch
+     - GDS, whole sign-off run
+     - -8.07 (sign-off, 123 endpoints)
+     - -203.5
+     - -0.161 (ss)
+     - 189 (met3 135)
+     - 13,720 after pass 5
+     - 228,748 standard cells
+     - *Top routing: detailed routing over the route table*

@@ -92,12 +92,76 @@ Two changes were tried against it:
   again.
 
 Neither change helps, so the route table needs either more room or less
-wiring. Its four lookups each compare their address against every entry
-and select the answer in parallel. The next step is an RTL change that
-takes the stations' lookups through one shared comparator bank in turn, or
-a fence sized from the table's wiring rather than its cell area; both are
-open.
+wiring. Its 256 entries of 5 bits are read through five 256-to-1 selectors
+at once (the four stations' lookups and the APB read), so every entry bit
+feeds five select trees that span the whole table. The next step is either
+an RTL change that reads the table through fewer ports, taking the
+stations' lookups in turn, or a fence and density sized from the table's
+wiring rather than its cell area; both are open.
 
 For a first sign-off of the top, the detailed route of the base global
 route was run again with five passes at most and no antenna repair
 (scratch variant, 14 threads), and taken through fill and GDS as it stood.
+
+First sign-off of the top
+-------------------------
+
+That route (13,720 violations after five passes, no antenna repair, no
+ECO) was filled, taken to GDS with the slice's and the macros' layouts, and
+given a whole ``signoff run``. The picture is ``images/xbar_top_routed.png``
+(the flow's final picture of that route, 64 colours): the white crosses are
+the router's violations, nearly all of them over the route table.
+
+Passed: lock, design, size, placement, grid, bench, corners, macros,
+coverage, exceptions, SDC, mutants. Results of the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - rtl, structure, equiv, crossings, gatesim, power, ir
+     - error: Yosys refuses the netlist (``Cannot add cell `\clock_root'
+       because a signal with the same name was already created``)
+     - ``clock.tcl`` gave each clock feed's buffers and nets the same names
+   * - parasitics
+     - 39 of 29,199 nets without full parasitics, all clock feeds
+     - the same names
+   * - constrained
+     - 1,210 registers without a clock, all in the route table
+     - 242 of its 290 clock gates found no feed net (six at most on each of
+       the tree's 8 feed nets), and ``clock.tcl`` went on silently
+   * - clocks
+     - clock-pin slew 512 ps at tt on 616 of 1,494 pins (at most 150)
+     - unrepaired route
+   * - slack
+     - setup -8.07 ns at ss on 123 endpoints, hold -0.161 ns on 11, output
+       hold -0.087 ns on 48
+     - no repair after global routing and no ECO: a ``buf_2`` drives a slice
+       pin 3 mm away, and so on
+   * - electrical
+     - 2,797 slew and 327 capacitance pins over at ss
+     - the same
+   * - antenna
+     - 1,412 nets over the ratio
+     - no antenna repair in this run
+   * - routing, LVS
+     - the router's violations, 199 shorts
+     - the route was stopped
+
+``clock.tcl`` now names the feed nets apart from their buffers, gives each
+feed net its share of the gates and a quarter more (at most 46 of 290 on 7
+nets), and stops with an error if a gate finds no net; the clock tree step
+of the same placement then clocked every gate, and its timing on placement
+estimates, with the route table's registers now clocked, was +0.007 ns of
+setup and +0.320 ns of hold at ss. That clock tree has not been routed yet.
+
+The project's own checks on this run: flat timing, the flat clock report
+and the latency check each stopped, as they must, on the partially
+annotated clock feeds; the top's scan flush stopped since its netlist does
+not compile; the idle power ratio was not run for the same reason. The
+hold-buffer share of the top was 0.21% (48 buffers). A slip in the flat
+checks' recipes also came to light: they named each corner's SPEF from the
+shell's loop variable in make, which gave an empty name, so every session
+stopped on a missing file; the recipes now name it in the shell.

@@ -20,11 +20,14 @@ the notes for chip integration in `doc/integration.rst`.
 
 Figures come from the runs in `runs/` (table and records there), at the
 commits named. The slice is signed off (`SIGNOFF PASS` at 3f8ad7a, its
-figures in `runs/signoff.csv`). The top is not signed off yet.
+figures in `runs/signoff.csv`). The top has reached GDS and one whole
+`signoff run`, on a detailed route stopped after five passes with 13,720
+violations over its route table and without repair; it is far from signed
+off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.081 ns (sign-off, extracted) | slice 3f8ad7a |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.081 ns (sign-off, extracted); top -8.07 ns on its unrepaired first route | slice 3f8ad7a; top fdcb97d (scratch route) |
 | hold at ff | no negative slack | slice +0.036 ns (sign-off) | 3f8ad7a |
 | sustained throughput, uniform workload | at least 3.6 words per cycle | 3.24 (bench); 3.37 (reference model) | bench 1d697f1; model 62e7852 |
 | each port, permutation | 1.0 word per cycle | 1.0 | bench 1d697f1 |
@@ -33,16 +36,18 @@ figures in `runs/signoff.csv`). The top is not signed off yet.
 | size | about 66,000 cells | 88,683 synthesized at `XP_DEPTH` 12 (slice 15,969 at the last synthesis) | synthesis 1ae7917, 028d1d5 |
 | partition starting utilization | 50% | slice 40% (1601.2 x 257.5 um): at 50% it does not route on met1 to met4 | 42198ae |
 | channels between partitions | at most 35 um | 34.7 um widest (floorplan check) | floorplan 6268cb6 |
-| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | not measured flat yet; top tree balanced to 5.55 ns at ss on placement parasitics; slice port skew 0.160 ns at ss, mean arrival 5.93 ns (sign-off) | top 1647bf4, slice 3f8ad7a |
+| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | not measured flat yet (the first routed netlist could not be annotated); top tree balanced to 5.91 ns at ss on placement parasitics; slice port skew 0.160 ns at ss, mean arrival 5.93 ns (sign-off) | top 85da807, slice 3f8ad7a |
 | static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.014% | 3f8ad7a |
 | idle standard-cell power | at most 15% of full load | not measured on the final layout; 0.112 on development netlists (placed top, slice after its tree) | `make idle-power` at 1d697f1 |
-| hold buffers | under 8% of cell area | slice 0.22% (41 buffers, `scripts/hold_area.tcl`) | 3f8ad7a |
-| DRC, LVS, antennas | clean | slice clean | 3f8ad7a |
+| hold buffers | under 8% of cell area | slice 0.22% (41 buffers, `scripts/hold_area.tcl`); top 0.21% before any ECO | 3f8ad7a; top fdcb97d (scratch route) |
+| DRC, LVS, antennas | clean | slice clean; top not (unfinished route: 199 shorts, 1,412 antenna nets) | 3f8ad7a; top fdcb97d (scratch route) |
 | scan shift, four-state reset | every chain flushes, no unknown control output | slice's four chains flush (812, 812, 812, 810) on its sign-off netlist; reset check passes; the top's chains wait for its netlist | `make scan-flush-slice` at 3f8ad7a; reset 028d1d5 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 98958f2 |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | signoff mutants, 1d697f1 |
 
 ![routed slice](runs/images/xbar_slice_routed.png)
+
+![first route of the top, stopped after five passes](runs/images/xbar_top_routed.png)
 
 ## State
 
@@ -50,17 +55,21 @@ Closed: specification, interface, review table, reference model and Murphi
 models of the credit protocol, the full RTL, the self-checking testbench
 (twelve runs, passing on RTL and on both levels' synthesized netlists from
 random starts), coverage in CI, scan replacement and stitching by location,
-the slice to GDS with whole sign-off runs, the top's clock structure, and
+the slice, signed off, the top's clock structure, and
 the project's own checks (`make signoff` runs them after the command).
 
 Open:
 
-* The top does not route yet: its global route on the routed slice's views
-  ends with 189 overflow (3,973 before the slice's overhang grew to 200 um
-  and the north gaps to 34.7 um); the flow's incremental global route after
-  its repairs then stops on the remaining congestion (``GRT-0232``), so
-  the top has no detailed routing yet. Flat timing, the flat clock report,
-  the latency agreement and the idle power ratio wait for it.
+* The top does not route yet. Its detailed route does not converge over
+  the route table (7,491 violations after eight passes, nearly all on the
+  table's met1 and met2), whose 256 entries are read through five
+  256-to-1 selectors at once. The first sign-off of the top, on a route
+  stopped after five passes, also showed two faults of the top's clock
+  script, both fixed but not yet routed: 242 of the route table's clock
+  gates had no clock, and clock feed nets shared their buffers' names,
+  which Yosys refuses. Flat timing, the flat clock report, the latency
+  agreement, the top's scan flush and the idle power ratio wait for a
+  routed top with a readable netlist.
 * The slice starts at 40% utilization against the specification's 50%.
 * Sustained throughput is 3.24 words per cycle against 3.6 with four fixed
   queues of 128 entries per input, as the requirements state; one shared
@@ -68,7 +77,8 @@ Open:
 * The size is 88,683 cells against the planned 66,000 at the smallest
   accepted `XP_DEPTH`, 12.
 * The RTL is not frozen, and the die outline is not derived yet: both wait
-  for a top that routes.
+  for a top that routes, and the route table's read ports may need an RTL
+  change.
 * `signoff/pending` lists every miss with its figure.
 
 ## Use
@@ -82,7 +92,7 @@ the rest (make, pytest).
 | command | what it does |
 |---|---|
 | `make test` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, and the reference model's tests |
-| `make gds-slice eco-slice cts-top grt-top gds-top` | each level through its stages, under `build/` (also `synth-*`, `place-*`, `cts-*`, `grt-*`, `route-*`) |
+| `make gds-slice eco-slice cts-top grt-top gds-top eco-top` | each level through its stages, under `build/` (also `synth-*`, `place-*`, `cts-*`, `grt-*`, `route-*`) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then every own check below |
 | `make handoff` | the slice's GDS, LEF, Liberty by corner, netlist, SPEF and SDC under `build/handoff/` |
 | `make simchecks stachecks idle-power` | own checks: four-state reset and scan flush; flat timing, flat clock report, latency agreement, hold-buffer area; idle power ratio (each has a `*-selftest` that shows it refusing a bad input) |
