@@ -930,9 +930,9 @@ are 10 um, because the lane pins enter the slices directly. The die is then
      -
      - derived
    * - die
-     - 3,207.4 x 1,531 um, 4.91 mm2
+     - 3,306.4 x 1,776.1 um, 5.87 mm2
      -
-     - height is an estimate
+     - floorplan stage; not final until the top routes
 
 The middle channel is 319.2 um high (planned at 320 um; the macro rows
 snap to their pins' grid, each as far from its slice as the 35 um limit

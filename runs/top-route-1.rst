@@ -113,7 +113,8 @@ given a whole ``signoff run``. The picture is ``images/xbar_top_routed.png``
 the router's violations, nearly all of them over the route table.
 
 Passed: lock, design, size, placement, grid, bench, corners, macros,
-coverage, exceptions, SDC, mutants. Results of the rest:
+coverage, exceptions, SDC, mutants. The throughput goal failed as before
+(3.24 words per cycle). Results of the rest:
 
 .. list-table::
    :header-rows: 1
@@ -136,18 +137,20 @@ coverage, exceptions, SDC, mutants. Results of the rest:
      - clock-pin slew 512 ps at tt on 616 of 1,494 pins (at most 150)
      - unrepaired route
    * - slack
-     - setup -8.07 ns at ss on 123 endpoints, hold -0.161 ns on 11, output
-       hold -0.087 ns on 48
+     - setup -8.07 ns at ss on 123 endpoints, hold -0.188 ns at ff on 38,
+       output hold -0.116 ns at ff on 72 of the 205 lane outputs
      - no repair after global routing and no ECO: a ``buf_2`` drives a slice
-       pin 3 mm away, and so on
+       pin 3 mm away, and so on; the lane nets are kept out of hold repair
+       by ``clock.tcl``, so their output hold needs a fix of its own
    * - electrical
      - 2,797 slew and 327 capacitance pins over at ss
      - the same
    * - antenna
      - 1,412 nets over the ratio
      - no antenna repair in this run
-   * - routing, LVS
-     - the router's violations, 199 shorts
+   * - routing, DRC, LVS
+     - the router's violations; 2,809 violations of the kit's rules (m1.2
+       1,890, m2.2 641); 199 shorts
      - the route was stopped
 
 ``clock.tcl`` now names the feed nets apart from their buffers, gives each
