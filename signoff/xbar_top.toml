@@ -63,6 +63,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout"
 
+# write data bits that no register takes
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]"]
+reason = "no register has a field in bits 21 to 16, so the slave ignores them on a write"
+
 # crossings
 [[crossing]]
 scheme = "reset"
