@@ -345,3 +345,13 @@ small copy is the same picture at half size, made by ImageMagick's
      - 13,720 after pass 5
      - 228,748 standard cells
      - *Top routing: detailed routing over the route table*
+   * - top, clock.tcl of 85da807, detailed route stopped after two passes, no ECO
+     - 85da807's flow, scratch
+     - GDS, whole sign-off run
+     - -7.33 (sign-off, 95 endpoints)
+     - -160.5
+     - +0.027
+     - 162
+     - 46,719 after pass 1
+     - 228,627 standard cells
+     - *Top routing: detailed routing over the route table*

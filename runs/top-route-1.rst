@@ -168,3 +168,46 @@ hold-buffer share of the top was 0.21% (48 buffers). A slip in the flat
 checks' recipes also came to light: they named each corner's SPEF from the
 shell's loop variable in make, which gave an empty name, so every session
 stopped on a missing file; the recipes now name it in the shell.
+
+Second sign-off of the top
+--------------------------
+
+With ``clock.tcl`` of 85da807 (every gate clocked, feed nets named apart)
+the top ran again from its placement: the clock tree, the global route (162
+overflow, the clock nets without their non-default rule) and a detailed
+route stopped after two passes (46,719 violations), then fill, GDS and a
+whole ``signoff run`` (scratch variant, 14 threads).
+
+Now passed as well: rtl, structure apart from six unread inputs, equiv,
+crossings, gatesim, parasitics, constrained, power, IR drop (0.127%) and
+hold at every corner (+0.027 ns). Failed: setup -7.33 ns at ss on 95
+endpoints, 2,632 slew and 318 capacitance pins at ss, clock-pin slew at tt
+on 1,741 of 2,704 pins and port skew 1.08 ns at one APB register, 1,419
+antenna nets, 7,580 violations of the kit's rules, 769 shorts, and the
+throughput goal. The six unread inputs are write data bits 21 to 16, which
+no register takes; the sign-off configuration now allows them with that
+reason, not yet rerun.
+
+The project's own checks on that run's netlists and extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - func setup -7.329 ns at slow (TNS -2,227.2), hold -0.041 ns at
+       fast; shift setup +1.040 ns at slow
+   * - clock report
+     - fails at slow: 619 pins later than 6.0 ns (latest 6.214 ns), skew
+       1.631 ns; at fast every pin within 6.0 ns, skew 0.553 ns
+   * - latency agreement
+     - passes: the flat arrival at each slice pin lies 0.044 to 0.144 ns
+       under the slice's stated 2.5 ns at slow and 0.172 to 0.213 ns under
+       1.1 ns at fast
+   * - scan flush of the top
+     - passes: 15,688 scan flops, all on the chains
+   * - hold-buffer share
+     - 0.17% (38 buffers)
+
+None of these figures is final: the route was unrepaired and unfinished.

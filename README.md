@@ -20,15 +20,15 @@ the notes for chip integration in `doc/integration.rst`.
 
 Figures come from the runs in `runs/` (table and records there), at the
 commits named. The slice is signed off (`SIGNOFF PASS` at 3f8ad7a, its
-figures in `runs/signoff.csv`). The top has reached GDS and one whole
-`signoff run`, on a detailed route stopped after five passes with 13,720
-violations over its route table and without repair; it is far from signed
-off.
+figures in `runs/signoff.csv`). The top has reached GDS and whole
+`signoff run`s, on detailed routes stopped early (violations over its route
+table) and without repair; it is far from signed off, and its figures below
+are not final.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.081 ns (sign-off, extracted); top -8.07 ns on its unrepaired first route | slice 3f8ad7a; top fdcb97d (scratch route) |
-| hold at ff | no negative slack | slice +0.036 ns (sign-off) | 3f8ad7a |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.081 ns (sign-off, extracted); top -7.33 ns on an unrepaired route (sign-off and flat) | slice 3f8ad7a; top 85da807 (scratch route) |
+| hold at ff | no negative slack | slice +0.036 ns (sign-off); top +0.027 ns (sign-off), -0.041 ns flat | 3f8ad7a; top 85da807 (scratch route) |
 | sustained throughput, uniform workload | at least 3.6 words per cycle | 3.24 (bench); 3.37 (reference model) | bench 1d697f1; model 62e7852 |
 | each port, permutation | 1.0 word per cycle | 1.0 | bench 1d697f1 |
 | idle first word in to first word out | at most 15 cycles | 12 | bench 1d697f1 |
@@ -36,12 +36,12 @@ off.
 | size | about 66,000 cells | 88,683 synthesized at `XP_DEPTH` 12 (slice 15,969 at the last synthesis) | synthesis 1ae7917, 028d1d5 |
 | partition starting utilization | 50% | slice 40% (1601.2 x 257.5 um): at 50% it does not route on met1 to met4 | 42198ae |
 | channels between partitions | at most 35 um | 34.7 um widest (floorplan check) | floorplan 6268cb6 |
-| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | not measured flat yet (the first routed netlist could not be annotated); top tree balanced to 5.91 ns at ss on placement parasitics; slice port skew 0.160 ns at ss, mean arrival 5.93 ns (sign-off) | top 85da807, slice 3f8ad7a |
-| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.014% | 3f8ad7a |
+| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | flat on an unrepaired route: at ss 619 pins later than 6.0 ns (latest 6.214 ns), skew 1.631 ns; at ff within 6.0 ns, skew 0.553 ns; slice pins within 0.21 ns of their stated latency | `make clock-report latency-check`, top 85da807 (scratch route) |
+| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.014%; top 0.127% | 3f8ad7a; top 85da807 (scratch route) |
 | idle standard-cell power | at most 15% of full load | not measured on the final layout; 0.112 on development netlists (placed top, slice after its tree) | `make idle-power` at 1d697f1 |
-| hold buffers | under 8% of cell area | slice 0.22% (41 buffers, `scripts/hold_area.tcl`); top 0.21% before any ECO | 3f8ad7a; top fdcb97d (scratch route) |
-| DRC, LVS, antennas | clean | slice clean; top not (unfinished route: 199 shorts, 1,412 antenna nets) | 3f8ad7a; top fdcb97d (scratch route) |
-| scan shift, four-state reset | every chain flushes, no unknown control output | slice's four chains flush (812, 812, 812, 810) on its sign-off netlist; reset check passes; the top's chains wait for its netlist | `make scan-flush-slice` at 3f8ad7a; reset 028d1d5 |
+| hold buffers | under 8% of cell area | slice 0.22% (41 buffers, `scripts/hold_area.tcl`); top 0.17% before any ECO | 3f8ad7a; top 85da807 (scratch route) |
+| DRC, LVS, antennas | clean | slice clean; top not (unfinished route: 7,580 DRC violations, 769 shorts, 1,419 antenna nets) | 3f8ad7a; top 85da807 (scratch route) |
+| scan shift, four-state reset | every chain flushes, no unknown control output | slice's four chains flush (812, 812, 812, 810) on its sign-off netlist; the top's chains flush (15,688 flops, slices included) on its scratch route's netlist; reset check passes | `make scan-flush` at 3f8ad7a and 85da807; reset 028d1d5 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 98958f2 |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | signoff mutants, 1d697f1 |
 
@@ -63,13 +63,13 @@ Open:
 * The top does not route yet. Its detailed route does not converge over
   the route table (7,491 violations after eight passes, nearly all on the
   table's met1 and met2), whose 256 entries are read through five
-  256-to-1 selectors at once. The first sign-off of the top, on a route
-  stopped after five passes, also showed two faults of the top's clock
-  script, both fixed but not yet routed: 242 of the route table's clock
-  gates had no clock, and clock feed nets shared their buffers' names,
-  which Yosys refuses. Flat timing, the flat clock report, the latency
-  agreement, the top's scan flush and the idle power ratio wait for a
-  routed top with a readable netlist.
+  256-to-1 selectors at once. Its sign-off runs so far were on routes
+  stopped after a few passes and without the ECO, so setup (-7.33 ns),
+  slew, clock-pin slew, antennas, DRC and LVS fail there. The first one
+  showed two faults of the top's clock script, now fixed: 242 of the route
+  table's clock gates had no clock, and clock feed nets shared their
+  buffers' names. The lane outputs' hold and the idle power ratio still
+  need a repaired top.
 * The slice starts at 40% utilization against the specification's 50%.
 * Sustained throughput is 3.24 words per cycle against 3.6 with four fixed
   queues of 128 entries per input, as the requirements state; one shared
