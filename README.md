@@ -68,8 +68,7 @@ Open:
   slew, clock-pin slew, antennas, DRC and LVS fail there. The first one
   showed two faults of the top's clock script, now fixed: 242 of the route
   table's clock gates had no clock, and clock feed nets shared their
-  buffers' names. The lane outputs' hold and the idle power ratio still
-  need a repaired top.
+  buffers' names. The idle power ratio still needs a repaired top.
 * The slice starts at 40% utilization against the specification's 50%.
 * Sustained throughput is 3.24 words per cycle against 3.6 with four fixed
   queues of 128 entries per input, as the requirements state; one shared
