@@ -55,8 +55,8 @@ Closed: specification, interface, review table, reference model and Murphi
 models of the credit protocol, the full RTL, the self-checking testbench
 (twelve runs, passing on RTL and on both levels' synthesized netlists from
 random starts), coverage in CI, scan replacement and stitching by location,
-the slice, signed off, the top's clock structure, and
-the project's own checks (`make signoff` runs them after the command).
+the slice, signed off, and the project's own checks (`make signoff` runs
+them after the command; each has now run on a routed top's netlist).
 
 Open:
 
@@ -68,7 +68,14 @@ Open:
   slew, clock-pin slew, antennas, DRC and LVS fail there. The first one
   showed two faults of the top's clock script, now fixed: 242 of the route
   table's clock gates had no clock, and clock feed nets shared their
-  buffers' names. The idle power ratio still needs a repaired top.
+  buffers' names. The top's clock tree is therefore not closed either: on
+  the unrepaired route its flat skew at ss is 1.631 ns. The idle power
+  ratio still needs a repaired top. The top's scratch routes were made with
+  the detailed router's passes capped on the command line
+  (`DETAILED_ROUTE_END_ITERATION`), which `make` does not do.
+* Six reserved write-data bits (21 to 16) that sign-off found unread are
+  allowed in `signoff/xbar_top.toml` with their reason; no run has checked
+  that entry yet.
 * The slice starts at 40% utilization against the specification's 50%.
 * Sustained throughput is 3.24 words per cycle against 3.6 with four fixed
   queues of 128 entries per input, as the requirements state; one shared
