@@ -20,6 +20,8 @@
     "rtl/xbar_sram.sv",
     "rtl/xbar_qmem.sv",
     "rtl/xbar_regs.sv",
+    "rtl/xbar_mux4.sv",
+    "rtl/xbar_table_read.sv",
     "rtl/xbar_route_table.sv",
     "rtl/xbar_scheduler.sv",
     "rtl/xbar_scrubber.sv",

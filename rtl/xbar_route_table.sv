@@ -19,8 +19,8 @@ module xbar_route_table
   input  logic        test_enable
 );
 
-  logic [255:0] entry_valid;
-  logic [3:0]   entry_mask [256];
+  logic [4:0]   entry [256];
+  logic [4:0]   found [4];
   logic [3:0]   found_valid;
   logic [3:0]   found_mask [4];
   logic [3:0]   healthy [4];
@@ -50,17 +50,29 @@ module xbar_route_table
       end
     end
 
-    assign entry_valid[e] = valid;
-    assign entry_mask[e] = mask;
+    assign entry[e] = {valid, mask};
   end
 
-  assign rd_data = {entry_valid[index], entry_mask[index]};
+  // read ports, one select tree each
+  xbar_table_read u_apb_read (
+    .entry (entry),
+    .addr  (index),
+    .data  (rd_data)
+  );
+
+  for (genvar i = 0; i < 4; i++) begin : g_lookup
+    xbar_table_read u_read (
+      .entry (entry),
+      .addr  (lookup_addr[8*i +: 8]),
+      .data  (found[i])
+    );
+  end
 
   // lowest healthy port of the group
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      found_valid[i] = entry_valid[lookup_addr[8*i +: 8]];
-      found_mask[i] = entry_mask[lookup_addr[8*i +: 8]];
+      found_valid[i] = found[i][4];
+      found_mask[i] = found[i][3:0];
       healthy[i] = found_mask[i] & ~fault_map[4*i +: 4];
       next_miss[i] = ~found_valid[i] | (healthy[i] == 4'b0000);
       next_port[i] = 2'd3;
