@@ -22,15 +22,12 @@ proc clock_stage {inst master} {
 
 # the clock pins that clock_split.tcl left unconnected
 set set_aside {}
-set gates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
         lappend set_aside [$inst findITerm clk0] [$inst findITerm clk1]
     } elseif {$master eq "xbar_slice"} {
         lappend set_aside [$inst findITerm clk]
-    } elseif {[string match *__sdlclkp* $master] && [[$inst findITerm CLK] getNet] eq "NULL"} {
-        lappend gates [$inst findITerm CLK]
     }
 }
 foreach iterm $set_aside {
@@ -72,46 +69,6 @@ foreach iterm [[$block findNet clk] getITerms] {
 set port_net [clock_net clock_root]
 clock_buffer clock_root [$block findNet clk] $port_net $port_x $port_y
 set port_buffer [clock_buffer clock_port $port_net $tree $port_x $port_y]
-
-# gates
-# Each clock gate takes the net that drives one of its nearest leaf buffers,
-# so that the gate's delay stands in for the leaf buffer's. The tree has few
-# such nets (8 for 290 gates), and each takes at most its share of the gates
-# and a quarter more, to keep its slew. With six at most, 242 gates of the
-# route table found no net and their 1,210 registers went unclocked, which
-# only sign-off's constrained check showed (commit of this line).
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        lappend leaves [list [[$inst findITerm A] getNet] $x $y]
-    }
-}
-if {[llength $leaves] == 0} {
-    utl::error FLW 934 "clock: the tree has no leaf buffers"
-}
-set feeds [lsort -unique [lmap leaf $leaves {lindex $leaf 0}]]
-set share [expr {int(ceil(1.25 * [llength $gates] / [llength $feeds]))}]
-set taken {}
-foreach iterm $gates {
-    lassign [[$iterm getInst] getLocation] gate_x gate_y
-    set ranked [lsort -real -index 1 [lmap leaf $leaves {
-        lassign $leaf net x y
-        list $net [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    }]]
-    foreach candidate $ranked {
-        set net [lindex $candidate 0]
-        if {![dict exists $taken $net] || [dict get $taken $net] < $share} {
-            dict incr taken $net
-            $iterm connect $net
-            break
-        }
-    }
-    if {[$iterm getNet] eq "NULL"} {
-        utl::error FLW 937 "clock: [[$iterm getInst] getName] found no net with room"
-    }
-}
-utl::info FLW 938 "clock: [llength $gates] gates on [dict size $taken] nets, at most $share on each"
 
 # feeds
 # Each macro or slice pin that was set aside gets a line of its own from the
