@@ -67,7 +67,7 @@
       "+test=permutation",
       "+test=latency",
       "+test=errors",
-      "+test=faults",
+      "+test=faults,route_sweep",
       "+test=registers",
       "+test=resets",
       "+test=starvation",

@@ -22,6 +22,14 @@ module xbar_tb;
   localparam int COLLISION_READ_FIRST = 0;
   localparam int COLLISION_DROPPED = 1;
   localparam int COLLISION_WRITTEN = 2;
+  // route sweep: entries one bit apart within a block of 16 hold complements, and the block bases are chosen
+  // so that every field also changes somewhere across each of address bits 4 to 7
+  localparam logic [4:0] SWEEP_BASE [16] = '{5'b1_0001, 5'b1_0010, 5'b1_0100, 5'b0_1000,
+                                            5'b1_1000, 5'b1_0000, 5'b1_1100, 5'b0_1011,
+                                            5'b1_0110, 5'b1_1111, 5'b1_1010, 5'b0_1100,
+                                            5'b1_1001, 5'b1_1110, 5'b1_1101, 5'b0_0101};
+  // fault map rows of the later passes, rotated over the inputs
+  localparam logic [3:0] SWEEP_ROWS [4] = '{4'b0001, 4'b0011, 4'b0111, 4'b1010};
 
   // clocks and resets
   logic clk = 1'b0;
@@ -2855,6 +2863,54 @@ module xbar_tb;
     end
   endtask
 
+  // route table sweep
+  function automatic logic [4:0] sweep_entry(int n);
+    return SWEEP_BASE[n / 16] ^ {5{^n[7:0]}};
+  endfunction
+
+  // one-word packets to every address from every input, each input a quarter of the table ahead of the one before
+  task automatic sweep_pass(string what);
+    for (int n = 0; n < ROUTE_ENTRIES; n++) begin
+      for (int s = 0; s < 4; s++) begin
+        void'(send_packet(s, (n + 64 * s) % ROUTE_ENTRIES, 1));
+      end
+    end
+    drain(4000, what);
+  endtask
+
+  task automatic test_route_sweep();
+    logic [15:0] map;
+    bring_up(1'b0);
+
+    // every entry, with the ignored bits at random, then read back
+    for (int n = 0; n < ROUTE_ENTRIES; n++) begin
+      apb_write_word(route_address(n), (random_word() & 32'hffff_ffe0) | 32'(sweep_entry(n)));
+    end
+    for (int n = 0; n < ROUTE_ENTRIES; n++) begin
+      apb_expect(route_address(n), 32'(sweep_entry(n)), $sformatf("ROUTE[%0d]", n));
+    end
+
+    // fault map clear
+    sweep_pass("route sweep with a clear fault map");
+    check_counters("after the route sweep with a clear fault map");
+
+    // A lookup shows a mask bit only while no lower port of the group is healthy, so every input
+    // takes each row of marks in turn, and each mask bit is the lowest healthy one in some pass.
+    for (int pass = 0; pass < 4; pass++) begin
+      map = '0;
+      for (int s = 0; s < 4; s++) begin
+        map[4*s +: 4] = SWEEP_ROWS[(s + pass) % 4];
+      end
+      apb_write_word(REG_FAULT_MAP, 32'(map));
+      sweep_pass($sformatf("route sweep with FAULT_MAP %04h", map));
+    end
+    apb_write_word(REG_FAULT_MAP, 0);
+    note($sformatf("route sweep: %0d, %0d, %0d and %0d route misses expected from inputs 0 to 3",
+                   expected_count[0][CNT_ROUTE_MISS], expected_count[1][CNT_ROUTE_MISS],
+                   expected_count[2][CNT_ROUTE_MISS], expected_count[3][CNT_ROUTE_MISS]));
+    check_counters("after the route sweep");
+  endtask
+
   // one process per test, so that each test compiles as a function of its own
   int test_running = -1;
   bit test_done = 1'b0;
@@ -2931,6 +2987,12 @@ module xbar_tb;
     test_done = 1'b1;
   end
 
+  initial begin
+    wait (test_running == 12);
+    test_route_sweep();
+    test_done = 1'b1;
+  end
+
   // watchdog
   initial begin
     #8_000_000.0;
@@ -2939,8 +3001,30 @@ module xbar_tb;
     $finish;
   end
 
+  function automatic int test_number(string name);
+    case (name)
+      "workload": return 0;
+      "backpressure": return 1;
+      "permutation": return 2;
+      "latency": return 3;
+      "errors": return 4;
+      "faults": return 5;
+      "registers": return 6;
+      "resets": return 7;
+      "starvation": return 8;
+      "sleep": return 9;
+      "credits": return 10;
+      "scrub_collision": return 11;
+      "route_sweep": return 12;
+      default: return -1;
+    endcase
+  endfunction
+
   initial begin
     int seed;
+    string list;
+    string names [$];
+    int start;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2961,30 +3045,32 @@ module xbar_tb;
     #(RESET_NS);
     power_up_done = 1'b1;
 
-    case (test_name)
-      "workload": test_running = 0;
-      "backpressure": test_running = 1;
-      "permutation": test_running = 2;
-      "latency": test_running = 3;
-      "errors": test_running = 4;
-      "faults": test_running = 5;
-      "registers": test_running = 6;
-      "resets": test_running = 7;
-      "starvation": test_running = 8;
-      "sleep": test_running = 9;
-      "credits": test_running = 10;
-      "scrub_collision": test_running = 11;
-      default: complain({"unknown test ", test_name});
-    endcase
-    if (test_running >= 0) begin
-      wait (test_done);
+    // a run may name several tests, separated by commas, and each starts from its own bring-up
+    list = test_name;
+    start = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        names.push_back(list.substr(start, k - 1));
+        start = k + 1;
+      end
     end
-    if (outstanding() != 0 || !lanes_empty()) begin
-      complain("traffic left over at the end of the run");
-      list_outstanding();
+    foreach (names[n]) begin
+      test_name = names[n];
+      generator_defaults();
+      test_done = 1'b0;
+      test_running = test_number(test_name);
+      if (test_running < 0) begin
+        complain({"unknown test ", test_name});
+      end else begin
+        wait (test_done);
+      end
+      if (outstanding() != 0 || !lanes_empty()) begin
+        complain($sformatf("traffic left over at the end of test %s", test_name));
+        list_outstanding();
+      end
     end
     if (error_count != 0) begin
-      $display("BENCH FAIL: %0d mismatches in test %s", error_count, test_name);
+      $display("BENCH FAIL: %0d mismatches in test %s", error_count, list);
     end else begin
       $display("BENCH PASS");
     end
