@@ -81,7 +81,3 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # GRT-0232 (commit 6268cb6). Slew, capacitance, setup and hold are repaired
 # on the routed top's extraction instead (flow/common/eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair after global routing found 1,431 nets over the ratio, and
-# the incremental route behind its 3,682 diodes stopped with GRT-0232 after
-# 40 minutes. The repair after detailed routing takes them instead.
-export MAX_REPAIR_ANTENNAS_ITER_GRT =

@@ -34,3 +34,20 @@ if {[info commands ::global_route_stock] eq ""} {
         uplevel 1 [list ::global_route_stock {*}$args]
     }
 }
+
+# Antenna repair after global routing routes its diodes and jumpers
+# incrementally, and that route stopped with GRT-0232 on the overflow that
+# the first global route leaves to the detailed router. It gets
+# -allow_congestion too, and a margin of 30% on the ratio.
+if {[info commands ::repair_antennas_stock] eq ""} {
+    rename ::repair_antennas ::repair_antennas_stock
+    proc ::repair_antennas {args} {
+        if {"-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        if {"-ratio_margin" ni $args} {
+            lappend args -ratio_margin 30
+        }
+        uplevel 1 [list ::repair_antennas_stock {*}$args]
+    }
+}
