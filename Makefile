@@ -97,13 +97,13 @@ define extract
 endef
 
 # One round of flow/common/eco.tcl on a routed level, on that level's
-# extraction: $(call eco_round,LEVEL,IN,OUT,SLOW_LIBS,FAST_LIBS,TYPICAL_LIBS).
+# extraction: $(call eco_round,LEVEL,IN,OUT,SLOW_LIBS,FAST_LIBS,TYPICAL_LIBS,ENV).
 # A second round sees the wires of the first round's buffers, which the
 # first timed without wires.
 define eco_round
 	@mkdir -p $(3)
 	$(call extract,$(2),$(6))
-	ECO_IN=$(2) ECO_OUT=$(3) LEVEL=$(1) LEVEL_SDC=constraints/$(1)_func.sdc ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" \
+	ECO_IN=$(2) ECO_OUT=$(3) LEVEL=$(1) LEVEL_SDC=constraints/$(1)_func.sdc ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" $(7) \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/common/eco.tcl > build/$(1)/eco_$(notdir $(3)).log
 endef
 
@@ -222,8 +222,8 @@ build/xbar_top/stamp/eco: FORCE | $(TOP)/6_final.gds
 	$(call stamp,build/xbar_top/stamp/final flow/common/eco.tcl flow/xbar_top/route.tcl flow/common/extract.tcl constraints/xbar_top_func.sdc $(SLICE_VIEWS)/xbar_slice_slow.lib $(SLICE_VIEWS)/xbar_slice_fast.lib)
 
 $(TOP_ECO)/6_final.gds: build/xbar_top/stamp/eco
-	$(call eco_round,xbar_top,$(TOP),$(TOP_ECO1),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical))
-	$(call eco_round,xbar_top,$(TOP_ECO1),$(TOP_ECO),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical))
+	$(call eco_round,xbar_top,$(TOP),$(TOP_ECO1),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical),ECO_ANTENNA_ROUNDS=0)
+	$(call eco_round,xbar_top,$(TOP_ECO1),$(TOP_ECO),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical),ECO_ANTENNA_ROUNDS=0)
 	$(call orfs,xbar_top) FLOW_VARIANT=eco do-6_report do-gds
 	$(call extract,$(@D),$(call top_libs,typical))
 

@@ -647,19 +647,16 @@ settings) to the same arrival. The slice's timing views carry its insertion
 as their clock tree path, and its SDC states the arrival at its clock pin at
 each corner (``SIGNOFF_ROLE``).
 
-At the top the tree builder sees the top's registers alone. The queue macros'
-clock pins, the slices' clock pins and the 290 clock gates of the route table
-and the error counters are taken off the clock net before the tree is built
-(``flow/xbar_top/clock_split.tcl``), because the builder otherwise put them on
-a separate macro tree and padded everything with chains of delay buffers, up
-to 10 ns of insertion. After the tree, ``flow/xbar_top/clock.tcl``:
+At the top the tree builder sees the top's registers and clock gates. The
+queue macros' clock pins and the slices' clock pins are taken off the clock
+net before the tree is built (``flow/xbar_top/clock_split.tcl``), because the
+builder otherwise put them on a separate macro tree and padded everything
+with chains of delay buffers, up to 10 ns of insertion. The 290 clock gates
+of the route table and the error counters stay on the tree, which also
+buffers their gated nets. After the tree, ``flow/xbar_top/clock.tcl``:
 
 * puts a buffer at the clock port, which drives the long wire to the tree's
   root in the middle of the die;
-* hangs each clock gate on the net that drives one of its nearest leaf
-  buffers, so that the gate's delay stands in for the leaf buffer's; the
-  tree has few such nets (7 took the 290 gates), and each takes at most its
-  share of the gates and a quarter more;
 * gives each macro and slice clock pin a line of its own from the port: east
   along the middle channel, through the nearest channel between macro columns
   and along the gap to the pin, with a repeater every 1,500 um and a buffer
@@ -931,8 +928,8 @@ are 10 um, because the lane pins enter the slices directly. The die is then
      - derived
    * - die
      - 3,306.4 x 1,776.1 um, 5.87 mm2
-     -
-     - floorplan stage; not final until the top routes
+     - 3,306.4 x 1,652.8 um, 5.46 mm2 with slices at 50%
+     - floorplan stage; outline derived below
 
 The middle channel is 319.2 um high (planned at 320 um; the macro rows
 snap to their pins' grid, each as far from its slice as the 35 um limit
@@ -943,18 +940,34 @@ either the spine's vertical or the channel's horizontal tracks (run record
 *Top floorplan and placement against global route overflow*). Its fence,
 3.2 times the table's cell area, also holds the stations' lookup
 registers, which drive the table's select trees (run record *Top routing:
-the spine's mouths*). With the
-slice of 1,601.2 x 257.5 um the die is 3,306.4 x 1,776.1 um. The top does
-not yet route without overflow, so this outline is not final.
+the spine's mouths*). Each of the table's five read ports (four lookups and
+the APB read) is a tree of 85 kit 4:1 mux cells, four levels of two address
+bits (``xbar_table_read``). Synthesized freely, the ports came out as 14,776
+small nand cells whose pins the detailed router could not reach (run record
+*Top routing: detailed routing over the route table*); as mux trees the
+table has 4,141 cells.
+
+The die's height is twice the sum of a slice, a 34 um gap and a macro row,
+plus the 320 um middle channel and two 20 um lane edges. At the
+requirements' 50% starting utilization a slice's 156,057 um2 of cells take
+72 rows (195.8 um), and with the 35 um channels the die is 3,306.4 x
+1,652.8 um, 5.46 mm2 (5,464,752 um2). This outline is proposed to the limits
+as their die area goal. The slice at 40% is 257.5 um high, so the die
+is built at 3,306.4 x 1,776.1 um, 5.87 mm2, and misses that outline by the
+slice's 61.7 um of extra height, twice over.
 
 Routing and repair
 ------------------
 
 The slice routes on met1 to met4 and the top on met1 to met5, with the
 flow's global and detailed routers. The top's global route leaves its last
-overflow (189, along the spine's west edge) to the detailed router, and its
-antennas are repaired after detailed routing, since the flow's incremental
-global routes after repair and antenna diodes stopped on that congestion.
+overflow (202, at the spine's mouths and the route table's west edge) to
+the detailed router, and its incremental routes are allowed that
+congestion. The top's antennas are repaired after global routing by
+jumpers alone. Diodes, after global or after detailed routing, crowded the
+cells at the spine's mouths and kept the detailed route from converging
+(run record *Top routing: mux trees in the route table, gates on the tree,
+antennas first*), so the nets that jumpers leave over the ratio are open.
 
 Slew, capacitance, setup and hold misses left after routing are repaired on
 the routed database of each level (``flow/common/eco.tcl``), in two rounds,
@@ -967,7 +980,8 @@ halfway along any net whose driver stands over 250 um from its loads with a
 slew still over 1.3 ns, repairs setup with a 0.1 ns margin, then slew and
 capacitance again behind the upsized gates, and hold with a 0.02 ns margin.
 Unchanged cells stay locked, and only the nets whose pins changed are
-routed again, followed by up to three rounds of antenna repair. In the
+routed again, followed in the slice by up to three rounds of antenna
+repair. In the
 slice, registers more than 100 um from their leaf buffer also move to the
 nearest leaf of the same tree. The slice's timing views are written from
 the same extraction of its final database, one corner per session.

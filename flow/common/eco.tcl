@@ -8,6 +8,7 @@
 #   LEVEL            xbar_slice or xbar_top
 #   LEVEL_SDC        the level's functional constraints
 #   ECO_SLOW_LIBS, ECO_FAST_LIBS  macro and partition views at each corner
+#   ECO_ANTENNA_ROUNDS  antenna repair rounds after the route, 3 unless set
 foreach name {ECO_IN ECO_OUT LEVEL LEVEL_SDC} {
     if {![info exists ::env($name)]} {
         utl::error FLW 945 "eco.tcl needs $name"
@@ -173,7 +174,10 @@ global_route -end_incremental
 detailed_route -droute_end_iter 30 -verbose 1 \
     -output_drc $::env(ECO_OUT)/eco_drc.rpt
 # Long nets routed again can break the antenna rule: repair and route again.
-for {set round 1} {$round <= 3} {incr round} {
+# The top takes no rounds (ECO_ANTENNA_ROUNDS 0): its diodes moved 3,605
+# cells on a routed top, and the route restarted from 83,723 violations.
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set violations [check_antennas]
     utl::info FLW 943 "eco: antenna round $round, $violations nets over the ratio"
     if {$violations == 0} {

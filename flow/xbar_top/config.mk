@@ -81,3 +81,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # GRT-0232 (commit 6268cb6). Slew, capacitance, setup and hold are repaired
 # on the routed top's extraction instead (flow/common/eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
+# The flow's antenna repair after detailed routing put 5,770 diodes into the
+# routed top and moved 3,605 cells for them, and its route restarted from
+# 83,723 violations. Nets still over the ratio stay to sign-off's antenna
+# check.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

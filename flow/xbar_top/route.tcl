@@ -35,10 +35,12 @@ if {[info commands ::global_route_stock] eq ""} {
     }
 }
 
-# Antenna repair after global routing routes its diodes and jumpers
-# incrementally, and that route stopped with GRT-0232 on the overflow that
-# the first global route leaves to the detailed router. It gets
-# -allow_congestion too, and a margin of 30% on the ratio.
+# Antenna repair after global routing moves a net's wires to another layer
+# (jumpers) and routes them incrementally. That route stopped with GRT-0232
+# on the overflow that the first global route leaves to the detailed router,
+# so it gets -allow_congestion too, and a margin of 30% on the ratio. Diodes
+# are left out: 10,083 of them, most at the spine's mouths, kept the
+# detailed route there at 10,745 violations after seven passes.
 if {[info commands ::repair_antennas_stock] eq ""} {
     rename ::repair_antennas ::repair_antennas_stock
     proc ::repair_antennas {args} {
@@ -47,6 +49,9 @@ if {[info commands ::repair_antennas_stock] eq ""} {
         }
         if {"-ratio_margin" ni $args} {
             lappend args -ratio_margin 30
+        }
+        if {"-diode_only" ni $args && "-jumper_only" ni $args} {
+            lappend args -jumper_only
         }
         uplevel 1 [list ::repair_antennas_stock {*}$args]
     }
