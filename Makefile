@@ -214,7 +214,10 @@ $(eval $(call back_end,xbar_slice,$(SLICE)))
 $(eval $(call back_end,xbar_top,$(TOP)))
 
 # ECO on the routed top in two rounds, with the queue macros and the
-# slice's views at each corner, then the flow's final report and GDS
+# slice's views at each corner, then the flow's final report and GDS. Its
+# detailed route restarted far more nets than it touched (run record Top
+# routing: mux trees in the route table, gates on the tree, antennas
+# first), so sign-off reads the top's route without it for now.
 TOP_ECO1 := build/xbar_top/results/sky130hd/xbar_top/eco1
 TOP_ECO := build/xbar_top/results/sky130hd/xbar_top/eco
 top_libs = $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice_$(1).lib
@@ -308,7 +311,7 @@ handoff: $(SLICE_ECO)/6_final.gds $(SLICE_VIEWS)/xbar_slice.lef
 # Full sign-off: both levels to GDS, the command on each, then the project's
 # own checks. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff
-signoff: $(SLICE_ECO)/6_final.gds $(SLICE_VIEWS)/xbar_slice.lef $(TOP_ECO)/6_final.gds handoff
+signoff: $(SLICE_ECO)/6_final.gds $(SLICE_VIEWS)/xbar_slice.lef $(TOP)/6_final.gds handoff
 	@failed=""; \
 	for step in "signoff run signoff/xbar_slice.toml" "signoff run signoff/xbar_top.toml" \
 		"$(MAKE) --no-print-directory floorplan-check" "$(MAKE) --no-print-directory simchecks" \

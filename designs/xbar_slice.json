@@ -40,6 +40,8 @@
       "rtl/xbar_sram.sv",
       "rtl/xbar_qmem.sv",
       "rtl/xbar_regs.sv",
+      "rtl/xbar_mux4.sv",
+      "rtl/xbar_table_read.sv",
       "rtl/xbar_route_table.sv",
       "rtl/xbar_scrubber.sv",
       "rtl/xbar_station.sv",
@@ -55,7 +57,7 @@
       "+test=permutation",
       "+test=latency",
       "+test=errors",
-      "+test=faults",
+      "+test=faults,route_sweep",
       "+test=registers",
       "+test=resets",
       "+test=starvation",

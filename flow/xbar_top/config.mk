@@ -71,16 +71,16 @@ export SKIP_REPORT_METRICS = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/xbar_top/route.tcl
-# After 30 rounds the last overflow (189 at commit of this line, 24 in the
-# report's boxes, scattered along the spine's west edge) is left to the
-# detailed router, whose violations sign-off's DRC then judges; the flow
-# goes on to its repairs after global routing instead of stopping.
+# After 30 rounds the last overflow (202, at the spine's mouths and the
+# route table's west edge) is left to the detailed router, which clears it;
+# the flow goes on to its repairs after global routing instead of stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The flow's repairs after global routing inserted 303 buffers on that
-# route, and its incremental route then stopped after 40 minutes with
-# GRT-0232 (commit 6268cb6). Slew, capacitance, setup and hold are repaired
-# on the routed top's extraction instead (flow/common/eco.tcl).
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow's repairs after global routing run with the incremental routes
+# allowed that congestion (route.tcl). Without them the routed top missed
+# setup by 7.0 ns on weak drivers of long nets. The ECO on the routed top
+# (flow/common/eco.tcl) then rerouted far more nets than it touched, so the
+# top's sign-off reads this route.
+export SKIP_INCREMENTAL_REPAIR = 0
 # The flow's antenna repair after detailed routing put 5,770 diodes into the
 # routed top and moved 3,605 cells for them, and its route restarted from
 # 83,723 violations. Nets still over the ratio stay to sign-off's antenna
