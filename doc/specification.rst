@@ -10,6 +10,9 @@ clock, ``clk``, at 82.5 MHz (12.121 ns). An APB register slave runs on its own
 asynchronous clock, ``pclk``, at 25 MHz. What is seen at the ports and
 registers is given in the interface document, *Atyrau-XBAR interface*.
 
+The RTL is frozen at commit 2f2fcd9. A later change to it needs a reason
+from a report, a review or a failing test.
+
 Structure
 ---------
 

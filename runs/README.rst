@@ -355,3 +355,53 @@ small copy is the same picture at half size, made by ImageMagick's
      - 46,719 after pass 1
      - 228,627 standard cells
      - *Top routing: detailed routing over the route table*
+   * - top, route table as mux trees, gates hung by hand (``m1``)
+     - 2f2fcd9
+     - global route
+     - +0.064 (clock tree stage)
+     - 
+     - +0.223 (clock tree stage)
+     - 481 (met3 409)
+     - 
+     - 
+     - *Top routing: mux trees in the route table, gates on the tree, antennas first*
+   * - top, gates on the tree, antennas after detailed routing (``k1``)
+     - 9fa180c
+     - detailed route clean after 17 passes; antenna repair's route stopped
+     - +0.029 (clock tree stage)
+     - 
+     - +0.268 (clock tree stage)
+     - 202
+     - 0, then 41,330 after the diodes
+     - 
+     - *Top routing: mux trees in the route table, gates on the tree, antennas first*
+   * - top, diodes and jumpers after global routing (``k2``)
+     - ebfea36
+     - detailed route stopped after seven passes
+     - 
+     - 
+     - 
+     - 202
+     - 10,745 after pass 6
+     - 
+     - *Top routing: mux trees in the route table, gates on the tree, antennas first*
+   * - top, jumpers only, no repair after global routing (``k3``)
+     - 75b0c64
+     - GDS, whole sign-off run; ECO stopped
+     - -7.028 (sign-off, 192 endpoints)
+     - -140.6
+     - -0.386 (ss, lane inputs)
+     - 202
+     - 0 after 20 passes; DRC and LVS pass
+     - 250,400 standard cells
+     - *Top routing: mux trees in the route table, gates on the tree, antennas first*
+   * - top, flow's repairs after global routing (``k4``)
+     - 2c8780e
+     - GDS, whole sign-off run
+     - -3.740 (sign-off, 238 endpoints)
+     - -238.9
+     - -0.383 (ss, lane inputs)
+     - 202
+     - 0 after 15 passes; DRC passes
+     - 256,950 standard cells
+     - *Top routing: mux trees in the route table, gates on the tree, antennas first*

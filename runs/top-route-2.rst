@@ -160,3 +160,123 @@ The repair after global routing now inserts jumpers alone
 top (``ECO_ANTENNA_ROUNDS`` 0). Nets that stay over the ratio are left to
 sign-off's antenna check. Variant ``k3`` runs from the clock tree database
 of ``k1``.
+
+The detailed route of ``k3`` left 37,682, 23,645, 22,829, 7,182, 3,555,
+1,759, 1,124, 728, 573, 426, 80, 53, 25, 17, 17, 17, 1, 1, 1 and 0
+violations: no violation after 20 passes, 26.5 minutes at 14 threads.
+Jumpers took 1,430 nets in the first two rounds and none after, so 658 nets
+stay over the ratio (``ANT-0002`` after global routing).
+
+ECO on the routed top
+---------------------
+
+The first round of ``flow/common/eco.tcl`` on ``k3`` read the maximum- and
+minimum-RC extractions and found 421 slew and 119 capacitance misses, 958
+long wires and setup at -2.916 ns on 84 endpoints (the scrubber's read data
+from the queue macros). Its repairs inserted 1,256 buffers in 1,211 nets,
+resized 444 cells and left setup at -0.388 ns before routing; hold stayed at
+-0.375 ns on the slices' lane inputs, whose nets it may not touch. Its
+incremental global route then took 16 minutes, and the detailed route that
+followed started from 185,290 violations on every layer (met3 shorts
+55,983), with 3.95 m of wire against 3.11 m before: far more nets were
+routed again than the ECO had touched. It was stopped after 126,552
+violations at the third pass; the cause is open. The route of ``k3`` went
+to sign-off without the ECO.
+
+Sign-off of the clean route
+---------------------------
+
+A whole ``signoff run`` on the route of ``k3`` (no ECO, no repair after
+global routing) passed routing, DRC, LVS, clocks (clock-pin slew and port
+skew at the top's registers), structure (with the six allowed write-data
+bits), equivalence, crossings, gate-level simulation, parasitics, power, IR
+drop, rtl, coverage and mutants. It failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -7.028 ns at ss (``u_regs/inject_source[1]`` to
+       ``u_regs/inject_arm``), 192 endpoints; hold -0.386 ns at ss, -0.233
+       ns at ff, on the lane inputs of the east slices (``rx3_data[30]``)
+   * - electrical
+     - 1,130 slew and 224 capacitance pins over at ss (worst the slices'
+       ``scan_mode`` pins, 12.35 ns)
+   * - antenna
+     - 888 nets over the ratio (worst a queue macro's ``csb1`` on met3)
+   * - levels
+     - the slice's sign-off report predates the route table's RTL change
+   * - goals, record
+     - throughput 3.24 words per cycle; no sign-off row for the top
+
+The project's own checks on its netlists and extraction: flat timing func
+setup -7.028 ns at slow, hold -0.319 ns at slow and -0.220 ns at fast;
+the top's scan chains flush; hold buffers 0.14% of the top's cell area.
+The flat clock report at slow found the east slices and the east queue
+macros late: whole domain 5.159 to 6.812 ns, skew 1.653 ns, and the latency
+check put ``u_slice1`` and ``u_slice3`` at 3.360 and 3.446 ns against the
+2.5 ns that the slice's constraints state (+0.69 and +0.77 ns), the west
+slices within 0.2 ns. At fast the skew is 0.512 ns. The feed lines to the
+east pins have a ``clkbuf_16`` every 1,500 um. Extracted at maximum RC, one
+such segment to ``u_slice3`` took 0.45 ns of wire and arrived with 1.48 ns
+of slew, and the next buffer then took 0.99 ns; on placement estimates,
+where ``clock.tcl`` balances, the same line was 0.7 ns faster. The late
+east slices are also what breaks hold at their lane inputs, whose input
+delay counts from the mean arrival of the top's registers.
+
+Repairs after global routing
+----------------------------
+
+With the ECO out of reach, the flow's own repairs after global routing were
+switched back on (``SKIP_INCREMENTAL_REPAIR`` 0), their incremental routes
+allowed the congestion as before. On the clock tree database of ``k1``
+(variant ``k4``) they repaired 193 slew and 67 capacitance misses with 249
+buffers and took setup from -2.9 to -0.966 ns on global-route parasitics;
+the step took 8.2 minutes in all, and its incremental routes 12 seconds.
+The detailed route left 37,967, 22,958, 22,276, 7,184, 3,263, 1,707, 1,266,
+1,022, 703, 526, 158, 77, 57, 57 and 0 violations (15 passes, 27.9
+minutes). Jumpers left 675 nets over the ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off
+     - ``k3``
+     - ``k4``
+   * - setup at ss
+     - -7.028 ns, 192 endpoints
+     - -3.740 ns, 238 endpoints
+   * - worst setup path
+     - ``u_regs/inject_source[1]`` to ``inject_arm``
+     - queue macro ``dout0`` to ``u_scrubber/read_code``
+   * - hold at ss, ff
+     - -0.386, -0.233 ns
+     - -0.383, -0.234 ns
+   * - slew, capacitance pins over at ss
+     - 1,130, 224
+     - 561, 37
+   * - clock-pin slew at tt
+     - passes
+     - 153.8 ps on 1 pin (limit 150)
+   * - antenna nets
+     - 888
+     - 884
+   * - DRC, routing
+     - pass
+     - pass
+   * - flat clock skew at ss, ff
+     - 1.653, 0.512 ns
+     - 1.649, 0.525 ns
+   * - IR drop (VDD)
+     - 
+     - 0.153%
+
+The worst remaining setup paths are the queue macros' read data into the
+scrubber, timed on the macros' typical-only view with its 10% derate, and
+the slices' ``scan_mode`` pins carry the worst slew (12.32 ns), since the
+port reaches all four slices unbuffered. The top's LVS on ``k4`` ran while
+the slice's sign-off was being repeated for the new RTL, and found no
+report of the slice; repeated on its own (``--only lvs,levels``) once the
+slice had passed again, LVS and the levels check passed.

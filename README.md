@@ -20,71 +20,81 @@ the notes for chip integration in `doc/integration.rst`.
 
 Figures come from the runs in `runs/` (table and records there), at the
 commits named. The slice is signed off (`SIGNOFF PASS` at 3f8ad7a, its
-figures in `runs/signoff.csv`). The top has reached GDS and whole
-`signoff run`s, on detailed routes stopped early (violations over its route
-table) and without repair; it is far from signed off, and its figures below
-are not final.
+figures in `runs/signoff.csv`, and again on the current RTL at 2c8780e).
+The top routes clean to GDS with the flow of 2c8780e, and a whole
+`signoff run` of that route (scratch variant `k4` of the flow, 12 to 14
+threads where `make` uses 4) passes DRC, LVS, routing, equivalence, IR drop
+and more; it misses setup, hold at the lane inputs, slew, one clock pin's slew,
+antennas and the throughput goal, so the top is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.081 ns (sign-off, extracted); top -7.33 ns on an unrepaired route (sign-off and flat) | slice 3f8ad7a; top 85da807 (scratch route) |
-| hold at ff | no negative slack | slice +0.036 ns (sign-off); top +0.027 ns (sign-off), -0.041 ns flat | 3f8ad7a; top 85da807 (scratch route) |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.081 ns (sign-off, extracted); top -3.740 ns (sign-off and flat, queue macro read data to the scrubber) | slice 3f8ad7a; top 2c8780e (`k4`) |
+| hold at ff | no negative slack | slice +0.036 ns (sign-off); top -0.234 ns at ff and -0.383 ns at ss on the east slices' lane inputs (sign-off), flat -0.220 ns at fast | 3f8ad7a; top 2c8780e (`k4`) |
 | sustained throughput, uniform workload | at least 3.6 words per cycle | 3.24 (bench); 3.37 (reference model) | bench 1d697f1; model 62e7852 |
 | each port, permutation | 1.0 word per cycle | 1.0 | bench 1d697f1 |
 | idle first word in to first word out | at most 15 cycles | 12 | bench 1d697f1 |
 | credit loop | at most 12 cycles | 8 | bench 1d697f1 |
-| size | about 66,000 cells | 88,683 synthesized at `XP_DEPTH` 12 (slice 15,969 at the last synthesis) | synthesis 1ae7917, 028d1d5 |
+| size | about 66,000 cells | 78,691 synthesized at `XP_DEPTH` 12 (slice 15,969, top 14,815) | synthesis 2f2fcd9 |
 | partition starting utilization | 50% | slice 40% (1601.2 x 257.5 um): at 50% it does not route on met1 to met4 | 42198ae |
+| die | outline at 50% utilization: 3,306.4 x 1,652.8 um | 3,306.4 x 1,776.1 um, since the slice stands at 40% | floorplan 6268cb6 |
 | channels between partitions | at most 35 um | 34.7 um widest (floorplan check) | floorplan 6268cb6 |
-| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | flat on an unrepaired route: at ss 619 pins later than 6.0 ns (latest 6.214 ns), skew 1.631 ns; at ff within 6.0 ns, skew 0.553 ns; slice pins within 0.21 ns of their stated latency | `make clock-report latency-check`, top 85da807 (scratch route) |
-| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.014%; top 0.127% | 3f8ad7a; top 85da807 (scratch route) |
-| idle standard-cell power | at most 15% of full load | not measured on the final layout; 0.112 on development netlists (placed top, slice after its tree) | `make idle-power` at 1d697f1 |
-| hold buffers | under 8% of cell area | slice 0.22% (41 buffers, `scripts/hold_area.tcl`); top 0.17% before any ECO | 3f8ad7a; top 85da807 (scratch route) |
-| DRC, LVS, antennas | clean | slice clean; top not (unfinished route: 7,580 DRC violations, 769 shorts, 1,419 antenna nets) | 3f8ad7a; top 85da807 (scratch route) |
-| scan shift, four-state reset | every chain flushes, no unknown control output | slice's four chains flush (812, 812, 812, 810) on its sign-off netlist; the top's chains flush (15,688 flops, slices included) on its scratch route's netlist; reset check passes | `make scan-flush` at 3f8ad7a and 85da807; reset 028d1d5 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 98958f2 |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | signoff mutants, 1d697f1 |
+| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | at ss 6,519 pins later than 6.0 ns (latest 6.822 ns), skew 1.649 ns; at ff within 6.0 ns, skew 0.525 ns; the east slices' pins 0.67 and 0.78 ns later at ss than their constraints state | `make clock-report latency-check`, top 2c8780e (`k4`) |
+| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.014%; top 0.153% | 3f8ad7a; top 2c8780e (`k4`) |
+| idle standard-cell power | at most 15% of full load | top 0.210 (idle 20.8 mW, busy 98.7 mW) on the route without repair after global routing | `make idle-power`, top 75b0c64 (`k3`) |
+| hold buffers | under 8% of cell area | slice 0.22% (41 buffers, `scripts/hold_area.tcl`); top 0.14% (37 buffers) | 3f8ad7a; top 2c8780e (`k4`) |
+| DRC, LVS, antennas | clean | slice clean; top DRC, LVS and routing clean, 884 nets over the antenna ratio | 3f8ad7a; top 2c8780e (`k4`) |
+| scan shift, four-state reset | every chain flushes, no unknown control output | the slice's four chains and the top's 19 chains (15,688 flops, slices included) flush on their sign-off netlists; reset check passes | `make scan-flush` at 3f8ad7a and 2c8780e (`k4`); reset 028d1d5 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 2c8780e |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | signoff mutants, 2c8780e |
 
 ![routed slice](runs/images/xbar_slice_routed.png)
 
-![first route of the top, stopped after five passes](runs/images/xbar_top_routed.png)
+![routed top](runs/images/xbar_top_routed.png)
 
 ## State
 
 Closed: specification, interface, review table, reference model and Murphi
 models of the credit protocol, the full RTL, the self-checking testbench
-(twelve runs, passing on RTL and on both levels' synthesized netlists from
-random starts), coverage in CI, scan replacement and stitching by location,
-the slice, signed off, and the project's own checks (`make signoff` runs
-them after the command; each has now run on a routed top's netlist).
+(twelve runs, one of which runs the faults test and the route table sweep,
+passing on RTL and on both levels' synthesized netlists from random starts),
+coverage in CI, scan replacement and stitching by location, the slice,
+signed off, a routed top with no routing or DRC violation, and the
+project's own checks (`make signoff` runs them after the command).
+
+The RTL is frozen at 2f2fcd9. The last change read the route table through
+trees of kit 4:1 mux cells instead of the 14,776 small cells that synthesis
+made of its five read ports, which the top's detailed router could not
+route. From now on an RTL change needs a reason from a report, a review or
+a failing test.
 
 Open:
 
-* The top does not route yet. Its detailed route does not converge over
-  the route table (7,491 violations after eight passes, nearly all on the
-  table's met1 and met2), whose 256 entries are read through five
-  256-to-1 selectors at once. Its sign-off runs so far were on routes
-  stopped after a few passes and without the ECO, so setup (-7.33 ns),
-  slew, clock-pin slew, antennas, DRC and LVS fail there. The first one
-  showed two faults of the top's clock script, now fixed: 242 of the route
-  table's clock gates had no clock, and clock feed nets shared their
-  buffers' names. The top's clock tree is therefore not closed either: on
-  the unrepaired route its flat skew at ss is 1.631 ns. The idle power
-  ratio still needs a repaired top. The top's scratch routes were made with
-  the detailed router's passes capped on the command line
-  (`DETAILED_ROUTE_END_ITERATION`), which `make` does not do.
-* Six reserved write-data bits (21 to 16) that sign-off found unread are
-  allowed in `signoff/xbar_top.toml` with their reason; no run has checked
-  that entry yet.
-* The slice starts at 40% utilization against the specification's 50%.
+* The top's clock feed lines to the east slices and queue macros arrive up
+  to 0.78 ns later at ss once routed than on the placement estimates that
+  `flow/xbar_top/clock.tcl` balances (a `clkbuf_16` every 1,500 um, 1.48 ns
+  of slew at the next buffer). That gives the flat skew of 1.649 ns and the
+  hold misses at the east slices' lane inputs, whose input delay counts
+  from the mean arrival of the top's registers. Shorter segments alone
+  raised the insertion to 6.8 ns on estimates (not routed); the lines need
+  faster wires or a balance on extracted figures.
+* Setup at the top misses by 3.74 ns on the queue macros' read data into
+  the scrubber, and 561 pins miss slew at ss (worst the unbuffered
+  `scan_mode` port net). The ECO on the routed top (`make eco-top`)
+  rerouted far more nets than it touched and was stopped, so sign-off reads
+  the route without it.
+* 884 nets break the antenna rule. Jumpers after global routing leave them;
+  diodes, after global or detailed routing, crowded the spine's mouths and
+  kept the detailed route from converging.
+* The idle power ratio is 0.210 against 0.15, mostly the top's
+  free-running clock network (15.9 of 20.8 mW idle).
+* The slice starts at 40% utilization against the specification's 50%,
+  so the die is taller than the outline that 50% gives.
 * Sustained throughput is 3.24 words per cycle against 3.6 with four fixed
   queues of 128 entries per input, as the requirements state; one shared
   pool per input reaches about 3.55 in the reference model.
-* The size is 88,683 cells against the planned 66,000 at the smallest
+* The size is 78,691 cells against the planned 66,000 at the smallest
   accepted `XP_DEPTH`, 12.
-* The RTL is not frozen, and the die outline is not derived yet: both wait
-  for a top that routes, and the route table's read ports may need an RTL
-  change.
 * `signoff/pending` lists every miss with its figure.
 
 ## Use
