@@ -226,6 +226,15 @@ where ``clock.tcl`` balances, the same line was 0.7 ns faster. The late
 east slices are also what breaks hold at their lane inputs, whose input
 delay counts from the mean arrival of the top's registers.
 
+On the route of ``k4`` the first segment of that line, between buffers
+1,495 um apart in the middle channel, has 3,505 um of wire (met3 1,782 um,
+met4 1,723 um): the router took it round the channel's crowded
+horizontal tracks. With a buffer every 500 um instead, the clock tree stage
+(not routed) put the slices' pins at 3.48 to 3.65 ns and the balance target
+at 6.82 ns, over the 6.0 ns insertion limit, so that run was stopped. The
+lines need tracks of their own (met5 is 11% used) rather than more
+buffers.
+
 Repairs after global routing
 ----------------------------
 

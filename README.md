@@ -41,7 +41,7 @@ antennas and the throughput goal, so the top is not signed off.
 | channels between partitions | at most 35 um | 34.7 um widest (floorplan check) | floorplan 6268cb6 |
 | clock insertion, skew (flat) | 6.0 ns, 0.7 ns | at ss 6,519 pins later than 6.0 ns (latest 6.822 ns), skew 1.649 ns; at ff within 6.0 ns, skew 0.525 ns; the east slices' pins 0.67 and 0.78 ns later at ss than their constraints state | `make clock-report latency-check`, top 2c8780e (`k4`) |
 | static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.014%; top 0.153% | 3f8ad7a; top 2c8780e (`k4`) |
-| idle standard-cell power | at most 15% of full load | top 0.210 (idle 20.8 mW, busy 98.7 mW) on the route without repair after global routing | `make idle-power`, top 75b0c64 (`k3`) |
+| idle standard-cell power | at most 15% of full load | 0.210 (idle 20.7 mW, busy 98.9 mW) | `make idle-power`, top 2c8780e (`k4`) |
 | hold buffers | under 8% of cell area | slice 0.22% (41 buffers, `scripts/hold_area.tcl`); top 0.14% (37 buffers) | 3f8ad7a; top 2c8780e (`k4`) |
 | DRC, LVS, antennas | clean | slice clean; top DRC, LVS and routing clean, 884 nets over the antenna ratio | 3f8ad7a; top 2c8780e (`k4`) |
 | scan shift, four-state reset | every chain flushes, no unknown control output | the slice's four chains and the top's 19 chains (15,688 flops, slices included) flush on their sign-off netlists; reset check passes | `make scan-flush` at 3f8ad7a and 2c8780e (`k4`); reset 028d1d5 |
@@ -75,9 +75,11 @@ Open:
   `flow/xbar_top/clock.tcl` balances (a `clkbuf_16` every 1,500 um, 1.48 ns
   of slew at the next buffer). That gives the flat skew of 1.649 ns and the
   hold misses at the east slices' lane inputs, whose input delay counts
-  from the mean arrival of the top's registers. Shorter segments alone
-  raised the insertion to 6.8 ns on estimates (not routed); the lines need
-  faster wires or a balance on extracted figures.
+  from the mean arrival of the top's registers. One segment of the line to
+  `u_slice3` was routed 3,505 um long between buffers 1,495 um apart,
+  round the middle channel's crowded tracks. Shorter segments alone raised
+  the insertion to 6.8 ns on estimates (not routed); the lines need tracks
+  of their own, on met5 for example.
 * Setup at the top misses by 3.74 ns on the queue macros' read data into
   the scrubber, and 561 pins miss slew at ss (worst the unbuffered
   `scan_mode` port net). The ECO on the routed top (`make eco-top`)
@@ -87,7 +89,7 @@ Open:
   diodes, after global or detailed routing, crowded the spine's mouths and
   kept the detailed route from converging.
 * The idle power ratio is 0.210 against 0.15, mostly the top's
-  free-running clock network (15.9 of 20.8 mW idle).
+  free-running clock network (15.9 of 20.7 mW idle).
 * The slice starts at 40% utilization against the specification's 50%,
   so the die is taller than the outline that 50% gives.
 * Sustained throughput is 3.24 words per cycle against 3.6 with four fixed
