@@ -405,3 +405,23 @@ small copy is the same picture at half size, made by ImageMagick's
      - 0 after 15 passes; DRC passes
      - 256,950 standard cells
      - *Top routing: mux trees in the route table, gates on the tree, antennas first*
+   * - top, clock feed lines with a buffer every 500 um (``k5``)
+     - 2c8780e's flow with ``clock.tcl`` changed, scratch
+     - clock tree, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Top routing: mux trees in the route table, gates on the tree, antennas first*
+   * - slice, sign-off repeated on the frozen RTL
+     - 2c8780e
+     - whole sign-off run, ``SIGNOFF PASS``
+     - +0.081
+     - 0
+     - +0.036
+     - 
+     - 0
+     - 187,590 standard cells
+     - *Top routing: mux trees in the route table, gates on the tree, antennas first*

@@ -289,3 +289,8 @@ port reaches all four slices unbuffered. The top's LVS on ``k4`` ran while
 the slice's sign-off was being repeated for the new RTL, and found no
 report of the slice; repeated on its own (``--only lvs,levels``) once the
 slice had passed again, LVS and the levels check passed.
+
+The slice's own sign-off was repeated on the frozen RTL, whose bench now
+names the route table's new files and runs the route sweep (until then its
+bench did not build, ``sky130_fd_sc_hd__mux4_2`` unresolved): ``SIGNOFF
+PASS``, setup +0.081 ns and hold +0.036 ns as at 3f8ad7a.
