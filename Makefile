@@ -186,13 +186,13 @@ $(TOP)/3_place.odb: build/xbar_top/stamp/place
 # one's database
 define back_end
 build/$(1)/stamp/cts: FORCE | $(2)/3_place.odb
-	$$(call stamp,build/$(1)/stamp/place flow/$(1)/clock.tcl $$(wildcard flow/$(1)/repairs.tcl) constraints/$(1)_func.sdc,$$(call late_settings,$(1)))
+	$$(call stamp,build/$(1)/stamp/place flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_*.tcl flow/$(1)/repairs.tcl) constraints/$(1)_func.sdc,$$(call late_settings,$(1)))
 
 $(2)/4_cts.odb: build/$(1)/stamp/cts
 	$$(call orfs,$(1)) do-4_1_cts do-4_cts
 
 build/$(1)/stamp/grt: FORCE | $(2)/4_cts.odb
-	$$(call stamp,build/$(1)/stamp/cts flow/$(1)/route.tcl flow/common/antenna.tcl,$$(call late_settings,$(1)))
+	$$(call stamp,build/$(1)/stamp/cts flow/$(1)/route.tcl $$(wildcard flow/$(1)/clock_balance.tcl) flow/common/antenna.tcl,$$(call late_settings,$(1)))
 
 $(2)/5_1_grt.odb: build/$(1)/stamp/grt
 	$$(call orfs,$(1)) do-5_1_grt
@@ -213,20 +213,20 @@ endef
 $(eval $(call back_end,xbar_slice,$(SLICE)))
 $(eval $(call back_end,xbar_top,$(TOP)))
 
-# ECO on the routed top in two rounds, with the queue macros and the
-# slice's views at each corner, then the flow's final report and GDS. Its
-# detailed route restarted far more nets than it touched (run record Top
-# routing: mux trees in the route table, gates on the tree, antennas
-# first), so sign-off reads the top's route without it for now.
-TOP_ECO1 := build/xbar_top/results/sky130hd/xbar_top/eco1
+# ECO on the routed top in one round, with the queue macros and the slice's
+# views at each corner, then the flow's final report and GDS. The top is
+# routed again whole after the repairs (ECO_REROUTE all), and its repairs
+# buffer wires over 1500 um rather than 600 (ECO_MAX_WIRE): a route of the
+# changed nets alone did not converge there, nor did a whole route after
+# 1,559 buffers (run record Top clock: balance on the global route, and the
+# ECO routed again).
 TOP_ECO := build/xbar_top/results/sky130hd/xbar_top/eco
 top_libs = $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice_$(1).lib
 build/xbar_top/stamp/eco: FORCE | $(TOP)/6_final.gds
 	$(call stamp,build/xbar_top/stamp/final flow/common/eco.tcl flow/xbar_top/route.tcl flow/common/extract.tcl constraints/xbar_top_func.sdc $(SLICE_VIEWS)/xbar_slice_slow.lib $(SLICE_VIEWS)/xbar_slice_fast.lib)
 
 $(TOP_ECO)/6_final.gds: build/xbar_top/stamp/eco
-	$(call eco_round,xbar_top,$(TOP),$(TOP_ECO1),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical),ECO_ANTENNA_ROUNDS=0)
-	$(call eco_round,xbar_top,$(TOP_ECO1),$(TOP_ECO),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical),ECO_ANTENNA_ROUNDS=0)
+	$(call eco_round,xbar_top,$(TOP),$(TOP_ECO),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical),ECO_ANTENNA_ROUNDS=0 ECO_REROUTE=all ECO_MAX_WIRE=1500)
 	$(call orfs,xbar_top) FLOW_VARIANT=eco do-6_report do-gds
 	$(call extract,$(@D),$(call top_libs,typical))
 

@@ -9,12 +9,22 @@
 #   LEVEL_SDC        the level's functional constraints
 #   ECO_SLOW_LIBS, ECO_FAST_LIBS  macro and partition views at each corner
 #   ECO_ANTENNA_ROUNDS  antenna repair rounds after the route, 3 unless set
+#   ECO_MAX_WIRE     longest wire in um that repair_design leaves, 600
+#                    unless set
+#   ECO_REROUTE      changed (unless set): only the nets whose pins changed
+#                    are routed again; all: every wire is removed, and the
+#                    level is routed again, globally and in detail
 foreach name {ECO_IN ECO_OUT LEVEL LEVEL_SDC} {
     if {![info exists ::env($name)]} {
         utl::error FLW 945 "eco.tcl needs $name"
     }
 }
 set level $::env(LEVEL)
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+set max_wire [expr {[info exists ::env(ECO_MAX_WIRE)] ? $::env(ECO_MAX_WIRE) : 600}]
+if {$reroute ni {changed all}} {
+    utl::error FLW 948 "eco.tcl: ECO_REROUTE is changed or all, not $reroute"
+}
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 define_corners slow fast
 read_liberty -corner slow $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -53,7 +63,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 source flow/$level/route.tcl
-global_route -start_incremental
+if {$reroute eq "changed"} {
+    global_route -start_incremental
+}
 
 # the slice's repairs of repairs.tcl, whose nets lose their wiring
 set touched {}
@@ -72,7 +84,7 @@ foreach net $touched {
 # and 2 capacitance misses at ss and -0.044 ns of setup at sign-off (commit
 # e11d7d3); 20% and 0.15 ns left more (53, 9 and -0.268 ns), as the added
 # buffers stood farther from their loads once legalized among locked cells.
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 600
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire
 
 # long nets still slow
 # repair_design left two 430 um nets from an xor2_4 to a buf_4 in the slice
@@ -129,7 +141,7 @@ repair_timing -setup -setup_margin 0.1
 # Setup repair upsizes gates, and the nets that drive them can then exceed
 # the slew or capacitance limit (13 pins by up to 0.015 ns in a scratch
 # round at a 0.15 ns margin), so slew and capacitance are repaired again.
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 600
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire
 repair_timing -hold -hold_margin 0.02
 
 # Cells that kept their place and master are locked while the new and resized
@@ -170,9 +182,31 @@ if {$changed == 0 && [llength $touched] == 0} {
     exit
 }
 global_connect
-global_route -end_incremental
-detailed_route -droute_end_iter 30 -verbose 1 \
-    -output_drc $::env(ECO_OUT)/eco_drc.rpt
+if {$reroute eq "changed"} {
+    global_route -end_incremental
+    detailed_route -droute_end_iter 30 -verbose 1 \
+        -output_drc $::env(ECO_OUT)/eco_drc.rpt
+} else {
+    # On the top, an incremental route of the changed nets alone (3,101
+    # nets after one round of repairs on the route of commit 07adfe5's flow)
+    # began its detailed route from 128,838 violations on every layer and
+    # stood at 87,412 after three passes: the new cells and wires land in
+    # the channels that the route had filled. Routed again from scratch, as
+    # the flow routes, with its global route, jumpers and detailed route.
+    set removed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    utl::info FLW 949 "eco: wires of $removed nets removed, the level is routed again"
+    pin_access
+    global_route -congestion_iterations 30 -allow_congestion -verbose
+    repair_antennas -iterations 5
+    detailed_route -droute_end_iter 64 -verbose 1 \
+        -output_drc $::env(ECO_OUT)/eco_drc.rpt
+}
 # Long nets routed again can break the antenna rule: repair and route again.
 # The top takes no rounds (ECO_ANTENNA_ROUNDS 0): its diodes moved 3,605
 # cells on a routed top, and the route restarted from 83,723 violations.

@@ -9,16 +9,7 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
-# one stage more in front of an instance's input, placed beside it
-proc clock_stage {inst master} {
-    set stage [insert_buffer -buffer_cell sky130_fd_sc_hd__$master -load_pins [get_pins [$inst getName]/A] \
-        -buffer_name clock_stage -net_name clock_stage_net]
-    set stage [$::block findInst [get_full_name $stage]]
-    lassign [$inst getLocation] x y
-    $stage setLocation $x $y
-    $stage setPlacementStatus PLACED
-    return $stage
-}
+source flow/xbar_top/clock_balance.tcl
 
 # the clock pins that clock_split.tcl left unconnected
 set set_aside {}
@@ -130,81 +121,8 @@ foreach iterm $set_aside {
 global_connect
 detailed_placement
 
-# balance
-# The top's registers, each queue macro pin and each slice's registers (its
-# pin plus the insertion that its timing view gives) should arrive together.
-# Whatever arrives early gets one delay stage more in each round: in front of
-# its pin's buffer, or for the registers in front of the tree's root.
-set view [open $::env(SLICE_SLOW_LIB)]
-set text [read $view]
-close $view
-if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> earliest]
-    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> latest]} {
-    utl::error FLW 935 "clock: no clock tree path in $::env(SLICE_SLOW_LIB)"
-}
-set slice_insertion [expr {($earliest + $latest) / 2}]
-
-proc register_arrival {} {
-    set total 0.0
-    set count 0
-    foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk] -edge_triggered] -filter "direction == input"] {
-        if {[get_property $pin is_clock]} {
-            set total [expr {$total + [get_property $pin arrival_max_rise]}]
-            incr count
-        }
-    }
-    return [expr {$total / $count}]
-}
-
-set stage_delay {clkdlybuf4s50_2 0.85 clkbuf_2 0.18}
-set tolerance 0.08
-for {set round 0} {$round < 20} {incr round} {
-    estimate_parasitics -placement
-    set arrivals [dict create registers [register_arrival]]
-    foreach sink $sinks {
-        lassign $sink group pin buffer
-        set arrival [get_property [get_pins $pin] arrival_max_rise]
-        if {$group eq "slices"} {
-            set arrival [expr {$arrival + $slice_insertion}]
-        }
-        dict set arrivals $buffer $arrival
-    }
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set added 0
-    dict for {key arrival} $arrivals {
-        set gap [expr {$target - $arrival}]
-        set cell ""
-        foreach {master delay} $stage_delay {
-            if {$gap > $delay + $tolerance / 2} {
-                set cell $master
-                break
-            }
-        }
-        if {$cell eq ""} {
-            continue
-        }
-        if {$key eq "registers"} {
-            clock_stage $port_buffer $cell
-        } else {
-            clock_stage $key $cell
-        }
-        incr added
-    }
-    utl::info FLW 931 [format "clock: round %d, target %.3f ns, registers %.3f ns, %d stages added" \
-        $round $target [dict get $arrivals registers] $added]
-    if {$added == 0} {
-        break
-    }
-    global_connect
-    detailed_placement
-}
-
-# the arrivals that the repair below starts from
-foreach sink $sinks {
-    lassign $sink group pin
-    utl::info FLW 932 [format "clock: %-40s %.3f ns" $pin [get_property [get_pins $pin] arrival_max_rise]]
-}
-utl::info FLW 933 [format "clock: top registers %.3f ns, slice insertion %.3f ns" [register_arrival] $slice_insertion]
+# balance on placement estimates (clock_balance.tcl)
+clock_balance placement
 
 # The constraints are read again, since port delays count from the mean
 # arrival, and then setup and hold are repaired.

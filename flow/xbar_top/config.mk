@@ -66,6 +66,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/xbar_top/clock.tcl
 export LEVEL_SDC = constraints/xbar_top_func.sdc
 export SLICE_SLOW_LIB = $(SLICE_VIEWS)/xbar_slice_slow.lib
+export SLICE_SDC = constraints/xbar_slice_func.sdc
+# the clock balanced again on the first global route (route.tcl)
+export CLOCK_BALANCE_ON_ROUTE = 1
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
 
