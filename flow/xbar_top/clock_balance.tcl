@@ -20,6 +20,46 @@ proc clock_stage {inst master} {
     return $stage
 }
 
+# the delay stages in front of an instance's input, nearest first: a chain
+# of clock_stage cells, each alone on the net that it drives
+proc clock_stages_before {inst} {
+    set stages {}
+    while 1 {
+        set net [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clock_stage* [$driver getName]] || [llength [$net getITerms]] != 2} {
+            return $stages
+        }
+        lappend stages $driver
+        set inst $driver
+    }
+}
+
+# a stage's nominal delay at ss, 0 for a cell that is no stage of this list
+proc stage_delay_of {stage stage_delay} {
+    set master [string map {sky130_fd_sc_hd__ ""} [[$stage getMaster] getName]]
+    return [expr {[dict exists $stage_delay $master] ? [dict get $stage_delay $master] : 0.0}]
+}
+
+# one stage fewer: its load moves to its input net
+proc clock_unstage {stage} {
+    set input [[$stage findITerm A] getNet]
+    set output [[$stage findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $stage} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+}
+
 proc register_arrival {} {
     set total 0.0
     set count 0
@@ -114,7 +154,24 @@ proc clock_balance {parasitics} {
             }
             dict set arrivals $buffer $arrival
         }
-        set target [tcl::mathfunc::max $floor {*}[dict values $arrivals]]
+        # On the global route, delay stages that the placement's balance put
+        # in can come out again, so the common arrival is the latest that a
+        # group reaches with all of its own stages out. On placement
+        # estimates stages are only added, as before.
+        set target $floor
+        set stages [dict create]
+        dict for {key arrival} $arrivals {
+            if {$parasitics eq "global_routing"} {
+                dict set stages $key [clock_stages_before [expr {$key eq "registers" ? $port_buffer : $key}]]
+            } else {
+                dict set stages $key {}
+            }
+            set removable 0.0
+            foreach stage [dict get $stages $key] {
+                set removable [expr {$removable + [stage_delay_of $stage $stage_delay]}]
+            }
+            set target [expr {max($target, $arrival - $removable)}]
+        }
         if {$parasitics eq "global_routing"} {
             # Stages go in on placement estimates: on global-route
             # parasitics each insert_buffer reroutes its nets at once, which
@@ -123,8 +180,22 @@ proc clock_balance {parasitics} {
             global_route -start_incremental
         }
         set added 0
+        set removed 0
         dict for {key arrival} $arrivals {
             set gap [expr {$target - $arrival}]
+            # A late group loses its nearest stage that is shorter than twice
+            # its lateness, so that it then lies nearer the target; smaller
+            # stages make up any difference in the next rounds.
+            if {$gap < -$tolerance / 2} {
+                foreach stage [dict get $stages $key] {
+                    if {[stage_delay_of $stage $stage_delay] < -2 * $gap} {
+                        clock_unstage $stage
+                        incr removed
+                        break
+                    }
+                }
+                continue
+            }
             set cell ""
             foreach {master delay} $stage_delay {
                 if {$gap > $delay + $tolerance / 2} {
@@ -142,16 +213,16 @@ proc clock_balance {parasitics} {
             }
             incr added
         }
-        utl::info FLW 931 [format "clock: %s round %d, target %.3f ns, registers %.3f ns, %d stages added" \
-            $parasitics $round $target [dict get $arrivals registers] $added]
-        if {$added > 0} {
+        utl::info FLW 931 [format "clock: %s round %d, target %.3f ns, registers %.3f ns, %d stages added, %d removed" \
+            $parasitics $round $target [dict get $arrivals registers] $added $removed]
+        if {$added + $removed > 0} {
             global_connect
             detailed_placement
         }
         if {$parasitics eq "global_routing"} {
             global_route -end_incremental
         }
-        if {$added == 0} {
+        if {$added + $removed == 0} {
             break
         }
     }
