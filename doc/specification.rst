@@ -665,9 +665,23 @@ buffers their gated nets. After the tree, ``flow/xbar_top/clock.tcl``:
   and along the gap to the pin, with a repeater every 1,500 um and a buffer
   at the pin;
 * adds delay stages (``clkdlybuf4s50_2``, then ``clkbuf_2`` for the rest) in
-  front of whatever arrives early, the registers' tree at its root, until the
-  mean of the top's registers, each macro pin and each slice's registers (pin
-  arrival plus the view's mean insertion) lie within 0.08 ns of the latest.
+  front of whatever arrives early, the registers' tree at its root, until
+  none of the mean of the top's registers, each macro pin and each slice's
+  registers (pin arrival plus the view's mean insertion) arrives more than
+  0.22 ns (the smallest stage and half the 0.08 ns tolerance) before the
+  latest, or before the slice's stated pin arrival plus its insertion.
+
+The balance (``flow/xbar_top/clock_balance.tcl``) runs on placement
+estimates in the clock tree step and again on the parasitics of the first
+global route (``flow/xbar_top/route.tcl``), whose detours the estimates
+cannot see: the lines to the east slices cross the middle channel where its
+horizontal tracks are full, and the global router takes some of their
+segments round the north slice. On the global route the balance also takes
+stages out of late lines, and the constraints are read again after it,
+since port delays count from the registers' mean arrival. The common arrival
+is then set by the latest line, about 6.5 ns at ss rather than the plan's
+4.5 ns (run record *Top clock: balance on the global route, and the ECO
+routed again*).
 
 The balance is measured at the slow corner. The fast corner and the skew over
 the whole domain are measured flat by ``make clock-report``.
@@ -982,11 +996,18 @@ A round repairs slew and capacitance with a 10% margin, puts a buffer
 halfway along any net whose driver stands over 250 um from its loads with a
 slew still over 1.3 ns, repairs setup with a 0.1 ns margin, then slew and
 capacitance again behind the upsized gates, and hold with a 0.02 ns margin.
-Unchanged cells stay locked, and only the nets whose pins changed are
-routed again, followed in the slice by up to three rounds of antenna
+Unchanged cells stay locked, and in the slice only the nets whose pins
+changed are routed again, followed by up to three rounds of antenna
 repair. In the
 slice, registers more than 100 um from their leaf buffer also move to the
-nearest leaf of the same tree. The slice's timing views are written from
+nearest leaf of the same tree. The top takes one round, buffers only wires
+over 1,500 um rather than 600 um, and is then routed again whole, globally
+(with jumpers) and in detail: a route of the changed nets alone restarted
+from over 100,000 violations among the route's full channels, and a whole
+route after 1,559 buffers still had 8,321 after ten passes (run record *Top clock: balance on the
+global route, and the ECO routed again*). That route still ended with 12
+met5 shorts to the supply straps on the route of commit ``2c8780e``'s
+flow, so the top's sign-off reads the flow's route for now. The slice's timing views are written from
 the same extraction of its final database, one corner per session.
 
 Cell budget

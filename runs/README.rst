@@ -425,3 +425,34 @@ small copy is the same picture at half size, made by ImageMagick's
      - 0
      - 187,590 standard cells
      - *Top routing: mux trees in the route table, gates on the tree, antennas first*
+   * - top, clock line plans, global routes only (``n1`` to ``n6`` and
+       trials on ``k4``'s and ``n3``'s clock tree databases)
+     - 07adfe5's flow with scratch changes to ``clock.tcl`` and ``route.tcl``
+     - global route
+     - -0.92 to -3.22 (global route parasitics, before repair)
+     - 
+     - 
+     - 94 to 5,652
+     - 
+     - 
+     - *Top clock: balance on the global route, and the ECO routed again*
+   * - top ECO on the route of ``k4``, whole level routed again
+     - bf244c8's ``eco.tcl`` (600 um, then 1500 um)
+     - detailed route: 8,321 after pass 10 (stopped); 12 after 64 passes
+     - -1.274 (ECO repairs, on sign-off's extraction)
+     - 
+     - -0.384 (lanes)
+     - 4,515; 931
+     - 12 met5 shorts
+     - 
+     - *Top clock: balance on the global route, and the ECO routed again*
+   * - top, second balance on the global route, stages added only (``n8``)
+     - 68d403f
+     - global route (detailed route stopped)
+     - -1.104 (global route stage)
+     - 
+     - -0.006
+     - 416
+     - 
+     - 
+     - *Top clock: balance on the global route, and the ECO routed again*

@@ -1,0 +1,211 @@
+Top clock: balance on the global route, and the ECO routed again
+==================================================================
+
+Runs: scratch variants of the top's flow from the placed database of the
+route of commit ``2c8780e``'s flow (variant ``k4`` of the record *Top
+routing: mux trees in the route table, gates on the tree, antennas first*),
+at 8 threads to global routing and 10 to 12 after it. Clock arrivals are at
+the slow corner, read with ``get_property PIN arrival_max_rise``: on
+placement estimates in the clock tree step, or on the global route's
+parasitics (``estimate_parasitics -global_routing``) in a scratch session
+that loads the global route database. Global routes in this record ran 30
+rounds with ``-allow_congestion``, as the flow's own.
+
+Where the east lines go
+-----------------------
+
+On the route of ``k4`` the east slices' pins arrived 0.7 to 0.8 ns late at
+ss (record above). A global route of ``k4``'s clock tree database alone
+shows the same: the east slices' pins at 3.36 and 3.35 ns against 2.68 and
+2.55 ns for the west ones, and each east line's first segment (buffers
+1,495 um apart along the middle channel) 3,500 to 3,700 um long, round the
+north slice. The final congestion report of such a route (``n4`` below)
+places every horizontal overflow in the middle channel's west half at x
+1,318 to 1,435 um, most at 1,352 to 1,373 um, the route table's west edge:
+from y 731 to 1,035 um the channel's horizontal tracks are full where the
+traffic between the west half and the spine crosses.
+
+Trials, each a global route of a clock tree database of this flow
+(``k4``'s unless named), arrivals on its parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - overflow
+     - east slices' pins (ns)
+     - latest pin or register (ns)
+     - finding
+   * - lines as in ``k4`` (met3 to met5 for the clock nets above the leaves)
+     - 180
+     - 3.36, 3.35
+     - 7.02
+     - the first segment of each east line 3,600 um long
+   * - clock nets above the leaves on met4 and met5
+     - 4,273
+     - 2.96, 2.96
+     - 6.55
+     - met5 overflow 4,150; with the register tree's nets routed as
+       signals, the lines alone still overflowed it by 3,959
+   * - lines over the macro rows, met4 and met5 (``n1``)
+     - 4,591
+     - 
+     - 
+     - met5 overflow 4,428, at most 7 lines over a track
+   * - the same, each line on its own lane 20 um apart (``n2``)
+     - 4,731
+     - 3.09, 3.65
+     - 6.96
+     - met5 overflow 4,596: the lanes did not help
+   * - lines over the macro rows, met3 to met5 (``n3``)
+     - 185
+     - 3.57, 4.32
+     - 7.63
+     - segments planned over a macro (about 920 um) 2,970 to 3,900 um
+       long, round it
+   * - ``n3`` with signals on met1 to met4
+     - 3,990
+     - 3.48, 2.91
+     - 7.29
+     - met5's original resources 249,516 against 56,876; met1 and met3
+       overflow
+   * - ``n3`` with the met5 supply straps taken out of the global route
+     - 168
+     - 3.46, 4.33
+     - 7.67
+     - met5's original resources 74,165: the straps are not what
+       removes them
+   * - lines along the middle channel, each on its own lane 12 um apart
+       (``n4``)
+     - 157
+     - 3.75, 3.36
+     - 6.96
+     - first segments still 3,400 to 3,600 um
+   * - east lines from a hub in the spine, fed by one trunk (``n6``)
+     - 94
+     - 3.78, 3.79
+     - 7.03
+     - the segments east of the hub went round instead (2,900 um for
+       1,520)
+
+The global router gives met5 about a quarter of its tracks whenever met5
+is a signal layer (56,876 original resources against 249,516 with signals
+on met1 to met4, the supply straps counting for a tenth of the difference);
+the
+cause was not found. Over the macros and slices, where met5 is the only
+layer, it then has almost no capacity, so lines planned over them went
+round. None of the line plans gave the east slices' pins the 2.5 ns that
+the slice's constraints state; every plan left some segment routed round
+the crossing. The line plan of commit ``07adfe5`` stays.
+
+Balance on the global route
+---------------------------
+
+``flow/xbar_top/clock_balance.tcl`` holds the balance that ``clock.tcl``
+ran on placement estimates, and ``route.tcl`` runs it again after the
+flow's first global route (``CLOCK_BALANCE_ON_ROUTE``), on that route's
+parasitics, with the new stages routed incrementally in each round and the
+constraints read again at the end. The common arrival is at least the
+slice's stated pin arrival at ss (2.5 ns) plus its insertion (3.176 ns).
+On the clock tree database the refactored script gave the same arrivals as
+before it, line by line (variant ``n8``).
+
+A first version inserted its stages on global-route parasitics, where each
+``insert_buffer`` reroutes its nets at once: one round had not ended after
+fifteen minutes. The stages now go in on placement estimates between the
+incremental route's start and end.
+
+In ``n8`` the first round on the global route found the latest group at
+6.957 ns and the registers at 5.937 ns, and added 20 stages; four more
+rounds added 12, 4, 2 and 0, and the registers then stood at 6.885 ns. A
+balance that only adds delay makes the latest line's arrival the common
+one: 6.96 ns, over the 6.0 ns insertion limit, which puts each slice's pin
+at about 3.8 ns against the 2.5 ns that its constraints state. The latest
+group was a queue macro pin (``u_qmem3.u_b/u_macro/clk1``) that the
+placement's balance had given delay stages, whose line the global router
+took round.
+
+So on the global route the balance also takes stages out: the common
+arrival is the latest that any group reaches with all of its own stages
+out, and a late group loses its nearest stage that is shorter than twice
+its lateness (``n10``; ``n9`` removed only stages shorter than the
+lateness, and no ``clkdlybuf4s50_2`` qualified). On placement estimates it
+still only adds, so the clock tree step is unchanged. In ``n10`` the common
+arrival fell to 6.504 ns: one stage out and 13 in, then 11, 7, 1 and 0 in.
+On the global route's parasitics every group then lay between 6.29 and
+6.48 ns (registers' mean 6.437 ns), the slices' pins at 3.12 to 3.33 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route stage
+     - common arrival (ns)
+     - setup after its repairs (ns)
+     - hold after its repairs (ns)
+   * - ``k4`` (no second balance)
+     - 
+     - -0.966
+     - 
+   * - ``n8`` (stages added only)
+     - 6.957
+     - -1.104 (``u_slice1/rst_n``), 8 endpoints
+     - -0.006 (``u_slice1/rx_data[30]``)
+   * - ``n10`` (stages added and taken out)
+     - 6.504
+     - -0.645 (``u_scrubber/read_code[29]``), 8 endpoints
+     - -0.018 (``u_slice1/rx_data[30]``)
+
+Port buffers
+------------
+
+``route.tcl`` puts a ``buf_8`` at each input port, other than the lanes
+and clocks, whose loads stand over 200 um away and which drives no buffer
+yet: ``scan_mode`` (loads up to 3,315 um away) and nine ``scan_in`` ports
+(258 to 969 um). The flow's repairs after global routing then buffer their
+nets like any other.
+
+The ECO routed again
+--------------------
+
+The ECO's incremental route had started from 185,290 violations (record
+above). Tried on the route of ``k4`` with sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - repairs
+     - nets routed again
+     - global route overflow
+     - detailed route violations by pass
+   * - incremental global route started after the repairs
+     - 1,814 cells new, resized or moved
+     - 3,101
+     - 
+     - 128,838, 92,821, 87,412 (stopped)
+   * - whole level routed again, wires over 600 um buffered
+     - 1,559 buffers (1,131 long wires)
+     - all
+     - 4,515
+     - 59,587, 35,339, 33,580, 17,393, 12,142, 10,243, 9,382, 8,934,
+       8,663, 8,321 (stopped)
+   * - whole level routed again, wires over 1500 um buffered
+     - 156 buffers
+     - all
+     - 931
+     - 41,442, 25,735, 23,856, 8,824, 4,428, 2,758, 1,997, 1,690, 1,449,
+       1,114, 896, 615, 486, 438, 389, 262, 225, ..., 55 (pass 21), then
+       between 12 and 16 from pass 33 to the last (64)
+
+The flow's own detailed route of ``k4`` left 37,967, 22,958, 22,276, 7,184
+and 3,263 violations after its first five passes. The last twelve
+violations of the ECO's route are met5 shorts between three signal nets
+and the supply straps, where the global route had put a vertical stretch
+of those nets on met5 over a slice and a queue macro (met5 runs across;
+below it the slice and the macro leave no layer). Its repairs, on sign-off's
+extraction of ``k4``, had left setup at -1.274 ns (``u_scrubber``'s read
+data, 34 endpoints) and hold at -0.384 ns on the lanes, which the ECO may
+not touch. ``flow/common/eco.tcl``
+now takes ``ECO_REROUTE`` (``changed``, the slice's way and the default, or
+``all``) and ``ECO_MAX_WIRE`` (600 unless set); the Makefile's top ECO is
+one round with ``all`` and 1500.
