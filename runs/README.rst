@@ -456,3 +456,14 @@ small copy is the same picture at half size, made by ImageMagick's
      - 
      - 
      - *Top clock: balance on the global route, and the ECO routed again*
+   * - top, balance on the global route that also takes stages out
+       (``n10``)
+     - 872fb34
+     - GDS, whole sign-off run
+     - -3.735 (sign-off, 221 endpoints)
+     - -102.5
+     - -0.029 (ff, lane inputs); ss passes
+     - 416
+     - 0 after 27 passes; DRC and LVS pass
+     - 257,470 standard cells
+     - *Top clock: balance on the global route, and the ECO routed again*

@@ -209,3 +209,82 @@ not touch. ``flow/common/eco.tcl``
 now takes ``ECO_REROUTE`` (``changed``, the slice's way and the default, or
 ``all``) and ``ECO_MAX_WIRE`` (600 unless set); the Makefile's top ECO is
 one round with ``all`` and 1500.
+
+Route and sign-off of ``n10``
+-----------------------------
+
+``n10`` is commit ``872fb34``'s flow from the clock tree database of
+``n8`` (the same flow to that stage), 14 threads from detailed routing on.
+Its global route overflowed 416 before the balance; the detailed route left
+37,419, 23,170, 21,264, 7,102, 3,122, 2,005, 1,616, 1,036, 712, 400, 183,
+171, 101, 27, 18, 18 and then 1 violation for ten passes, and none after
+pass 27 (34 minutes). A whole ``signoff run`` of that route passed 26
+checks, DRC, LVS, routing, clocks (clock-pin slew now within 150 ps at tt),
+levels, IR drop (0.143%) and power among them, and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``k4`` (record *Top routing: mux trees ...*)
+     - ``n10``
+   * - setup at ss
+     - -3.740 ns, 238 endpoints
+     - -3.735 ns, 221 endpoints (the scrubber's read data)
+   * - setup at tt
+     - 
+     - -0.316 ns, 2 endpoints
+   * - hold
+     - -0.383 ns at ss, -0.234 ns at ff
+     - passes at ss and tt; -0.029 ns at ff on 10 lane inputs of
+       ``u_slice3``
+   * - output setup at ss
+     - -0.451 ns (``scan_out[7]``)
+     - -0.184 ns (``scan_out[7]``)
+   * - slew, capacitance pins over at ss
+     - 561, 37
+     - 669, 42 (worst ``u_slice3/scan_mode``, 10.42 ns)
+   * - clock-pin slew at tt
+     - 153.8 ps on 1 pin
+     - passes
+   * - antenna nets
+     - 884
+     - 896
+
+The scrubber's worst path is a half-cycle path from the queue macro's read
+data: a ``buf_16`` drives an 861 fF net whose far end's slew makes the next
+buffer take 4.05 ns. ``scan_mode`` keeps its slew although ``route.tcl``
+now buffers its port: the flow's constraints hold it at 0 by case
+analysis, and the flow's repairs leave a constant net alone. The power
+check's total rose from 98.53 to 144.9 mW, all of it in the macros' share
+(76.76 to 123.1 mW; the top's own cells 58.5 mW in both); the slices'
+share comes from their own sign-off run, which was not analysed further.
+
+The project's own checks on that sign-off's netlist and extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``k4``
+     - ``n10``
+   * - flat clock at ss: latest pin, skew
+     - 6.822 ns, 1.649 ns
+     - 6.628 ns, 1.047 ns
+   * - flat clock at ff: skew
+     - 0.525 ns
+     - 0.301 ns
+   * - slices' clock latency against their constraints at ss
+     - +0.67 and +0.78 ns (east), west within 0.24 ns
+     - +0.33 to +0.59 ns, all four
+   * - flat timing: func setup at slow, hold at slow and fast
+     - -3.740, -0.316, -0.220 ns
+     - -3.735, +0.170, -0.075 ns
+   * - scan chains, hold buffers
+     - flush; 0.14%
+     - flush; 0.14%
+
+At ss the slices' registers stood at 6.21 to 6.47 ns (means), the queue
+macro pins at 5.67 to 6.47 ns and the top's registers at 5.58 to 6.37 ns:
+the top's own register tree, with its gated branches, spreads over 0.79 ns
+by itself, and is what remains of the skew once the lines are balanced.

@@ -29,8 +29,8 @@ antennas and the throughput goal, so the top is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.081 ns (sign-off, extracted); top -3.740 ns (sign-off and flat, queue macro read data to the scrubber) | slice 3f8ad7a; top 2c8780e (`k4`) |
-| hold at ff | no negative slack | slice +0.036 ns (sign-off); top -0.234 ns at ff and -0.383 ns at ss on the east slices' lane inputs (sign-off), flat -0.220 ns at fast | 3f8ad7a; top 2c8780e (`k4`) |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.081 ns (sign-off, extracted); top -3.735 ns (sign-off and flat, queue macro read data to the scrubber) | slice 3f8ad7a; top 872fb34 (`n10`) |
+| hold at ff | no negative slack | slice +0.036 ns (sign-off); top -0.029 ns at ff on ten lane inputs of `u_slice3`, ss and tt pass (sign-off); flat -0.075 ns at fast | 3f8ad7a; top 872fb34 (`n10`) |
 | sustained throughput, uniform workload | at least 3.6 words per cycle | 3.24 (bench); 3.37 (reference model) | bench 1d697f1; model 62e7852 |
 | each port, permutation | 1.0 word per cycle | 1.0 | bench 1d697f1 |
 | idle first word in to first word out | at most 15 cycles | 12 | bench 1d697f1 |
@@ -39,12 +39,12 @@ antennas and the throughput goal, so the top is not signed off.
 | partition starting utilization | 50% | slice 40% (1601.2 x 257.5 um): at 50% it does not route on met1 to met4 | 42198ae |
 | die | outline at 50% utilization: 3,306.4 x 1,652.8 um | 3,306.4 x 1,776.1 um, since the slice stands at 40% | floorplan 6268cb6 |
 | channels between partitions | at most 35 um | 34.7 um widest (floorplan check) | floorplan 6268cb6 |
-| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | at ss 6,519 pins later than 6.0 ns (latest 6.822 ns), skew 1.649 ns; at ff within 6.0 ns, skew 0.525 ns; the east slices' pins 0.67 and 0.78 ns later at ss than their constraints state | `make clock-report latency-check`, top 2c8780e (`k4`) |
-| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.014%; top 0.153% | 3f8ad7a; top 2c8780e (`k4`) |
+| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | at ss 14,779 pins later than 6.0 ns (latest 6.628 ns), skew 1.047 ns; at ff within 6.0 ns, skew 0.301 ns; the slices' clocks 0.33 to 0.59 ns later at ss than their constraints state, within 0.05 ns at ff | `make clock-report latency-check`, top 872fb34 (`n10`) |
+| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.014%; top 0.143% | 3f8ad7a; top 872fb34 (`n10`) |
 | idle standard-cell power | at most 15% of full load | 0.210 (idle 20.7 mW, busy 98.9 mW) | `make idle-power`, top 2c8780e (`k4`) |
-| hold buffers | under 8% of cell area | slice 0.22% (41 buffers, `scripts/hold_area.tcl`); top 0.14% (37 buffers) | 3f8ad7a; top 2c8780e (`k4`) |
-| DRC, LVS, antennas | clean | slice clean; top DRC, LVS and routing clean, 884 nets over the antenna ratio | 3f8ad7a; top 2c8780e (`k4`) |
-| scan shift, four-state reset | every chain flushes, no unknown control output | the slice's four chains and the top's 19 chains (15,688 flops, slices included) flush on their sign-off netlists; reset check passes | `make scan-flush` at 3f8ad7a and 2c8780e (`k4`); reset 028d1d5 |
+| hold buffers | under 8% of cell area | slice 0.22% (41 buffers, `scripts/hold_area.tcl`); top 0.14% (37 buffers) | 3f8ad7a; top 872fb34 (`n10`) |
+| DRC, LVS, antennas | clean | slice clean; top DRC, LVS and routing clean, 896 nets over the antenna ratio | 3f8ad7a; top 872fb34 (`n10`) |
+| scan shift, four-state reset | every chain flushes, no unknown control output | the slice's four chains and the top's 19 chains (15,688 flops, slices included) flush on their sign-off netlists; reset check passes | `make scan-flush` at 3f8ad7a and 872fb34 (`n10`); reset 028d1d5 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 2c8780e |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | signoff mutants, 2c8780e |
 
@@ -70,22 +70,27 @@ a failing test.
 
 Open:
 
-* The top's clock feed lines to the east slices and queue macros arrive up
-  to 0.78 ns later at ss once routed than on the placement estimates that
-  `flow/xbar_top/clock.tcl` balances (a `clkbuf_16` every 1,500 um, 1.48 ns
-  of slew at the next buffer). That gives the flat skew of 1.649 ns and the
-  hold misses at the east slices' lane inputs, whose input delay counts
-  from the mean arrival of the top's registers. One segment of the line to
-  `u_slice3` was routed 3,505 um long between buffers 1,495 um apart,
-  round the middle channel's crowded tracks. Shorter segments alone raised
-  the insertion to 6.8 ns on estimates (not routed); the lines need tracks
-  of their own, on met5 for example.
-* Setup at the top misses by 3.74 ns on the queue macros' read data into
-  the scrubber, and 561 pins miss slew at ss (worst the unbuffered
-  `scan_mode` port net). The ECO on the routed top (`make eco-top`)
-  rerouted far more nets than it touched and was stopped, so sign-off reads
-  the route without it.
-* 884 nets break the antenna rule. Jumpers after global routing leave them;
+* The top's clock: the lines to the east slices and to some queue macro
+  pins cross the middle channel where its horizontal tracks are full, and
+  the global router takes some of their segments round a slice. The
+  balance now runs again on the first global route, taking delay stages
+  out of late lines and putting them into early ones, so the whole domain
+  meets at the latest line's arrival: skew fell from 1.649 to 1.047 ns at
+  ss (0.301 ns at ff), and hold at ss now passes, but insertion reaches
+  6.63 ns at ss against 6.0, and the slices' clocks arrive 0.33 to 0.59 ns
+  later than their constraints state. The top's own register tree spreads
+  over 0.79 ns by itself. Line plans over the macro rows or from a hub in
+  the spine fared no better, since the global router gives met5 about a
+  quarter of its tracks (run record *Top clock: balance on the global
+  route, and the ECO routed again*).
+* Setup at the top misses by 3.735 ns at ss on the queue macros' read data
+  into the scrubber (a half-cycle path with one slow, long net), and 669
+  pins miss slew at ss, worst the `scan_mode` net: the flow's constraints
+  hold that pin constant, so the flow's repairs leave its net unbuffered.
+  The ECO on the routed top (`make eco-top`) now routes the whole top again
+  after its repairs; tried on an earlier route it ended with 12 met5 shorts
+  to the supply straps, so sign-off reads the flow's route.
+* 896 nets break the antenna rule. Jumpers after global routing leave them;
   diodes, after global or detailed routing, crowded the spine's mouths and
   kept the detailed route from converging.
 * The idle power ratio is 0.210 against 0.15, mostly the top's
