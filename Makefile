@@ -219,14 +219,15 @@ $(eval $(call back_end,xbar_top,$(TOP)))
 # buffer wires over 1500 um rather than 600 (ECO_MAX_WIRE): a route of the
 # changed nets alone did not converge there, nor did a whole route after
 # 1,559 buffers (run record Top clock: balance on the global route, and the
-# ECO routed again).
+# ECO routed again). It reads the constraints as the flow does
+# (SCAN_PINS_FREE), so that the test pins' nets are repaired too.
 TOP_ECO := build/xbar_top/results/sky130hd/xbar_top/eco
 top_libs = $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice_$(1).lib
 build/xbar_top/stamp/eco: FORCE | $(TOP)/6_final.gds
 	$(call stamp,build/xbar_top/stamp/final flow/common/eco.tcl flow/xbar_top/route.tcl flow/common/extract.tcl constraints/xbar_top_func.sdc $(SLICE_VIEWS)/xbar_slice_slow.lib $(SLICE_VIEWS)/xbar_slice_fast.lib)
 
 $(TOP_ECO)/6_final.gds: build/xbar_top/stamp/eco
-	$(call eco_round,xbar_top,$(TOP),$(TOP_ECO),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical),ECO_ANTENNA_ROUNDS=0 ECO_REROUTE=all ECO_MAX_WIRE=1500)
+	$(call eco_round,xbar_top,$(TOP),$(TOP_ECO),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical),ECO_ANTENNA_ROUNDS=0 ECO_REROUTE=all ECO_MAX_WIRE=1500 SCAN_PINS_FREE=1)
 	$(call orfs,xbar_top) FLOW_VARIANT=eco do-6_report do-gds
 	$(call extract,$(@D),$(call top_libs,typical))
 

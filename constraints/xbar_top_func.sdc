@@ -12,10 +12,13 @@ set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
 # Functional mode holds the test pins low. The flow sets SCAN_PINS_FREE and
 # times the shift enable as an input instead, so that shift paths get hold
-# repair too. The test mode pin stays low there, because it is constant in
-# every mode and its paths to the reset pins are never timed.
-set_case_analysis 0 [get_ports scan_mode]
+# repair too. It leaves the test mode pin free as well, so that the flow's
+# repairs buffer its net, which crosses the die to the four slices: held
+# constant there, the net was left alone and its slew reached 10.42 ns at ss
+# (sign-off of the route of commit 872fb34's flow). Its paths are not timed
+# in the flow (below).
 if {![info exists ::env(SCAN_PINS_FREE)]} {
+    set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -71,6 +74,12 @@ if {[info exists ::env(SCAN_PINS_FREE)]} {
     # repair. Its setup belongs to the shift mode at 50 ns, and functional
     # sign-off holds it low.
     set_false_path -setup -from [get_ports scan_en]
+
+    # The test mode pin is constant in every mode, set before a test starts
+    # and held through it; sign-off holds it at 0 or 1 by mode. The flow
+    # leaves it free only for the repair of its net's slew, and times no path
+    # from it.
+    set_false_path -from [get_ports scan_mode]
 }
 
 # The resets are asserted asynchronously and released through xbar_reset_sync
