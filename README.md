@@ -86,7 +86,9 @@ Open:
 * Setup at the top misses by 3.735 ns at ss on the queue macros' read data
   into the scrubber (a half-cycle path with one slow, long net), and 669
   pins miss slew at ss, worst the `scan_mode` net: the flow's constraints
-  hold that pin constant, so the flow's repairs leave its net unbuffered.
+  held that pin constant, so the flow's repairs left its net unbuffered.
+  They now leave it free with no path timed from it, and the repair then
+  buffers the net (checked on that route's global route database only).
   The ECO on the routed top (`make eco-top`) now routes the whole top again
   after its repairs; tried on an earlier route it ended with 12 met5 shorts
   to the supply straps, so sign-off reads the flow's route.
