@@ -21,11 +21,13 @@ the notes for chip integration in `doc/integration.rst`.
 Figures come from the runs in `runs/` (table and records there), at the
 commits named. The slice is signed off (`SIGNOFF PASS` at 3f8ad7a, its
 figures in `runs/signoff.csv`, and again on the current RTL at 2c8780e).
-The top routes clean to GDS with the flow of 2c8780e, and a whole
-`signoff run` of that route (scratch variant `k4` of the flow, 12 to 14
-threads where `make` uses 4) passes DRC, LVS, routing, equivalence, IR drop
-and more; it misses setup, hold at the lane inputs, slew, one clock pin's slew,
-antennas and the throughput goal, so the top is not signed off.
+The top routes clean to GDS with the flow of 872fb34, and a whole
+`signoff run` of that route (scratch variant `n10` of the flow, 8 threads to
+global routing and 14 after it, where `make` uses 4) passes DRC, LVS,
+routing, clocks, equivalence, IR drop and more; it misses setup, hold at
+ff on ten lane inputs, slew, antennas and the throughput goal, so the top
+is not signed off. The flow's constraints changed after that run (665265b,
+`scan_mode` left free in the flow) and have not been routed since.
 
 | target | limit | measured | run |
 |---|---|---|---|
