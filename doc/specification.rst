@@ -1003,12 +1003,13 @@ slice, registers more than 100 um from their leaf buffer also move to the
 nearest leaf of the same tree. The top takes one round, buffers only wires
 over 1,500 um rather than 600 um, and is then routed again whole, globally
 (with jumpers) and in detail: a route of the changed nets alone restarted
-from over 100,000 violations among the route's full channels, and a whole
-route after 1,559 buffers still had 8,321 after ten passes (run record *Top clock: balance on the
-global route, and the ECO routed again*). That route still ended with 12
-met5 shorts to the supply straps on the route of commit ``2c8780e``'s
-flow, so the top's sign-off reads the flow's route for now. The slice's timing views are written from
-the same extraction of its final database, one corner per session.
+from over 100,000 violations, for a cause not found, and a whole route
+after 1,559 buffers still had 8,321 after ten passes (run record *Top
+clock: balance on the global route, and the ECO routed again*). That route
+still ended with 12 met5 shorts to the supply straps on the route of
+commit ``2c8780e``'s flow, so the top's sign-off reads the flow's route for
+now. The slice's timing views are written from the same extraction of its
+final database, one corner per session.
 
 Cell budget
 -----------

@@ -188,11 +188,12 @@ if {$reroute eq "changed"} {
         -output_drc $::env(ECO_OUT)/eco_drc.rpt
 } else {
     # On the top, an incremental route of the changed nets alone (3,101
-    # nets after one round of repairs on the route of commit 07adfe5's flow)
-    # began its detailed route from 128,838 violations on every layer and
-    # stood at 87,412 after three passes: the new cells and wires land in
-    # the channels that the route had filled. Routed again from scratch, as
-    # the flow routes, with its global route, jumpers and detailed route.
+    # nets after one round of repairs on the route of commit 2c8780e's flow,
+    # with the incremental route started after the repairs) began its
+    # detailed route from 128,838 violations on every layer and stood at
+    # 87,412 after three passes; why it disturbed so much more than the
+    # changed nets was not found. The level is routed again from scratch,
+    # as the flow routes, with its global route, jumpers and detailed route.
     set removed 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
