@@ -283,6 +283,9 @@ The project's own checks on that sign-off's netlist and extraction:
    * - scan chains, hold buffers
      - flush; 0.14%
      - flush; 0.14%
+   * - idle power ratio (idle, busy)
+     - 0.210 (20.74, 98.92 mW)
+     - 0.209 (20.66, 98.96 mW), the clock network 15.79 mW of it idle
 
 At ss the slices' registers stood at 6.21 to 6.47 ns (means), the queue
 macro pins at 5.67 to 6.47 ns and the top's registers at 5.58 to 6.37 ns:

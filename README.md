@@ -43,7 +43,7 @@ is not signed off. The flow's constraints changed after that run (665265b,
 | channels between partitions | at most 35 um | 34.7 um widest (floorplan check) | floorplan 6268cb6 |
 | clock insertion, skew (flat) | 6.0 ns, 0.7 ns | at ss 14,779 pins later than 6.0 ns (latest 6.628 ns), skew 1.047 ns; at ff within 6.0 ns, skew 0.301 ns; the slices' clocks 0.33 to 0.59 ns later at ss than their constraints state, within 0.05 ns at ff | `make clock-report latency-check`, top 872fb34 (`n10`) |
 | static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.014%; top 0.143% | 3f8ad7a; top 872fb34 (`n10`) |
-| idle standard-cell power | at most 15% of full load | 0.210 (idle 20.7 mW, busy 98.9 mW) | `make idle-power`, top 2c8780e (`k4`) |
+| idle standard-cell power | at most 15% of full load | 0.209 (idle 20.7 mW, busy 99.0 mW) | `make idle-power`, top 872fb34 (`n10`) |
 | hold buffers | under 8% of cell area | slice 0.22% (41 buffers, `scripts/hold_area.tcl`); top 0.14% (37 buffers) | 3f8ad7a; top 872fb34 (`n10`) |
 | DRC, LVS, antennas | clean | slice clean; top DRC, LVS and routing clean, 896 nets over the antenna ratio | 3f8ad7a; top 872fb34 (`n10`) |
 | scan shift, four-state reset | every chain flushes, no unknown control output | the slice's four chains and the top's 19 chains (15,688 flops, slices included) flush on their sign-off netlists; reset check passes | `make scan-flush` at 3f8ad7a and 872fb34 (`n10`); reset 028d1d5 |
@@ -97,8 +97,8 @@ Open:
 * 896 nets break the antenna rule. Jumpers after global routing leave them;
   diodes, after global or detailed routing, crowded the spine's mouths and
   kept the detailed route from converging.
-* The idle power ratio is 0.210 against 0.15, mostly the top's
-  free-running clock network (15.9 of 20.7 mW idle).
+* The idle power ratio is 0.209 against 0.15, mostly the top's
+  free-running clock network.
 * The slice starts at 40% utilization against the specification's 50%,
   so the die is taller than the outline that 50% gives.
 * Sustained throughput is 3.24 words per cycle against 3.6 with four fixed
