@@ -467,3 +467,13 @@ small copy is the same picture at half size, made by ImageMagick's
      - 0 after 27 passes; DRC and LVS pass
      - 257,470 standard cells
      - *Top clock: balance on the global route, and the ECO routed again*
+   * - top, the flow from synthesis with ``scan_mode`` free (``p1``)
+     - 8e9005c
+     - global route (detailed route started)
+     - -1.034 (global route stage)
+     - 
+     - -0.064 (lane input)
+     - 287
+     - 
+     - 
+     - *Top clock: balance on the global route, and the ECO routed again*

@@ -291,3 +291,18 @@ At ss the slices' registers stood at 6.21 to 6.47 ns (means), the queue
 macro pins at 5.67 to 6.47 ns and the top's registers at 5.58 to 6.37 ns:
 the top's own register tree, with its gated branches, spreads over 0.79 ns
 by itself, and is what remains of the skew once the lines are balanced.
+
+The flow from synthesis with ``scan_mode`` free (``p1``)
+--------------------------------------------------------
+
+Commit ``8e9005c``'s flow (the flow's constraints leave ``scan_mode`` free
+with no path timed from it) ran from synthesis to global routing in 13
+minutes at 10 threads. The placement's repair buffered ``scan_mode``'s net,
+so ``route.tcl`` found no port left to buffer there but nine ``scan_in``
+ports; on placement estimates of the global route database the slices'
+``scan_mode`` pins then stood at 0.26 to 0.35 ns of slew (3.1 to 3.5 ns on
+``n10``'s). The global route overflowed 287 before the balance, which met at
+6.509 ns (12 stages in and one out, then 12, 7 and 0 in), and the stage's
+repairs ended at -1.034 ns of setup (``u_slice3/inject_arm``, 9 endpoints)
+and -0.064 ns of hold on a lane input (``u_slice1/rx_data[30]``). Its
+detailed route was started and had not ended when this record was written.
