@@ -469,11 +469,11 @@ small copy is the same picture at half size, made by ImageMagick's
      - *Top clock: balance on the global route, and the ECO routed again*
    * - top, the flow from synthesis with ``scan_mode`` free (``p1``)
      - 8e9005c
-     - global route (detailed route started)
-     - -1.034 (global route stage)
-     - 
-     - -0.064 (lane input)
+     - GDS, whole sign-off run
+     - -3.531 (sign-off, 122 endpoints)
+     - -82.03
+     - -0.047 (ff, lane inputs), -0.027 (tt)
      - 287
-     - 
-     - 
+     - 0 after 17 passes; DRC and LVS pass
+     - 258,480 standard cells
      - *Top clock: balance on the global route, and the ECO routed again*

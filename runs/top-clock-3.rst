@@ -304,5 +304,44 @@ ports; on placement estimates of the global route database the slices'
 ``n10``'s). The global route overflowed 287 before the balance, which met at
 6.509 ns (12 stages in and one out, then 12, 7 and 0 in), and the stage's
 repairs ended at -1.034 ns of setup (``u_slice3/inject_arm``, 9 endpoints)
-and -0.064 ns of hold on a lane input (``u_slice1/rx_data[30]``). Its
-detailed route was started and had not ended when this record was written.
+and -0.064 ns of hold on a lane input (``u_slice1/rx_data[30]``).
+
+The detailed route of ``p1`` left 35,810, 22,533, 21,265, 6,672, 2,841,
+1,460, 1,188, 792, 673, 534, 129, 26, 18, 18, 2, 2 and 0 violations (17
+passes, 30 minutes at 14 threads). A whole ``signoff run`` of that route
+passed DRC, LVS, routing, IR drop (0.158%) and 21 more checks, and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``n10`` (872fb34)
+     - ``p1`` (8e9005c)
+   * - setup at ss, tt
+     - -3.735 ns (221 endpoints), -0.316 ns
+     - -3.531 ns (122 endpoints), -0.535 ns, both the scrubber's read data
+   * - hold at tt, ff
+     - passes, -0.029 ns (10 lane inputs)
+     - -0.027 ns (2), -0.047 ns (10), lane inputs of ``u_slice1``
+   * - slew, capacitance pins over at ss
+     - 669, 42 (worst ``scan_mode``, 10.42 ns)
+     - 544, 35 (worst ``u_scrubber/_3623_/B2``, 7.40 ns; ``scan_mode``
+       repaired)
+   * - clock-pin slew at tt
+     - passes
+     - 290.3 ps on 1 pin (``u_scrubber/capture_touched``)
+   * - ports with no buffer
+     - 355
+     - 353
+   * - antenna nets
+     - 896
+     - 888
+
+Own checks on it: flat func setup -3.832 ns at slow, hold -0.082 ns at
+fast, and shift setup -0.268 ns at slow (``rst_n`` to the egress registers
+of ``u_slice1`` under the reset ports' 12.121 ns bound, +1.553 ns on
+``n10``); clock at slow latest 6.554 ns, skew 1.219 ns, at fast skew
+0.384 ns; the slices' clocks +0.31 to +0.52 ns against their constraints at
+slow, within 0.06 ns at fast; scan chains flush; hold buffers 0.15% of the
+top's cell area. The idle power check had not ended when this record was
+written.

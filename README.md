@@ -26,8 +26,13 @@ The top routes clean to GDS with the flow of 872fb34, and a whole
 global routing and 14 after it, where `make` uses 4) passes DRC, LVS,
 routing, clocks, equivalence, IR drop and more; it misses setup, hold at
 ff on ten lane inputs, slew, antennas and the throughput goal, so the top
-is not signed off. The flow's constraints changed after that run (665265b,
-`scan_mode` left free in the flow) and have not been routed since.
+is not signed off. The table gives that run's figures. The current flow
+(8e9005c, `scan_mode` left free in the flow) was run once more from
+synthesis (`p1`): its sign-off repairs `scan_mode`'s slew and gains 0.2 ns
+of setup, but misses hold at tt on two lane inputs and one clock pin's
+slew, and its flat skew is 1.219 ns; `signoff/pending` gives its figures
+(run record *Top clock: balance on the global route, and the ECO routed
+again*).
 
 | target | limit | measured | run |
 |---|---|---|---|
