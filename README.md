@@ -83,23 +83,23 @@ Open:
   balance now runs again on the first global route, taking delay stages
   out of late lines and putting them into early ones, so the whole domain
   meets at the latest line's arrival: skew fell from 1.649 to 1.047 ns at
-  ss (0.301 ns at ff), and hold at ss now passes, but insertion reaches
-  6.63 ns at ss against 6.0, and the slices' clocks arrive 0.33 to 0.59 ns
-  later than their constraints state. The top's own register tree spreads
+  ss (0.301 ns at ff) on the route of 872fb34's flow (1.219 ns on the
+  current flow's), and hold at ss now passes, but insertion reaches 6.55
+  to 6.63 ns at ss against 6.0, and the slices' clocks arrive 0.31 to
+  0.59 ns later than their constraints state. The top's own register tree spreads
   over 0.79 ns by itself. Line plans over the macro rows or from a hub in
   the spine fared no better, since the global router gives met5 about a
   quarter of its tracks (run record *Top clock: balance on the global
   route, and the ECO routed again*).
-* Setup at the top misses by 3.735 ns at ss on the queue macros' read data
-  into the scrubber (a half-cycle path with one slow, long net), and 669
-  pins miss slew at ss, worst the `scan_mode` net: the flow's constraints
-  held that pin constant, so the flow's repairs left its net unbuffered.
-  They now leave it free with no path timed from it, and the repair then
-  buffers the net (checked on that route's global route database only).
+* Setup at the top misses by 3.5 to 3.7 ns at ss on the queue macros' read
+  data into the scrubber (a half-cycle path with slow, long nets), and 544
+  pins miss slew at ss on the current flow's route. The `scan_mode` net,
+  worst before, is repaired since the flow's constraints leave the pin
+  free with no path timed from it.
   The ECO on the routed top (`make eco-top`) now routes the whole top again
   after its repairs; tried on an earlier route it ended with 12 met5 shorts
   to the supply straps, so sign-off reads the flow's route.
-* 896 nets break the antenna rule. Jumpers after global routing leave them;
+* 888 nets break the antenna rule. Jumpers after global routing leave them;
   diodes, after global or detailed routing, crowded the spine's mouths and
   kept the detailed route from converging.
 * The idle power ratio is 0.209 against 0.15, mostly the top's
