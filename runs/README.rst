@@ -6,7 +6,8 @@ the slow corner; hold, overflow and DRC count are given once the stage that
 measures them has run. Records of each run are beside this table, and the
 layout pictures in ``images/``: the placed levels copied from the
 ``build/LEVEL/placed.png`` that ``make images`` draws with
-``scripts/layout_image.py``, the routed slice from the flow's own final
+``scripts/layout_image.py``, the routed slice and the routed top (the
+current flow's route, ``p1``) from the flow's own final
 picture (``final_all.webp.png``) reduced by ImageMagick to 2,400 pixels and
 64 colours (the README's
 small copy is the same picture at half size, made by ImageMagick's

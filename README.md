@@ -52,12 +52,14 @@ again*).
 | hold buffers | under 8% of cell area | slice 0.22% (41 buffers, `scripts/hold_area.tcl`); top 0.14% (37 buffers) | 3f8ad7a; top 872fb34 (`n10`) |
 | DRC, LVS, antennas | clean | slice clean; top DRC, LVS and routing clean, 896 nets over the antenna ratio | 3f8ad7a; top 872fb34 (`n10`) |
 | scan shift, four-state reset | every chain flushes, no unknown control output | the slice's four chains and the top's 19 chains (15,688 flops, slices included) flush on their sign-off netlists; reset check passes | `make scan-flush` at 3f8ad7a and 872fb34 (`n10`); reset 028d1d5 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 2c8780e |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | signoff mutants, 2c8780e |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 2c8780e; again on the top at 8e9005c (`p1`) |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 | signoff mutants, 2c8780e; again on the top at 8e9005c (`p1`) |
 
 ![routed slice](runs/images/xbar_slice_routed.png)
 
 ![routed top](runs/images/xbar_top_routed.png)
+
+The routed top above is the current flow's route (8e9005c, scratch `p1`).
 
 ## State
 
