@@ -97,8 +97,12 @@ foreach iterm $set_aside {
     set column [lindex [lsort -integer -index 1 [lmap x $columns {list $x [expr {abs($x - $pin_x)}]}]] 0 0]
     set corners [list $port_x $port_y $column $port_y $column $pin_y $pin_x $pin_y]
 
+    # The slices' lines leave from the port itself, ahead of clock_root,
+    # which drives the other lines and takes about 0.4 ns at ss: the east
+    # slices' pins lie farthest from the port, and their lines would
+    # otherwise set the common arrival above the insertion limit.
     set input [clock_net ${name}_0]
-    clock_buffer ${name}_0 $port_net $input $port_x $port_y
+    clock_buffer ${name}_0 [expr {$group eq "slices" ? [$block findNet clk] : $port_net}] $input $port_x $port_y
     set count 0
     set travelled 0
     for {set leg 0} {$leg < 3} {incr leg} {

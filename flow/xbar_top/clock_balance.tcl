@@ -8,6 +8,14 @@
 # estimates cannot see (on the route of commit 07adfe5's flow the east
 # slices' pins arrived 0.6 to 0.8 ns later than balanced).
 
+# A clock edge's arrival at a pin, midway between the early and late
+# arrivals so that the derates for on-chip variation cancel, as the
+# project's flat clock report takes it; the slice's insertion in its timing
+# view carries no derate either.
+proc clock_arrival {pin} {
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
 # one stage more in front of an instance's input, placed beside it
 proc clock_stage {inst master} {
     set block [ord::get_db_block]
@@ -65,7 +73,7 @@ proc register_arrival {} {
     set count 0
     foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk] -edge_triggered] -filter "direction == input"] {
         if {[get_property $pin is_clock]} {
-            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            set total [expr {$total + [clock_arrival $pin]}]
             incr count
         }
     }
@@ -127,10 +135,148 @@ proc clock_sinks {} {
     return $sinks
 }
 
+# The top's register tree: the registers that one net of the tree drives
+# form a leaf, and the tree builder left its leaves up to 0.9 ns apart at ss
+# on the route of commit 8e9005c's flow (the route table's gated entries
+# late, free leaves near the root early). Each leaf gets delay stages until
+# it lies within the tolerance of the latest leaf: in front of its buffer
+# when that buffer drives registers alone, else in front of its registers.
+# Returns a dict: driving instance -> {register clock pins, latest arrival}.
+proc register_leaves {} {
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk] -edge_triggered] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] getName] in {xbar_slice sky130_sram_2kbyte_1rw1r_32x512_8}} {
+            continue
+        }
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set arrival [clock_arrival $pin]
+        if {[dict exists $leaves $driver]} {
+            lassign [dict get $leaves $driver] pins latest
+            dict set leaves $driver [list [concat $pins [list $pin]] [expr {max($latest, $arrival)}]]
+        } else {
+            dict set leaves $driver [list [list $pin] $arrival]
+        }
+    }
+    return $leaves
+}
+
+# one stage in front of a leaf (its registers' clock pins)
+proc leaf_stage {driver pins} {
+    set block [ord::get_db_block]
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set alone [expr {[llength [$net getITerms]] == [llength $pins] + 1}]
+    set master [[$driver getMaster] getName]
+    if {$alone && [regexp {__clkbuf_} $master] && [$driver findITerm A] ne "NULL"} {
+        clock_stage $driver clkbuf_2
+        return 1
+    }
+    set stage [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pins \
+        -buffer_name clock_stage -net_name clock_stage_net]
+    set stage [$block findInst [get_full_name $stage]]
+    lassign [$driver getLocation] x y
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    return 1
+}
+
+# the delay stages that a leaf could lose, nearest first: a stage that
+# drives the leaf's registers itself, then those in front of its buffer
+proc leaf_stages {driver} {
+    set stages {}
+    if {[string match clock_stage* [$driver getName]]} {
+        lappend stages $driver
+    }
+    return [concat $stages [clock_stages_before $driver]]
+}
+
+# Leaves that arrive early get a stage, until every leaf lies within the
+# tolerance of the latest; on the global route a late leaf also loses a stage
+# that the placement's balance gave it, and the latest counts as the latest
+# that a leaf reaches with its own stages out, as for the groups below.
+proc balance_leaves {parasitics} {
+    set tolerance 0.1
+    set stage_delay {clkdlybuf4s50_2 0.81 clkbuf_4 0.20 clkbuf_2 0.17}
+    for {set round 0} {$round < 8} {incr round} {
+        estimate_parasitics -$parasitics
+        set leaves [register_leaves]
+        set latest 0.0
+        set earliest 1e9
+        set target 0.0
+        dict for {driver leaf} $leaves {
+            set arrival [lindex $leaf 1]
+            set latest [expr {max($latest, $arrival)}]
+            set earliest [expr {min($earliest, $arrival)}]
+            set removable 0.0
+            if {$parasitics eq "global_routing"} {
+                foreach stage [leaf_stages $driver] {
+                    set removable [expr {$removable + [stage_delay_of $stage $stage_delay]}]
+                }
+            }
+            set target [expr {max($target, $arrival - $removable)}]
+        }
+        set early {}
+        set late {}
+        dict for {driver leaf} $leaves {
+            set gap [expr {$target - [lindex $leaf 1]}]
+            # a clkbuf_2 stage in front of a leaf buffer takes about 0.17 ns
+            if {$gap > $tolerance + 0.085} {
+                lappend early $driver
+            } elseif {$gap < -$tolerance} {
+                foreach stage [leaf_stages $driver] {
+                    if {[stage_delay_of $stage $stage_delay] < -2 * $gap} {
+                        lappend late $stage
+                        break
+                    }
+                }
+            }
+        }
+        utl::info FLW 940 [format "clock: %s leaves round %d, %d leaves from %.3f to %.3f ns, target %.3f ns, %d early, %d late" \
+            $parasitics $round [dict size $leaves] $earliest $latest $target [llength $early] [llength $late]]
+        if {[llength $early] + [llength $late] == 0} {
+            break
+        }
+        # On the global route the leaves are only reported unless asked:
+        # stages put in there are routed incrementally, and on the route of
+        # commit 8e9005c's flow the latest leaf moved later with each round.
+        if {$parasitics eq "global_routing" && !([info exists ::env(LEAF_BALANCE_ON_ROUTE)] && $::env(LEAF_BALANCE_ON_ROUTE))} {
+            break
+        }
+        if {$parasitics eq "global_routing"} {
+            estimate_parasitics -placement
+            global_route -start_incremental
+        }
+        foreach stage $late {
+            clock_unstage $stage
+        }
+        foreach driver $early {
+            leaf_stage $driver [lindex [dict get $leaves $driver] 0]
+        }
+        global_connect
+        detailed_placement
+        if {$parasitics eq "global_routing"} {
+            global_route -end_incremental
+        }
+    }
+}
+
 # parasitics: placement, or global_routing (the stages then route
 # incrementally)
 proc clock_balance {parasitics} {
     set block [ord::get_db_block]
+    balance_leaves $parasitics
     lassign [slice_clock] slice_insertion slice_pin
     # The common arrival is at least the slice's stated pin arrival plus its
     # insertion, so that no slice pin arrives early against the constraints
@@ -148,7 +294,7 @@ proc clock_balance {parasitics} {
         set arrivals [dict create registers [register_arrival]]
         foreach sink $sinks {
             lassign $sink group pin buffer
-            set arrival [get_property [get_pins $pin] arrival_max_rise]
+            set arrival [clock_arrival [get_pins $pin]]
             if {$group eq "slices"} {
                 set arrival [expr {$arrival + $slice_insertion}]
             }
@@ -229,7 +375,7 @@ proc clock_balance {parasitics} {
     estimate_parasitics -$parasitics
     foreach sink $sinks {
         lassign $sink group pin
-        utl::info FLW 932 [format "clock: %-40s %.3f ns" $pin [get_property [get_pins $pin] arrival_max_rise]]
+        utl::info FLW 932 [format "clock: %-40s %.3f ns" $pin [clock_arrival [get_pins $pin]]]
     }
     utl::info FLW 933 [format "clock: top registers %.3f ns, slice insertion %.3f ns" [register_arrival] $slice_insertion]
 }

@@ -266,18 +266,31 @@ foreach inst [$block getInsts] {
 proc snap {value origin step} {
     return [expr {$origin + round(($value - $origin) / $step) * $step}]
 }
-set table_width [expr {3.2 * $table_area / ($middle_high - $middle_low)}]
+# A corridor at the clock port's height crosses the fence with no cell in
+# it. Every wire between the channel's west half and the spine crosses the
+# table: at its west edge, 690 to 760 nets' boxes crossed the channel's
+# 300 um height on the route of commit 8e9005c's flow, against 230 east of
+# it, and the global router took the clock's feed lines round a slice
+# (3,500 um for 1,500), late by up to 0.9 ns at ss.
+set corridor 40.0
+lassign [[[$block findBTerm clk] getBBox] ll] - clock_port_y
+set corridor_low [snap [expr {[microns $clock_port_y] - $corridor / 2}] [microns [$core yMin]] 2.72]
+set corridor_high [expr {$corridor_low + $corridor}]
+set table_width [expr {3.2 * $table_area / ($middle_high - $middle_low - $corridor)}]
 set spine_centre [expr {($spine_west + $east_pair) / 2}]
 set table_west [snap [expr {$spine_centre - $table_width / 2}] [microns [$core xMin]] $site_width]
 set table_east [snap [expr {$spine_centre + $table_width / 2}] [microns [$core xMin]] $site_width]
 set region [odb::dbRegion_create $block u_route_table]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {int($table_west * $dbu)}] [expr {int($middle_low * $dbu)}] \
-    [expr {int($table_east * $dbu)}] [expr {int($middle_high * $dbu)}]
+foreach {low high} [list $middle_low $corridor_low $corridor_high $middle_high] {
+    odb::dbBox_create $region [expr {int($table_west * $dbu)}] [expr {int($low * $dbu)}] \
+        [expr {int($table_east * $dbu)}] [expr {int($high * $dbu)}]
+}
+keep_clear $table_west $corridor_low $table_east $corridor_high
 set group [odb::dbGroup_create $region u_route_table]
 foreach inst [$block getInsts] {
     if {[fence_member u_route_table [$inst getName]]} {
         $group addInst $inst
     }
 }
-utl::info FLW 926 [format "route table fence %.1f to %.1f um, %.0f um2 of cells" $table_west $table_east $table_area]
+utl::info FLW 926 [format "route table fence %.1f to %.1f um, %.0f um2 of cells, corridor %.1f to %.1f um" $table_west $table_east $table_area $corridor_low $corridor_high]
