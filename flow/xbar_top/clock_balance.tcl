@@ -258,11 +258,13 @@ proc balance_leaves {parasitics} {
             estimate_parasitics -placement
             global_route -start_incremental
         }
-        foreach stage $late {
-            clock_unstage $stage
-        }
+        # Stages go in before any comes out: insert_buffer refuses to run
+        # once a removal has left parasitics to update (EST-0104).
         foreach driver $early {
             leaf_stage $driver [lindex [dict get $leaves $driver] 0]
+        }
+        foreach stage $late {
+            clock_unstage $stage
         }
         global_connect
         detailed_placement
@@ -271,6 +273,19 @@ proc balance_leaves {parasitics} {
         }
     }
 }
+
+# The slices' registers are balanced to arrive this much later than the
+# top's registers and macro pins at ss. The lanes' ports drive the slices'
+# pins directly, with no room for hold buffers, and both hold checks across
+# the boundary carry the 5% derate on about 5.6 ns of clock: the lane
+# outputs at ss need the slices later than the ports' reference register,
+# the lane inputs at ff need them not much later. On the route of commit
+# 8e9005c's flow, with the slices 0.23 to 0.44 ns later at ss and 0.06 to
+# 0.13 ns at ff, the outputs passed at ss and the inputs missed by up to
+# 0.047 ns at ff where the slices were 0.13 ns later; balanced together
+# (the flow's trial q2), the outputs missed by 0.593 ns at ss on its global
+# route.
+set ::slice_offset 0.25
 
 # parasitics: placement, or global_routing (the stages then route
 # incrementally)
@@ -281,7 +296,7 @@ proc clock_balance {parasitics} {
     # The common arrival is at least the slice's stated pin arrival plus its
     # insertion, so that no slice pin arrives early against the constraints
     # that its own sign-off read.
-    set floor [expr {$slice_pin + $slice_insertion}]
+    set floor [expr {$slice_pin + $slice_insertion - $::slice_offset}]
     set sinks [clock_sinks]
     set port_buffer [$block findInst clock_port]
     if {$port_buffer eq "NULL"} {
@@ -291,12 +306,19 @@ proc clock_balance {parasitics} {
     set tolerance 0.08
     for {set round 0} {$round < 20} {incr round} {
         estimate_parasitics -$parasitics
-        set arrivals [dict create registers [register_arrival]]
+        # The registers count at the middle of their leaves' spread, so
+        # that their earliest and latest leaves lie either side of the
+        # common arrival.
+        set leaf_arrivals {}
+        dict for {driver leaf} [register_leaves] {
+            lappend leaf_arrivals [lindex $leaf 1]
+        }
+        set arrivals [dict create registers [expr {([tcl::mathfunc::min {*}$leaf_arrivals] + [tcl::mathfunc::max {*}$leaf_arrivals]) / 2}]]
         foreach sink $sinks {
             lassign $sink group pin buffer
             set arrival [clock_arrival [get_pins $pin]]
             if {$group eq "slices"} {
-                set arrival [expr {$arrival + $slice_insertion}]
+                set arrival [expr {$arrival + $slice_insertion - $::slice_offset}]
             }
             dict set arrivals $buffer $arrival
         }
@@ -327,15 +349,19 @@ proc clock_balance {parasitics} {
         }
         set added 0
         set removed 0
+        set unstaged {}
         dict for {key arrival} $arrivals {
             set gap [expr {$target - $arrival}]
             # A late group loses its nearest stage that is shorter than twice
             # its lateness, so that it then lies nearer the target; smaller
-            # stages make up any difference in the next rounds.
+            # stages make up any difference in the next rounds. Later than
+            # 0.15 ns, it may lose a longer stage too, and smaller ones take
+            # its place (on the global route of the corridor's first trial,
+            # two macro pins stayed 0.25 ns late behind delay cells alone).
             if {$gap < -$tolerance / 2} {
                 foreach stage [dict get $stages $key] {
-                    if {[stage_delay_of $stage $stage_delay] < -2 * $gap} {
-                        clock_unstage $stage
+                    if {[stage_delay_of $stage $stage_delay] < -2 * $gap || $gap < -0.15} {
+                        lappend unstaged $stage
                         incr removed
                         break
                     }
@@ -358,6 +384,11 @@ proc clock_balance {parasitics} {
                 clock_stage $key $cell
             }
             incr added
+        }
+        # Stages come out after all have gone in: insert_buffer refuses to
+        # run once a removal has left parasitics to update (EST-0104).
+        foreach stage $unstaged {
+            clock_unstage $stage
         }
         utl::info FLW 931 [format "clock: %s round %d, target %.3f ns, registers %.3f ns, %d stages added, %d removed" \
             $parasitics $round $target [dict get $arrivals registers] $added $removed]
