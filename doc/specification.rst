@@ -663,25 +663,45 @@ buffers their gated nets. After the tree, ``flow/xbar_top/clock.tcl``:
 * gives each macro and slice clock pin a line of its own from the port: east
   along the middle channel, through the nearest channel between macro columns
   and along the gap to the pin, with a repeater every 1,500 um and a buffer
-  at the pin;
+  at the pin. The slices' lines leave from the port net itself, ahead of
+  the port's buffer (``clock_root``, 0.42 ns at ss), since the east slices'
+  pins are the sinks farthest from the port;
+* balances the register tree's leaves (each net of the tree that drives
+  registers): a leaf that arrives more than 0.185 ns before the latest (the
+  0.1 ns tolerance and half a stage) gets a ``clkbuf_2`` in front of its
+  buffer, or a ``clkbuf_4`` in front of its registers where that buffer
+  also drives the tree, until the leaves lie within about 0.2 ns;
 * adds delay stages (``clkdlybuf4s50_2``, then ``clkbuf_2`` for the rest) in
   front of whatever arrives early, the registers' tree at its root, until
-  none of the mean of the top's registers, each macro pin and each slice's
-  registers (pin arrival plus the view's mean insertion) arrives more than
-  0.22 ns (the smallest stage and half the 0.08 ns tolerance) before the
-  latest, or before the slice's stated pin arrival plus its insertion.
+  none of the registers (at the middle of their leaves' spread), each macro
+  pin and each slice's registers (pin arrival plus the view's mean
+  insertion, less 0.25 ns) arrives more than 0.22 ns (the smallest stage
+  and half the 0.08 ns tolerance) before the latest, or before the slice's
+  stated pin arrival plus its insertion, less the same 0.25 ns.
+
+The slices' registers thus arrive about 0.25 ns after the top's at ss. The
+lane ports drive the slices' pins directly, with no room for a hold buffer,
+and both hold checks across that boundary carry the 5% derate on about
+5.6 ns of clock that the slice and the ports' reference register do not
+share: the lane outputs at ss need the slices later than the reference,
+the lane inputs at ff need them not much later (run record *Top clock: a
+corridor through the route table, and the register tree's leaves*).
+Arrivals are taken midway between early and late, as the flat clock report
+takes them.
 
 The balance (``flow/xbar_top/clock_balance.tcl``) runs on placement
 estimates in the clock tree step and again on the parasitics of the first
 global route (``flow/xbar_top/route.tcl``), whose detours the estimates
-cannot see: the lines to the east slices cross the middle channel where its
-horizontal tracks are full, and the global router takes some of their
-segments round the north slice. On the global route the balance also takes
-stages out of late lines, and the constraints are read again after it,
-since port delays count from the registers' mean arrival. The common arrival
-is then set by the latest line, about 6.5 ns at ss rather than the plan's
-4.5 ns (run record *Top clock: balance on the global route, and the ECO
-routed again*).
+cannot see. On the global route it also takes stages out of late lines (a
+line later than 0.15 ns may lose a delay cell, and smaller stages then take
+its place), reports the leaves without changing them, and the constraints
+are read again after it, since port delays count from the registers' mean
+arrival. The feed lines once crossed the route table where the middle
+channel's horizontal tracks were full, and the global router took many of
+their segments round a slice: the latest line then set the common arrival
+at about 6.5 ns at ss rather than the plan's 4.5 ns (run record *Top clock:
+balance on the global route, and the ECO routed again*). A corridor through
+the route table's fence (below) brought the common arrival to its floor.
 
 The balance is measured at the slow corner. The fast corner and the skew over
 the whole domain are measured flat by ``make clock-report``.
@@ -957,7 +977,11 @@ either the spine's vertical or the channel's horizontal tracks (run record
 *Top floorplan and placement against global route overflow*). Its fence,
 3.2 times the table's cell area, also holds the stations' lookup
 registers, which drive the table's select trees (run record *Top routing:
-the spine's mouths*). Each of the table's five read ports (four lookups and
+the spine's mouths*). A corridor 40 um high at the clock port's height
+crosses the fence with no cell in it, since every wire between the
+channel's west half and the spine crosses the table (run record *Top
+clock: a corridor through the route table, and the register tree's
+leaves*). Each of the table's five read ports (four lookups and
 the APB read) is a tree of 85 kit 4:1 mux cells, four levels of two address
 bits (``xbar_table_read``). Synthesized freely, the ports came out as 14,776
 small nand cells whose pins the detailed router could not reach (run record

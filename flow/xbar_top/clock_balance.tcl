@@ -202,19 +202,25 @@ proc leaf_stages {driver} {
     return [concat $stages [clock_stages_before $driver]]
 }
 
-# Leaves that arrive early get a stage, until every leaf lies within the
-# tolerance of the latest; on the global route a late leaf also loses a stage
-# that the placement's balance gave it, and the latest counts as the latest
-# that a leaf reaches with its own stages out, as for the groups below.
+# Leaves that arrive more than the tolerance before the latest get a stage;
+# on the global route a late leaf also loses a stage that the placement's
+# balance gave it, and the latest counts as the latest that a leaf reaches
+# with its own stages out, as for the groups below.
 proc balance_leaves {parasitics} {
     set tolerance 0.1
     set stage_delay {clkdlybuf4s50_2 0.81 clkbuf_4 0.20 clkbuf_2 0.17}
-    for {set round 0} {$round < 8} {incr round} {
+    # Two rounds at most on the global route, whose stages are routed
+    # incrementally: on the placement of commit 8e9005c's flow, without the
+    # corridor, the latest leaf there moved later with each round while
+    # nearly every leaf took a stage (run record *Top clock: a corridor
+    # through the route table, and the register tree's leaves*).
+    set rounds [expr {$parasitics eq "global_routing" ? 2 : 8}]
+    for {set round 0} {$round < $rounds} {incr round} {
         estimate_parasitics -$parasitics
         set leaves [register_leaves]
         set latest 0.0
         set earliest 1e9
-        set target 0.0
+        set found 0.0
         dict for {driver leaf} $leaves {
             set arrival [lindex $leaf 1]
             set latest [expr {max($latest, $arrival)}]
@@ -225,14 +231,19 @@ proc balance_leaves {parasitics} {
                     set removable [expr {$removable + [stage_delay_of $stage $stage_delay]}]
                 }
             }
-            set target [expr {max($target, $arrival - $removable)}]
+            set found [expr {max($found, $arrival - $removable)}]
+        }
+        # the target is the first round's, so that a leaf that a stage puts
+        # past it does not raise it for the others
+        if {$round == 0} {
+            set target $found
         }
         set early {}
         set late {}
         dict for {driver leaf} $leaves {
             set gap [expr {$target - [lindex $leaf 1]}]
             # a clkbuf_2 stage in front of a leaf buffer takes about 0.17 ns
-            if {$gap > $tolerance + 0.085} {
+            if {$gap > $tolerance} {
                 lappend early $driver
             } elseif {$gap < -$tolerance} {
                 foreach stage [leaf_stages $driver] {
@@ -246,12 +257,6 @@ proc balance_leaves {parasitics} {
         utl::info FLW 940 [format "clock: %s leaves round %d, %d leaves from %.3f to %.3f ns, target %.3f ns, %d early, %d late" \
             $parasitics $round [dict size $leaves] $earliest $latest $target [llength $early] [llength $late]]
         if {[llength $early] + [llength $late] == 0} {
-            break
-        }
-        # On the global route the leaves are only reported unless asked:
-        # stages put in there are routed incrementally, and on the route of
-        # commit 8e9005c's flow the latest leaf moved later with each round.
-        if {$parasitics eq "global_routing" && !([info exists ::env(LEAF_BALANCE_ON_ROUTE)] && $::env(LEAF_BALANCE_ON_ROUTE))} {
             break
         }
         if {$parasitics eq "global_routing"} {
@@ -303,7 +308,6 @@ proc clock_balance {parasitics} {
         utl::error FLW 939 "clock: no clock_port buffer"
     }
     set stage_delay {clkdlybuf4s50_2 0.85 clkbuf_2 0.18}
-    set tolerance 0.08
     for {set round 0} {$round < 20} {incr round} {
         estimate_parasitics -$parasitics
         # The registers count at the middle of their leaves' spread, so
@@ -352,13 +356,16 @@ proc clock_balance {parasitics} {
         set unstaged {}
         dict for {key arrival} $arrivals {
             set gap [expr {$target - $arrival}]
-            # A late group loses its nearest stage that is shorter than twice
-            # its lateness, so that it then lies nearer the target; smaller
-            # stages make up any difference in the next rounds. Later than
-            # 0.15 ns, it may lose a longer stage too, and smaller ones take
-            # its place (on the global route of the corridor's first trial,
-            # two macro pins stayed 0.25 ns late behind delay cells alone).
-            if {$gap < -$tolerance / 2} {
+            # A group more than 0.1 ns late loses its nearest stage that is
+            # shorter than twice its lateness, so that it then lies nearer
+            # the target; smaller stages make up any difference in the next
+            # rounds. Later than 0.15 ns, it may lose a longer stage too, and
+            # smaller ones take its place (on the global route of the
+            # corridor's first trial, two macro pins stayed 0.25 ns late
+            # behind delay cells alone). A stage goes in where the gap
+            # exceeds its delay less 0.08 ns, so each group ends within about
+            # 0.1 ns of the target either way.
+            if {$gap < -0.1} {
                 foreach stage [dict get $stages $key] {
                     if {[stage_delay_of $stage $stage_delay] < -2 * $gap || $gap < -0.15} {
                         lappend unstaged $stage
@@ -370,7 +377,7 @@ proc clock_balance {parasitics} {
             }
             set cell ""
             foreach {master delay} $stage_delay {
-                if {$gap > $delay + $tolerance / 2} {
+                if {$gap > $delay - 0.08} {
                     set cell $master
                     break
                 }
