@@ -34,6 +34,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 12121
 # set by floorplan.tcl, which replaces this first estimate
 export CORE_UTILIZATION = 5
 export FOOTPRINT_TCL = flow/xbar_top/floorplan.tcl
+# height in um of the cell-free corridor through the route table's fence at
+# the clock port's height (floorplan.tcl); 0 leaves it out
+export TABLE_CORRIDOR = 40
 export POST_FLOORPLAN_TCL = flow/common/scan_replace.tcl
 export PDN_TCL = flow/xbar_top/pdn.tcl
 export MIN_ROUTING_LAYER = met1

@@ -272,7 +272,9 @@ proc snap {value origin step} {
 # 300 um height on the route of commit 8e9005c's flow, against 230 east of
 # it, and the global router took the clock's feed lines round a slice
 # (3,500 um for 1,500), late by up to 0.9 ns at ss.
-set corridor 40.0
+# TABLE_CORRIDOR gives its height in um (40 unless set; 0 leaves it out, as
+# in the flow of commit 8e9005c).
+set corridor [expr {[info exists ::env(TABLE_CORRIDOR)] ? double($::env(TABLE_CORRIDOR)) : 40.0}]
 lassign [[[$block findBTerm clk] getBBox] ll] - clock_port_y
 set corridor_low [snap [expr {[microns $clock_port_y] - $corridor / 2}] [microns [$core yMin]] 2.72]
 set corridor_high [expr {$corridor_low + $corridor}]
@@ -282,11 +284,14 @@ set table_west [snap [expr {$spine_centre - $table_width / 2}] [microns [$core x
 set table_east [snap [expr {$spine_centre + $table_width / 2}] [microns [$core xMin]] $site_width]
 set region [odb::dbRegion_create $block u_route_table]
 $region setRegionType EXCLUSIVE
-foreach {low high} [list $middle_low $corridor_low $corridor_high $middle_high] {
+set boxes [expr {$corridor > 0 ? [list $middle_low $corridor_low $corridor_high $middle_high] : [list $middle_low $middle_high]}]
+foreach {low high} $boxes {
     odb::dbBox_create $region [expr {int($table_west * $dbu)}] [expr {int($low * $dbu)}] \
         [expr {int($table_east * $dbu)}] [expr {int($high * $dbu)}]
 }
-keep_clear $table_west $corridor_low $table_east $corridor_high
+if {$corridor > 0} {
+    keep_clear $table_west $corridor_low $table_east $corridor_high
+}
 set group [odb::dbGroup_create $region u_route_table]
 foreach inst [$block getInsts] {
     if {[fence_member u_route_table [$inst getName]]} {
