@@ -667,17 +667,18 @@ buffers their gated nets. After the tree, ``flow/xbar_top/clock.tcl``:
   the port's buffer (``clock_root``, 0.42 ns at ss), since the east slices'
   pins are the sinks farthest from the port;
 * balances the register tree's leaves (each net of the tree that drives
-  registers): a leaf that arrives more than 0.185 ns before the latest (the
-  0.1 ns tolerance and half a stage) gets a ``clkbuf_2`` in front of its
-  buffer, or a ``clkbuf_4`` in front of its registers where that buffer
-  also drives the tree, until the leaves lie within about 0.2 ns;
+  registers): a leaf that arrives more than 0.1 ns before the latest gets a
+  ``clkbuf_2`` in front of its buffer, or a ``clkbuf_4`` in front of its
+  registers where that buffer also drives the tree, until the leaves lie
+  within about 0.2 ns;
 * adds delay stages (``clkdlybuf4s50_2``, then ``clkbuf_2`` for the rest) in
   front of whatever arrives early, the registers' tree at its root, until
-  none of the registers (at the middle of their leaves' spread), each macro
+  each of the registers (at the middle of their leaves' spread), each macro
   pin and each slice's registers (pin arrival plus the view's mean
-  insertion, less 0.25 ns) arrives more than 0.22 ns (the smallest stage
-  and half the 0.08 ns tolerance) before the latest, or before the slice's
-  stated pin arrival plus its insertion, less the same 0.25 ns.
+  insertion, less 0.25 ns) lies within about 0.1 ns of the latest of them,
+  and no earlier than the slice's stated pin arrival plus its insertion,
+  less the same 0.25 ns. A stage goes in where the gap exceeds its delay
+  less 0.08 ns.
 
 The slices' registers thus arrive about 0.25 ns after the top's at ss. The
 lane ports drive the slices' pins directly, with no room for a hold buffer,
@@ -694,7 +695,7 @@ estimates in the clock tree step and again on the parasitics of the first
 global route (``flow/xbar_top/route.tcl``), whose detours the estimates
 cannot see. On the global route it also takes stages out of late lines (a
 line later than 0.15 ns may lose a delay cell, and smaller stages then take
-its place), reports the leaves without changing them, and the constraints
+its place), balances the leaves for two rounds at most, and the constraints
 are read again after it, since port delays count from the registers' mean
 arrival. The feed lines once crossed the route table where the middle
 channel's horizontal tracks were full, and the global router took many of

@@ -478,3 +478,40 @@ small copy is the same picture at half size, made by ImageMagick's
      - 0 after 17 passes; DRC and LVS pass
      - 258,480 standard cells
      - *Top clock: balance on the global route, and the ECO routed again*
+   * - top, corridor through the route table, leaves balanced, slices' lines
+       from the port (``q2``, from ``p1``'s synthesis)
+     - 5226555
+     - global route (detailed route stopped after six passes at 18,697)
+     - -2.804 (global route stage, ``u_slice1/inject_arm``)
+     - -182.0
+     - -0.593 (``tx0_data[18]``)
+     - 256
+     - 
+     - 
+     - *Top clock: a corridor through the route table, and the register
+       tree's leaves*
+   * - top, slices 0.25 ns after the top's registers (``q5``, ``q2``'s
+       placement)
+     - e610fba
+     - global route (detailed route stopped after five passes at 19,627)
+     - -1.380 (global route stage, ``u_slice3/inject_arm``)
+     - -149.5
+     - -0.189 (``tx0_data[18]``)
+     - 514
+     - 
+     - 
+     - *Top clock: a corridor through the route table, and the register
+       tree's leaves*
+   * - top, groups within 0.1 ns, leaves balanced on the global route too
+       (``q6``, ``q2``'s placement)
+     - 468b25c
+     - global route; detailed route running at the landing (27,460 after six
+       passes)
+     - -1.528 (global route stage, ``u_slice1/inject_arm``)
+     - -151.6
+     - -0.135 (``tx2_data[18]``)
+     - 294
+     - 
+     - 
+     - *Top clock: a corridor through the route table, and the register
+       tree's leaves*

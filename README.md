@@ -59,7 +59,9 @@ again*).
 
 ![routed top](runs/images/xbar_top_routed.png)
 
-The routed top above is the current flow's route (8e9005c, scratch `p1`).
+The routed top above is the route of 8e9005c's flow (scratch `p1`). The
+current flow (468b25c) has not been routed to the end: its detailed route
+converges far more slowly (below).
 
 ## State
 
@@ -68,7 +70,8 @@ models of the credit protocol, the full RTL, the self-checking testbench
 (twelve runs, one of which runs the faults test and the route table sweep,
 passing on RTL and on both levels' synthesized netlists from random starts),
 coverage in CI, scan replacement and stitching by location, the slice,
-signed off, a routed top with no routing or DRC violation, and the
+signed off, a routed top with no routing or DRC violation (8e9005c's
+flow), and the
 project's own checks (`make signoff` runs them after the command).
 
 The RTL is frozen at 2f2fcd9. The last change read the route table through
@@ -79,23 +82,38 @@ a failing test.
 
 Open:
 
-* The top's clock: the lines to the east slices and to some queue macro
-  pins cross the middle channel where its horizontal tracks are full, and
-  the global router takes some of their segments round a slice. The
-  balance now runs again on the first global route, taking delay stages
-  out of late lines and putting them into early ones, so the whole domain
-  meets at the latest line's arrival: skew fell from 1.649 to 1.047 ns at
-  ss (0.301 ns at ff) on the route of 872fb34's flow (1.219 ns on the
-  current flow's), and hold at ss now passes, but insertion reaches 6.55
-  to 6.63 ns at ss against 6.0, and the slices' clocks arrive 0.31 to
-  0.59 ns later than their constraints state. The top's own register tree spreads
-  over 0.79 ns by itself. Line plans over the macro rows or from a hub in
-  the spine fared no better, since the global router gives met5 about a
-  quarter of its tracks (run record *Top clock: balance on the global
-  route, and the ECO routed again*).
+* The top's clock. On the routes of 872fb34's and 8e9005c's flows the
+  feed lines crossed the route table, where every wire between the middle
+  channel's west half and the spine crosses, and the global router took
+  many of their segments round a slice; the latest line then set the
+  common arrival (insertion 6.55 to 6.63 ns at ss against 6.0), and the
+  register tree's leaves spread over 0.88 ns (skew 1.047 and 1.219 ns
+  against 0.7). The current flow (468b25c) runs the slices' lines from the
+  port itself, balances the register tree's leaves, keeps the slices'
+  registers 0.25 ns after the top's for hold at the lane ports, and leaves
+  a cell-free corridor through the route table's fence at the clock port's
+  height (`TABLE_CORRIDOR`). On its global route (scratch `q6`) the common
+  arrival stands at its floor: the slices' pins at 2.41 to 2.47 ns, the
+  macro pins at 5.36 to 5.51 ns and the leaves within 0.28 ns, which with
+  the slices' insertion puts every sink between about 5.3 and 5.8 ns at
+  ss, an estimate from the balance's own figures, not a flat measurement.
+  Its detailed route, however, had 27,460 violations after six passes
+  (against 1,460 for 8e9005c's flow), met1 and met2 shorts in and around
+  the corridor, and was still running when this state was written; the
+  flat clock report, latency agreement and sign-off of that route are
+  still to come (run record *Top clock: a corridor through the route
+  table, and the register tree's leaves*).
+* Hold at the lane ports: the lanes' nets take no hold buffer, and the 5%
+  derate on about 5.6 ns of clock that a slice and the ports' reference
+  register do not share leaves no margin both ways: the current flow's
+  global route stage misses by 0.135 ns on a lane output after repair,
+  8e9005c's route by 0.047 ns at ff on lane inputs.
 * Setup at the top misses by 3.5 to 3.7 ns at ss on the queue macros' read
-  data into the scrubber (a half-cycle path with slow, long nets), and 544
-  pins miss slew at ss on the current flow's route. The `scan_mode` net,
+  data into the scrubber (a half-cycle path with slow, long nets that also
+  cross the route table), then on the registered injection settings from
+  `u_regs` to the slices (-3.33 ns), and 544 pins miss slew at ss on the
+  route of 8e9005c's flow. The current flow's global route stage ends at
+  -1.528 ns on the injection settings. The `scan_mode` net,
   worst before, is repaired since the flow's constraints leave the pin
   free with no path timed from it.
   The ECO on the routed top (`make eco-top`) now routes the whole top again
