@@ -505,8 +505,7 @@ small copy is the same picture at half size, made by ImageMagick's
    * - top, groups within 0.1 ns, leaves balanced on the global route too
        (``q6``, ``q2``'s placement)
      - 468b25c
-     - global route; detailed route running at the landing (27,460 after six
-       passes)
+     - global route (detailed route stopped after eight passes at 25,423)
      - -1.528 (global route stage, ``u_slice1/inject_arm``)
      - -151.6
      - -0.135 (``tx2_data[18]``)

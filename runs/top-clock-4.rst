@@ -231,7 +231,8 @@ The corridor's detailed route
 
 ``q6``'s detailed route (14 threads) left 64,056, 47,189, 46,219, 33,277,
 29,113 and 27,460 violations after its first six passes, against 35,810,
-22,533, 21,265, 6,672, 2,841 and 1,460 for ``p1``'s; ``q2``'s and ``q5``'s
+22,533, 21,265, 6,672, 2,841 and 1,460 for ``p1``'s, and 25,423 after
+eight, when it was stopped; ``q2``'s and ``q5``'s
 had gone the same way. By the report after the sixth pass, 15,539 of the
 violations lay in 100 um squares at x 1,200 to 1,799 um and y 700 to
 999 um, spread over y 820 to 980 um, the corridor (878.6 to 918.6 um) and
@@ -253,3 +254,63 @@ brought the leaves within 0.2 ns on placement estimates, but on its global
 route they spread from 5.297 to 6.122 ns, and the two rounds there each put
 a stage in front of 679 of the 680 leaves while the latest stayed at
 6.122 ns; it was stopped then.
+
+The corridor's height
+---------------------
+
+``q6``'s flow was run again from ``p1``'s synthesis with other corridors,
+to the end of the global route stage, 4 threads each (the fence keeps 3.2
+times the table's cell area, so a taller corridor makes the table wider):
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - corridor
+     - fence (um)
+     - first global route overflow
+     - leaves on the global route (ns)
+     - slices' pins (ns)
+     - overflowed gcells at the stage's end
+   * - ``q6``
+     - 40 um
+     - 1,147.7 to 2,158.8
+     - 294
+     - 5.501 to 5.782 after two rounds
+     - 2.409 to 2.472
+     - 637
+   * - ``r1``
+     - 80 um
+     - 1,063.5 to 2,243.0
+     - 3,119
+     - 5.682 to 6.294 before the rounds (stopped)
+     - 
+     - 
+   * - ``r2``
+     - 40 um, met1 blocked in it
+     - 1,147.7 to 2,158.8
+     - 921
+     - 5.537 to 5.807 after two rounds
+     - 2.585 to 2.682 (stopped)
+     - 
+   * - ``r3``
+     - 20 um
+     - 1,181.7 to 2,124.7
+     - 507
+     - 5.447 to 5.662 after two rounds
+     - 2.454 to 2.501
+     - 355
+   * - ``p1`` (no corridor)
+     - 
+     - 1,211.2 to 2,095.3
+     - 287
+     - 
+     - 
+     - 144
+
+``r3``'s balance on its global route put the macro pins at 5.354 to
+5.568 ns and the registers' middle at 5.459 ns, about 5.33 to 5.87 ns for
+every sink with the slices' insertion. Its stage ended at setup -2.988 ns
+(``u_slice1/fault_row[0]``, 24 endpoints) and hold -0.134 ns
+(``tx2_data[18]``).
+

@@ -35,8 +35,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 12121
 export CORE_UTILIZATION = 5
 export FOOTPRINT_TCL = flow/xbar_top/floorplan.tcl
 # height in um of the cell-free corridor through the route table's fence at
-# the clock port's height (floorplan.tcl); 0 leaves it out
-export TABLE_CORRIDOR = 40
+# the clock port's height (floorplan.tcl); 0 leaves it out. At 40 um the
+# detailed route still had 25,423 violations after eight passes, at 80 um
+# the global route overflowed 3,119 (run record Top clock: a corridor
+# through the route table, and the register tree's leaves).
+export TABLE_CORRIDOR = 20
 export POST_FLOORPLAN_TCL = flow/common/scan_replace.tcl
 export PDN_TCL = flow/xbar_top/pdn.tcl
 export MIN_ROUTING_LAYER = met1

@@ -272,9 +272,9 @@ proc snap {value origin step} {
 # 300 um height on the route of commit 8e9005c's flow, against 230 east of
 # it, and the global router took the clock's feed lines round a slice
 # (3,500 um for 1,500), late by up to 0.9 ns at ss.
-# TABLE_CORRIDOR gives its height in um (40 unless set; 0 leaves it out, as
-# in the flow of commit 8e9005c).
-set corridor [expr {[info exists ::env(TABLE_CORRIDOR)] ? double($::env(TABLE_CORRIDOR)) : 40.0}]
+# TABLE_CORRIDOR (config.mk) gives its height in um; 0 leaves it out, as in
+# the flow of commit 8e9005c.
+set corridor [expr {[info exists ::env(TABLE_CORRIDOR)] ? double($::env(TABLE_CORRIDOR)) : 0.0}]
 lassign [[[$block findBTerm clk] getBBox] ll] - clock_port_y
 set corridor_low [snap [expr {[microns $clock_port_y] - $corridor / 2}] [microns [$core yMin]] 2.72]
 set corridor_high [expr {$corridor_low + $corridor}]

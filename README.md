@@ -99,9 +99,9 @@ Open:
   ss, an estimate from the balance's own figures, not a flat measurement.
   Its detailed route, however, had 27,460 violations after six passes
   (against 1,460 for 8e9005c's flow), met1 and met2 shorts in and around
-  the corridor, and was still running when this state was written; the
-  flat clock report, latency agreement and sign-off of that route are
-  still to come (run record *Top clock: a corridor through the route
+  the corridor, and 25,423 after eight, when it was stopped; the flat
+  clock report, latency agreement and sign-off of the current flow's
+  route are still to come (run record *Top clock: a corridor through the route
   table, and the register tree's leaves*).
 * Hold at the lane ports: the lanes' nets take no hold buffer, and the 5%
   derate on about 5.6 ns of clock that a slice and the ports' reference
