@@ -978,8 +978,8 @@ either the spine's vertical or the channel's horizontal tracks (run record
 *Top floorplan and placement against global route overflow*). Its fence,
 3.2 times the table's cell area, also holds the stations' lookup
 registers, which drive the table's select trees (run record *Top routing:
-the spine's mouths*). A corridor 40 um high at the clock port's height
-crosses the fence with no cell in it, since every wire between the
+the spine's mouths*). A corridor 20 um high (``TABLE_CORRIDOR``) at the
+clock port's height crosses the fence with no cell in it, since every wire between the
 channel's west half and the spine crosses the table (run record *Top
 clock: a corridor through the route table, and the register tree's
 leaves*). Each of the table's five read ports (four lookups and

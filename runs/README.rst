@@ -7,7 +7,7 @@ measures them has run. Records of each run are beside this table, and the
 layout pictures in ``images/``: the placed levels copied from the
 ``build/LEVEL/placed.png`` that ``make images`` draws with
 ``scripts/layout_image.py``, the routed slice and the routed top (the
-current flow's route, ``p1``) from the flow's own final
+route of commit 8e9005c's flow, ``p1``) from the flow's own final
 picture (``final_all.webp.png``) reduced by ImageMagick to 2,400 pixels and
 64 colours (the README's
 small copy is the same picture at half size, made by ImageMagick's
@@ -510,6 +510,17 @@ small copy is the same picture at half size, made by ImageMagick's
      - -151.6
      - -0.135 (``tx2_data[18]``)
      - 294
+     - 
+     - 
+     - *Top clock: a corridor through the route table, and the register
+       tree's leaves*
+   * - top, corridor 20 um (``r3``, from ``p1``'s synthesis)
+     - 3d07b31
+     - global route (detailed route stopped after ten passes at 4,256)
+     - -2.988 (global route stage, ``u_slice1/fault_row[0]``)
+     - -155.7
+     - -0.134 (``tx2_data[18]``)
+     - 507
      - 
      - 
      - *Top clock: a corridor through the route table, and the register

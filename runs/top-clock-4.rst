@@ -4,9 +4,11 @@ Top clock: a corridor through the route table, and the register tree's leaves
 Runs: scratch global routes of the clock tree database of variant ``p1``
 (commit ``8e9005c``'s flow, record *Top clock: balance on the global route,
 and the ECO routed again*), each 30 rounds with ``-allow_congestion`` at 4
-threads, arrivals at ss with the late derate on the global route's
-parasitics; then variants ``q1`` to ``q4`` of the top's flow with the
-changes below, from ``p1``'s placement (``q1``) or floorplan (``q2`` on).
+threads, with arrivals at ss and the late derate on the global route's
+parasitics. Then scratch variants of the top's flow with the changes
+below: ``q1`` and ``q7`` from ``p1``'s placement, ``q2`` and ``r1`` to
+``r3`` from ``p1``'s synthesis, ``q3`` to ``q6`` from ``q2``'s placement,
+at 2 to 10 threads to the global route and 14 for detailed routes.
 Arrivals in the flow's own log lines (``FLW-0931`` to ``FLW-0940``) are
 midway between early and late, as the project's flat clock report takes
 them.
@@ -98,8 +100,8 @@ so each wire between the west half and the spine crossed the table; at
 1,380 um, 326 of the 764 were the table's own nets, 107 the scrubber's
 (the queue macros' read data) and 62 the registers'.
 
-The flow's changes
-------------------
+The flow's changes, as first run (``q2``)
+-----------------------------------------
 
 * A corridor 40 um high, at the clock port's height (878.6 to 918.6 um),
   crosses the route table's fence with no cell in it
@@ -115,7 +117,7 @@ The flow's changes
   the tree. On the global route the leaves are reported only.
 * The balance takes each arrival midway between early and late, as the
   flat clock report does; before, the late arrivals of the top's pins (5%
-  derate) were set against the slice's underated insertion, so the
+  derate) were set against the slice's insertion without derate, so the
   slices' registers came about 0.18 ns after the top's.
 
 ``q1`` (``p1``'s placement, no corridor) also balanced the leaves on the
@@ -167,8 +169,8 @@ than the reference, a lane input at ff needs them not much later. On
 ``p1``'s route the slices' registers stood 0.23 to 0.44 ns after the top's
 at ss (mean against mean, flat) and 0.06 to 0.13 ns at ff; the outputs
 passed at ss and the inputs missed by up to 0.047 ns at ff where the slice
-was 0.13 ns later. In ``q2`` the balance, now underated on both sides, put
-the slices about 0.15 ns before the top's registers.
+was 0.13 ns later. In ``q2`` the balance, now without derate on both
+sides, put the slices about 0.15 ns before the top's registers.
 
 The balance now sets the slices 0.25 ns after the others at ss
 (``clock_balance.tcl``). ``q3`` stopped on ``EST-0104`` (inconsistent
@@ -313,4 +315,14 @@ times the table's cell area, so a taller corridor makes the table wider):
 every sink with the slices' insertion. Its stage ended at setup -2.988 ns
 (``u_slice1/fault_row[0]``, 24 endpoints) and hold -0.134 ns
 (``tx2_data[18]``).
+
+``r3``'s detailed route (14 threads) left 47,490, 32,021, 29,975, 15,790,
+11,010, 9,061, 7,739 and 6,702 violations after its first eight passes,
+between ``p1``'s and ``q6``'s. By the report after its sixth pass, the
+squares at x 1,300 to 1,699 um and y 800 to 999 um held about 7,200 of the
+9,061, met1 and met2 shorts again, where ``p1``'s worst square held 388:
+the table's west part on either side of the corridor. It had 5,603 after
+nine passes and was stopped after ten at 4,256 violations (70 minutes) for
+this record, so no route of the current flow has been measured flat or
+signed off.
 

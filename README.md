@@ -60,8 +60,8 @@ again*).
 ![routed top](runs/images/xbar_top_routed.png)
 
 The routed top above is the route of 8e9005c's flow (scratch `p1`). The
-current flow (468b25c) has not been routed to the end: its detailed route
-converges far more slowly (below).
+current flow (3d07b31) has not been routed to the end, since its detailed
+route converges far more slowly (below).
 
 ## State
 
@@ -85,37 +85,39 @@ Open:
 * The top's clock. On the routes of 872fb34's and 8e9005c's flows the
   feed lines crossed the route table, where every wire between the middle
   channel's west half and the spine crosses, and the global router took
-  many of their segments round a slice; the latest line then set the
+  many of their segments round a slice. The latest line then set the
   common arrival (insertion 6.55 to 6.63 ns at ss against 6.0), and the
   register tree's leaves spread over 0.88 ns (skew 1.047 and 1.219 ns
-  against 0.7). The current flow (468b25c) runs the slices' lines from the
+  against 0.7). The current flow (3d07b31) runs the slices' lines from the
   port itself, balances the register tree's leaves, keeps the slices'
   registers 0.25 ns after the top's for hold at the lane ports, and leaves
-  a cell-free corridor through the route table's fence at the clock port's
-  height (`TABLE_CORRIDOR`). On its global route (scratch `q6`) the common
-  arrival stands at its floor: the slices' pins at 2.41 to 2.47 ns, the
-  macro pins at 5.36 to 5.51 ns and the leaves within 0.28 ns, which with
-  the slices' insertion puts every sink between about 5.3 and 5.8 ns at
-  ss, an estimate from the balance's own figures, not a flat measurement.
-  Its detailed route, however, had 27,460 violations after six passes
-  (against 1,460 for 8e9005c's flow), met1 and met2 shorts in and around
-  the corridor, and 25,423 after eight, when it was stopped; the flat
-  clock report, latency agreement and sign-off of the current flow's
-  route are still to come (run record *Top clock: a corridor through the route
-  table, and the register tree's leaves*).
+  a cell-free corridor 20 um high through the route table's fence at the
+  clock port's height (`TABLE_CORRIDOR`). On its global route (scratch
+  `r3`) the common arrival stands at its floor, with the slices' pins at
+  2.45 to 2.50 ns, the macro pins at 5.35 to 5.57 ns and the leaves within
+  0.22 ns. With the slices' insertion that puts every sink between about
+  5.3 and 5.9 ns at ss, an estimate from the balance's own figures and not
+  a flat measurement. The corridor slows the detailed route, with met1
+  and met2 shorts in the route table on either side of it. At 40 um
+  (468b25c, scratch `q6`) 25,423 violations were left after eight passes,
+  where 8e9005c's flow had 1,460 after six. At 20 um the detailed route still had 4,256
+  after ten passes (70 minutes at 14 threads) when it was stopped for this
+  state, so the current flow's route has no flat clock report, latency
+  agreement or sign-off yet (run record *Top clock: a corridor through the route table, and the register
+  tree's leaves*).
 * Hold at the lane ports: the lanes' nets take no hold buffer, and the 5%
   derate on about 5.6 ns of clock that a slice and the ports' reference
   register do not share leaves no margin both ways: the current flow's
-  global route stage misses by 0.135 ns on a lane output after repair,
+  global route stage misses by 0.134 ns on a lane output after repair,
   8e9005c's route by 0.047 ns at ff on lane inputs.
 * Setup at the top misses by 3.5 to 3.7 ns at ss on the queue macros' read
   data into the scrubber (a half-cycle path with slow, long nets that also
   cross the route table), then on the registered injection settings from
   `u_regs` to the slices (-3.33 ns), and 544 pins miss slew at ss on the
   route of 8e9005c's flow. The current flow's global route stage ends at
-  -1.528 ns on the injection settings. The `scan_mode` net,
-  worst before, is repaired since the flow's constraints leave the pin
-  free with no path timed from it.
+  -2.988 ns on a fault map bit into `u_slice1` (-1.528 ns with the 40 um
+  corridor). The `scan_mode` net, worst before, is repaired since the
+  flow's constraints leave the pin free with no path timed from it.
   The ECO on the routed top (`make eco-top`) now routes the whole top again
   after its repairs; tried on an earlier route it ended with 12 met5 shorts
   to the supply straps, so sign-off reads the flow's route.
