@@ -6,7 +6,9 @@ the slow corner; hold, overflow and DRC count are given once the stage that
 measures them has run. Records of each run are beside this table, and the
 layout pictures in ``images/``: the placed levels copied from the
 ``build/LEVEL/placed.png`` that ``make images`` draws with
-``scripts/layout_image.py``, the routed slice and the routed top (the
+``scripts/layout_image.py`` (and, the same way, the placed top of the
+current flow, ``xbar_top_placed_corridor.png`` from scratch variant
+``r3``), the routed slice and the routed top (the
 route of commit 8e9005c's flow, ``p1``) from the flow's own final
 picture (``final_all.webp.png``) reduced by ImageMagick to 2,400 pixels and
 64 colours (the README's

@@ -326,3 +326,15 @@ nine passes and was stopped after ten at 4,256 violations (70 minutes) for
 this record, so no route of the current flow has been measured flat or
 signed off.
 
+The placed top of ``r3`` (``images/xbar_top_placed_corridor.png``, drawn
+by ``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py`` from its
+``3_place.odb``, as ``make images`` draws the flow's own) shows the
+corridor is not clear once placed: a row of the registers' cells (yellow)
+and buffers lies along it through the table. The corridor is kept clear
+as a region with no group, which holds global placement only, and the
+regions are removed before legalization and repair (``setup.tcl``). That
+may add to the detailed router's trouble there, and was not examined
+further.
+
+.. image:: images/xbar_top_placed_corridor.png
+
