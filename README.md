@@ -103,7 +103,9 @@ Open:
   where 8e9005c's flow had 1,460 after six. At 20 um the detailed route still had 4,256
   after ten passes (70 minutes at 14 threads) when it was stopped for this
   state, so the current flow's route has no flat clock report, latency
-  agreement or sign-off yet (run record *Top clock: a corridor through the route table, and the register
+  agreement or sign-off yet. Its placed picture
+  (`runs/images/xbar_top_placed_corridor.png`) shows cells along the
+  corridor, which is kept clear for global placement only (run record *Top clock: a corridor through the route table, and the register
   tree's leaves*).
 * Hold at the lane ports: the lanes' nets take no hold buffer, and the 5%
   derate on about 5.6 ns of clock that a slice and the ports' reference
