@@ -257,16 +257,23 @@ $(eval $(call back_end,xbar_top,$(TOP)))
 # top's clock lines and the scrubber's reads run about 2,000 um by design,
 # and with the ECO's 600 um an earlier trial of the repairs changed 2,074
 # cells (run record Slice of the gated RTL through sign-off). It reads the
-# constraints as the flow does (SCAN_PINS_FREE). The antenna steps of the
-# top's ECO (ECO_ANTENNA_DIODES, and ECO_ANTENNA_ROUNDS above 0) stay out
-# of this recipe: on run i1's route the first step and its route ended
-# clean, and the first round stopped on a Tcl error after the check (run
-# record Top: the scrubber's reads, slice output buffers and the reset
-# bound in shift).
+# constraints as the flow does (SCAN_PINS_FREE). Ahead of the repairs it
+# removes serial buffers on setup misses and buffers the nets over 1.35 ns
+# of slew that the resizer leaves (flow/xbar_top/eco_repairs.tcl); the trim
+# also shortens a slice's line that the extraction finds late, and gives
+# the gate controller's registers their own late stages (run record Top:
+# the slices' clock lines, serial buffers and slow nets in the ECO). The
+# antenna steps of the top's ECO (ECO_ANTENNA_DIODES, and
+# ECO_ANTENNA_ROUNDS above 0) stay out of this recipe: on run i1's route
+# the first step and its route ended clean, and the first round stopped on
+# a Tcl error after the check (run record Top: the scrubber's reads, slice
+# output buffers and the reset bound in shift); with that pin left as it
+# is, the step took about 2 h 20 min at 5 threads on i1's route, and its
+# first round's route had not ended 80 minutes later (the record above).
 TOP_ECO := build/xbar_top/results/sky130hd/xbar_top/eco
 top_libs = $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice_$(1).lib
 build/xbar_top/stamp/eco: FORCE | $(TOP)/6_final.gds
-	$(call stamp,build/xbar_top/stamp/final flow/common/eco.tcl flow/xbar_top/route.tcl flow/xbar_top/clock_balance.tcl flow/xbar_top/antenna_diodes.tcl flow/xbar_top/antenna_eco.tcl flow/xbar_top/rows.tcl flow/common/extract.tcl constraints/xbar_top_func.sdc $(SLICE_VIEWS)/xbar_slice_slow.lib $(SLICE_VIEWS)/xbar_slice_fast.lib)
+	$(call stamp,build/xbar_top/stamp/final flow/common/eco.tcl flow/xbar_top/route.tcl flow/xbar_top/clock_balance.tcl flow/xbar_top/antenna_diodes.tcl flow/xbar_top/antenna_eco.tcl flow/xbar_top/eco_repairs.tcl flow/xbar_top/rows.tcl flow/common/extract.tcl constraints/xbar_top_func.sdc $(SLICE_VIEWS)/xbar_slice_slow.lib $(SLICE_VIEWS)/xbar_slice_fast.lib)
 
 $(TOP_ECO)/6_final.gds: build/xbar_top/stamp/eco
 	$(call eco_round,xbar_top,$(TOP),$(TOP_ECO),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical),ECO_ANTENNA_ROUNDS=0 ECO_REROUTE=changed ECO_CLOCK_TRIM=1 ECO_REPAIRS=1 ECO_MAX_WIRE=2500 SCAN_PINS_FREE=1 SLICE_SLOW_LIB=$(SLICE_VIEWS)/xbar_slice_slow.lib SLICE_SDC=constraints/xbar_slice_func.sdc)

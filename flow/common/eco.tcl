@@ -76,8 +76,25 @@ remove_fillers
 # (85 opens on the ECO of scratch run u1, whose flow had no port buffers).
 set ::eco_defers_port_buffers 1
 source flow/$level/route.tcl
+# The top's serial buffers on setup misses (flow/xbar_top/eco_repairs.tcl)
+# come out ahead of the incremental global route: removed inside it, the
+# removal stopped on GRT-0703 (no segment at a pin's position). Once the
+# route has begun, each net that took a removed buffer's load has a pin
+# reconnected, so that the route counts it as changed.
+set serial_nets {}
+if {$level eq "xbar_top" && (![info exists ::env(ECO_REPAIRS)] || $::env(ECO_REPAIRS))} {
+    source flow/xbar_top/rows.tcl
+    source flow/xbar_top/eco_repairs.tcl
+    set serial_nets [remove_serial_buffers \
+        [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}] 0.3]
+}
 if {$reroute eq "changed"} {
     global_route -start_incremental
+}
+foreach net $serial_nets {
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
 }
 if {[info commands buffer_top_ports] ne ""} {
     buffer_top_ports
@@ -100,8 +117,18 @@ if {$level eq "xbar_top" && [info exists ::env(ECO_ANTENNA_DIODES)] && $::env(EC
     antenna_eco $::env(ECO_OUT)/eco_antennas_before.rpt
 }
 
-# the slice's repairs of repairs.tcl, whose nets lose their wiring
+# the slice's repairs of repairs.tcl, and on the top the slices' lines that
+# the clock trim shortened and the nets over the slew limit that take a
+# buffer (flow/xbar_top/eco_repairs.tcl), whose nets lose their wiring
 set touched {}
+if {$level eq "xbar_top"} {
+    source flow/xbar_top/rows.tcl
+    source flow/xbar_top/eco_repairs.tcl
+    if {[info exists ::trim_touched]} {
+        set touched $::trim_touched
+    }
+    set touched [concat $touched $serial_nets [buffer_slow_nets 1.35]]
+}
 if {$level eq "xbar_slice"} {
     source flow/xbar_slice/repairs.tcl
     set touched [concat [move_trunk_registers] [buffer_scan_ports 0] [recluster_far_sinks]]

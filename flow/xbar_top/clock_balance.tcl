@@ -639,26 +639,17 @@ proc clock_balance {parasitics} {
     utl::info FLW 934 [format "clock: top registers %.3f ns on average, slice insertion %.3f ns" [register_arrival] $slice_insertion]
 }
 
-# The registers that capture the half-cycle reads of port 0: each register
-# whose data input a queue macro's dout0 pin reaches (the scrubber's
-# read_code). Returns their clock pins.
-proc half_cycle_capture_pins {} {
-    set outputs {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
-            set outputs [concat $outputs [get_pins [$inst getName]/dout0*]]
-        }
-    }
-    if {![llength $outputs]} {
-        utl::error FLW 990 "clock: no queue macro's dout0 pin found"
-    }
+# The clock pins of the registers whose data inputs the given pins reach,
+# other than the macros', the slices' and the clock gates'.
+proc capture_clock_pins {outputs} {
     set clock_pins {}
     foreach end [get_fanout -from $outputs -endpoints_only -flat] {
         if {[$end is_top_level_port]} {
             continue
         }
         set inst [[sta::sta_to_db_pin $end] getInst]
-        if {[[$inst getMaster] getName] in {xbar_slice sky130_sram_2kbyte_1rw1r_32x512_8}} {
+        set master [[$inst getMaster] getName]
+        if {$master in {xbar_slice sky130_sram_2kbyte_1rw1r_32x512_8} || [string match *clkp* $master]} {
             continue
         }
         foreach pin [get_pins -of_objects [$end instance]] {
@@ -670,14 +661,46 @@ proc half_cycle_capture_pins {} {
     return [lsort -unique $clock_pins]
 }
 
-# A clkbuf_8 in front of the capture registers of the half-cycle reads, one
+# The registers whose data arrive late in the cycle by design, as clock
+# pins:
+# * those that capture the half-cycle reads of port 0, whose data input a
+#   queue macro's dout0 pin reaches (the scrubber's read_code);
+# * those that the slices' active lines reach (the top's gate controller,
+#   u_top_activity): a slice's constraints leave the top 3.0 ns of the
+#   cycle for them, and on the ECO's result of run i1's route they missed
+#   setup by up to 0.857 ns flat (run record Top: the slices' clock lines,
+#   serial buffers and slow nets in the ECO); their own outputs run into the
+#   clock gates' enables with about 7 ns to spare.
+proc late_capture_pins {} {
+    set reads {}
+    set actives {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        switch [[$inst getMaster] getName] {
+            sky130_sram_2kbyte_1rw1r_32x512_8 {
+                set reads [concat $reads [get_pins [$inst getName]/dout0*]]
+            }
+            xbar_slice {
+                lappend actives [get_pins [$inst getName]/active]
+            }
+        }
+    }
+    if {![llength $reads]} {
+        utl::error FLW 990 "clock: no queue macro's dout0 pin found"
+    }
+    if {![llength $actives]} {
+        utl::error FLW 990 "clock: no slice's active pin found"
+    }
+    return [lsort -unique [concat [capture_clock_pins $reads] [capture_clock_pins $actives]]]
+}
+
+# A clkbuf_8 in front of the late capture registers (late_capture_pins), one
 # for each group of them within 200 um on one leaf net, at the group's
 # middle, so that they take delay stages of their own. Returns the number
 # of buffers added.
 proc capture_buffers {} {
     set block [ord::get_db_block]
     set by_net [dict create]
-    foreach pin [half_cycle_capture_pins] {
+    foreach pin [late_capture_pins] {
         set net [[sta::sta_to_db_pin $pin] getNet]
         set driver ""
         foreach iterm [$net getITerms] {
@@ -711,6 +734,60 @@ proc capture_buffers {} {
     return $added
 }
 
+# The slices' lines on the extraction: the balance on the first global
+# route stands the lines on that route's parasitics, and on run i1's route
+# it went on taking a clkbuf_8 in and out of u_slice0's and u_slice2's lines
+# for all twelve rounds, and ended with it in: flat, those pins came 0.24 ns
+# after u_slice1's and u_slice3's at ss (2.796 and 2.789 ns against 2.552
+# and 2.570), their registers up to 6.123 ns against the cap of 6.0, and the
+# slices' active lines into the top's gate controller 0.4 ns worse than on
+# the slice's views (run record Top: the slices' clock lines, serial
+# buffers and slow nets in the ECO). A line whose pin is over 0.15 ns
+# later than the slice's constraints state loses its stage nearest the pin
+# where that stage is shorter than twice the lateness, as the balance's own
+# rule for a late line has it. Returns a dict: the stage to remove -> its
+# delay at ss on the extraction; the stages come out after the trim's
+# insertions (clock_unstage_all), since insert_buffer refuses to run once a
+# removal has left parasitics to update (EST-0104).
+proc trim_slice_lines {} {
+    lassign [slice_clock] - slice_pin
+    set line_delay {clkdlybuf4s50_2 1.0 clkbuf_2 0.4 clkbuf_8 0.2}
+    set removals [dict create]
+    foreach sink [clock_sinks] {
+        lassign $sink group pin buffer
+        if {$group ne "slices"} {
+            continue
+        }
+        set arrival [slice_pin_arrival $pin]
+        set gap [expr {$slice_pin - $::slice_pin_lead - $arrival}]
+        set removed ""
+        if {$gap < -0.15} {
+            foreach stage [clock_stages_before $buffer] {
+                if {[stage_delay_of $stage $line_delay] < -2 * $gap} {
+                    set delay [expr {[clock_arrival [get_pins [$stage getName]/X]] - [clock_arrival [get_pins [$stage getName]/A]]}]
+                    dict set removals $stage $delay
+                    set removed [format ", loses %s (%s, %.3f ns)" [$stage getName] \
+                        [string map {sky130_fd_sc_hd__ ""} [[$stage getMaster] getName]] $delay]
+                    break
+                }
+            }
+        }
+        utl::info FLW 995 [format "clock trim: %s at %.3f ns against %.3f ns%s" $pin $arrival [expr {$slice_pin - $::slice_pin_lead}] $removed]
+    }
+    return $removals
+}
+
+# the arrival that a slice's pin has once its line's planned removal is out
+proc trimmed_slice_arrival {pin buffer removals} {
+    set arrival [clock_arrival [get_pins $pin]]
+    foreach stage [clock_stages_before $buffer] {
+        if {[dict exists $removals $stage]} {
+            set arrival [expr {$arrival - [dict get $removals $stage]}]
+        }
+    }
+    return $arrival
+}
+
 # Trim of the clock on a routed top, on its extraction (flow/common/eco.tcl
 # with ECO_CLOCK_TRIM): the balance above works on estimates, and on the
 # route of scratch run u1 the extraction put the top's register leaves at
@@ -718,9 +795,10 @@ proc capture_buffers {} {
 # against about 5.43 to 5.54 ns on the global route (flat clock report,
 # skew 0.794 ns). Stages only go in, in front of a leaf's registers, a
 # macro pin's buffer or a half-cycle capture buffer, up to the median of the top's leaves and macro pins
-# or the latest slice's registers less slice_offset; the slices keep their
-# lines. slice_clock reads SLICE_SLOW_LIB and SLICE_SDC. The new stages' nets have no extraction, so
-# the arrivals after a round are estimates.
+# or the latest slice's registers less slice_offset. A slice's line loses
+# its stage nearest the pin where the pin is late (trim_slice_lines). slice_clock reads SLICE_SLOW_LIB and SLICE_SDC. The new stages' nets have no extraction, so
+# the arrivals after a round are estimates. The nets whose pins the removed
+# stages changed are left in ::trim_touched, for the ECO to route again.
 proc clock_trim {rounds} {
     set tolerance 0.1
     set stage_delay {clkdlybuf4s50_2 0.81 clkbuf_8 0.20 clkbuf_2 0.17}
@@ -731,13 +809,25 @@ proc clock_trim {rounds} {
     # 5.09 ns, 0.47 ns before the macro's clk0 and 0.84 ns before the latest
     # sink (-0.576 ns). The capture registers take their own leaf buffers
     # and stages up to the latest sink less 0.15 ns; their own outputs into
-    # the scrubber's check had 2.35 ns of slack or more there.
+    # the scrubber's check had 2.35 ns of slack or more there. The gate
+    # controller's registers, which the slices' active lines reach, take
+    # the same (late_capture_pins).
+    set removals [trim_slice_lines]
     set added [capture_buffers]
-    utl::info FLW 991 "clock trim: $added buffers in front of the half-cycle reads' capture registers"
+    utl::info FLW 991 "clock trim: $added buffers in front of the late capture registers (half-cycle reads, slices' active lines)"
     for {set round 0} {$round < $rounds} {incr round} {
         set leaves [register_leaves]
         set arrivals [dict create]
         dict for {driver leaf} $leaves {
+            # The slices' reset registers drive each slice's reset tree, whose
+            # recovery paths end at the slice's registers: a later clock only
+            # takes from them. On run i1's route the trim put two clkbuf_2
+            # (0.34 ns) in front of clock_u_slice1_reset, and flat recovery
+            # into u_slice1 missed by 0.271 ns at ss (make stachecks on i1).
+            set root [clock_root_of $driver]
+            if {$root ne "" && [regexp {^clock_u_slice\d+_reset$} [$root getName]]} {
+                continue
+            }
             if {[string match clock_capture* [$driver getName]]} {
                 dict set arrivals [list capture $driver] [lindex $leaf 1]
             } else {
@@ -770,7 +860,7 @@ proc clock_trim {rounds} {
             foreach sink [clock_sinks] {
                 lassign $sink group pin buffer
                 if {$group eq "slices"} {
-                    set goal [expr {max($goal, [clock_arrival [get_pins $pin]] + $insertion - $::slice_offset)}]
+                    set goal [expr {max($goal, [trimmed_slice_arrival $pin $buffer $removals] + $insertion - $::slice_offset)}]
                 }
             }
         }
@@ -789,7 +879,7 @@ proc clock_trim {rounds} {
             foreach sink [clock_sinks] {
                 lassign $sink group pin buffer
                 if {$group eq "slices"} {
-                    set latest [expr {max($latest, [clock_arrival [get_pins $pin]] + $slice_latest)}]
+                    set latest [expr {max($latest, [trimmed_slice_arrival $pin $buffer $removals] + $slice_latest)}]
                 }
             }
             set read_goal [expr {min($goal, $latest - 0.5)}]
@@ -824,12 +914,18 @@ proc clock_trim {rounds} {
                 incr stages
             }
         }
-        utl::info FLW 953 [format "clock trim round %d: %d sinks from %.3f ns, target %.3f ns (clk0 pins %.3f ns, half-cycle captures %.3f ns), %d stages added" \
+        utl::info FLW 953 [format "clock trim round %d: %d sinks from %.3f ns, target %.3f ns (clk0 pins %.3f ns, late captures %.3f ns), %d stages added" \
             $round [dict size $arrivals] $earliest $goal $read_goal $capture_goal $stages]
         incr added $stages
         if {$stages == 0} {
             break
         }
     }
+    set ::trim_touched {}
+    dict for {stage delay} $removals {
+        lappend ::trim_touched [[$stage findITerm A] getNet]
+        clock_unstage $stage
+    }
+    utl::info FLW 996 "clock trim: [dict size $removals] stages out of the slices' lines"
     return $added
 }

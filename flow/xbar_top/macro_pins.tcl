@@ -1,5 +1,5 @@
 # Buffers at macro and slice output pins, placed after global placement in
-# the row nearest the pin; port_row comes from ports.tcl.
+# the row nearest the pin; port_row comes from rows.tcl, through ports.tcl.
 #
 # A buf_6 at each queue macro's port 0 read data pin. The macro's Liberty
 # allows 0.028 pF on dout0, and repair_design cut such a net all the way to
@@ -18,43 +18,7 @@
 # from 400 um (96 pins on the global placement of ce129c2's flow), 24 pins
 # of nets reaching 200 to 400 um still missed it on that flow's signoff run
 # (u_slice3/report_count[1] into the station, 1.749 ns).
-proc pin_buffer {iterm name} {
-    set block [ord::get_db_block]
-    set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6] $name]
-    set outer [odb::dbNet_create $block ${name}_net]
-    foreach load [$net getITerms] {
-        if {$load ne $iterm} {
-            $load disconnect
-            $load connect $outer
-        }
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $outer
-    lassign [$iterm getAvgXY] found x y
-    set row [port_row $x $y]
-    set row_box [$row getBBox]
-    set site [[$row getSite] getWidth]
-    set x [expr {min(max($x, [$row_box xMin]), [$row_box xMax] - [[$buffer getMaster] getWidth])}]
-    set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
-    $buffer setOrient [$row getOrient]
-    $buffer setLocation $x [$row_box yMin]
-    $buffer setPlacementStatus PLACED
-}
-
-# the Manhattan distance in dbu from a pin to its net's farthest other pin
-proc pin_reach {iterm} {
-    lassign [$iterm getAvgXY] found x0 y0
-    set far 0
-    foreach other [[$iterm getNet] getITerms] {
-        if {$other ne $iterm} {
-            lassign [$other getAvgXY] found x y
-            set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
-        }
-    }
-    return $far
-}
-
+# pin_buffer and pin_reach come from rows.tcl, which ports.tcl sources.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set read_buffers 0
