@@ -269,7 +269,7 @@ $(eval $(call back_end,xbar_top,$(TOP)))
 # a Tcl error after the check (run record Top: the scrubber's reads, slice
 # output buffers and the reset bound in shift); with that pin left as it
 # is, the step took about 2 h 20 min at 5 threads on i1's route, and its
-# first round's route had not ended 80 minutes later (the record above).
+# first round's route had not ended 100 minutes later (the record above).
 TOP_ECO := build/xbar_top/results/sky130hd/xbar_top/eco
 top_libs = $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice_$(1).lib
 build/xbar_top/stamp/eco: FORCE | $(TOP)/6_final.gds

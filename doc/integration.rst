@@ -457,25 +457,25 @@ idle at most 15% of the busy figure.
 
    * - figure
      - limit
-     - last measured (run record *Top: the scrubber's reads, slice output
-       buffers and the reset bound in shift*)
+     - last measured (run record *Top: the slices' clock lines, serial
+       buffers and slow nets in the ECO*)
      - release run
    * - busy, mW
      -
-     - 98.01
+     - 97.94
      -
    * - idle, mW
      -
-     - 8.35, of which the clock network 5.30
+     - 8.38, of which the clock network 5.33
      -
    * - idle over busy
      - at most 0.15
-     - 0.085
+     - 0.086
      -
 
 The last measured figures are those of the current RTL, with the top's
-clock gates, on the top's route of run i1 after its ECO (0.084 on
-d140843's route). Before the
+clock gates, on the top's route of run i1 after the current ECO (0.085
+after 2bfa048's ECO, 0.084 on d140843's route). Before the
 gates, with the top's clock network running free, the ratio was 0.215
 (idle 21.45 mW, busy 99.76 mW; run record *Make signoff on the current
 flow*).
@@ -773,15 +773,17 @@ Not signed off
 --------------
 
 The following are open. Each stands in ``signoff/pending``, with its
-figure from the whole sign-off of the current RTL's top after its ECO, on
-the route of run i1 (run record *Top: the scrubber's reads, slice output
-buffers and the reset bound in shift*), unless the row names another. The
-slice of the current RTL signs off, from ``make`` on an empty ``build/``
-too (run record *Slice of the current RTL by make from an empty build/*).
-The top's DRC, LVS and routing checks, the clock pins' slew, the slices'
-clock latency, hold, hold buffers, the scan flush and idle power (0.085
-of full load) pass on that route; flat setup in shift passes since the
-resets' bound in shift is one shift period less the tester's budget.
+figure from the whole sign-off of the current RTL's top after the
+current ECO, on the route of run i1 (run record *Top: the slices' clock
+lines, serial buffers and slow nets in the ECO*), unless the row names
+another. The slice of the current RTL signs off, from ``make`` on an
+empty ``build/`` too (run record *Slice of the current RTL by make from
+an empty build/*). The top's DRC, LVS and routing checks, slew and
+capacitance, the clock pins' slew, the flat clock report (every pin
+within 6.0 ns, skew 0.560 ns at ss), the slices' clock latency, hold,
+hold buffers, the scan flush and idle power (0.086 of full load) pass on
+that route; flat setup in shift passes since the resets' bound in shift
+is one shift period less the tester's budget.
 
 .. list-table::
    :header-rows: 1
@@ -790,24 +792,25 @@ resets' bound in shift is one shift period less the tester's budget.
      - figure
      - cause
    * - setup at the top, ss
-     - -0.615 ns on 7 of 7,595 endpoints; flat -1.014 ns in func
-     - the slices' ``active`` lines into the top's gate controller: the
-       top's path takes 2.80 ns from the slice's pin against the 2.18 ns
-       that the slice's budget leaves after setup time and uncertainty
-   * - flat clock insertion, ss
-     - 2,405 pins later than 6.0 ns, the latest at 6.123 ns; skew 0.683 ns
-     - ``u_slice0``'s and ``u_slice2``'s clock pins stand 0.24 ns later
-       than the other two slices' on i1's route
-   * - slew at the top, ss
-     - 18 pins, worst 1.734 ns on the net of ``u_slice3/report_count[1]``
-     - slice outputs whose loads stood within 200 um after global
-       placement drive the top's nets themselves, and the repairs buffer
-       no net that a slice's pin drives
+     - -0.251 ns on 5 of 7,595 endpoints; flat -0.646 ns in func
+     - the slices' ``active`` lines into the top's gate controller, 2.18 ns
+       of the cycle after the slice's budget, the capture register's setup
+       time and uncertainty: the gate controller's logic stands west of
+       the slices' pins, about 2,100 um from ``u_slice0``'s pin to
+       ``u_top_activity.regs_enable``
+   * - flat recovery, ss
+     - -0.021 ns into ``u_slice1``'s crosspoint pointers
+     - the slice's reset register's path, 3.6 ns at the top and about
+       7 ns inside the slice; flat timing reads such long paths through a
+       slice 0.3 to 0.4 ns worse than the top's sign-off on the slice's
+       views, a difference not yet isolated
    * - antennas at the top
-     - 377 nets over the ratio (397 on ce129c2's flow, 751 on d140843's)
+     - 384 nets over the ratio (377 after 2bfa048's ECO, 751 on
+       d140843's flow)
      - receivers and diodes come from a trial global route before the
        repairs; the ECO's antenna steps, which judge the routed wires, are
-       not yet in ``make eco-top``'s recipe
+       not in ``make eco-top``'s recipe, since on run i1 the step alone
+       took about 2 h 20 min at 5 threads
    * - slice starting utilization
      - 40% against 50%; die 3,306.4 x 1,776.1 um against 3,306.4 x
        1,652.8 um

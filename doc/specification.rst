@@ -757,7 +757,14 @@ take stages out where a slice's line, a root or a leaf is late. The ECO on
 the routed top (``flow/common/eco.tcl``, ``ECO_CLOCK_TRIM``) puts delay
 stages in front of early leaves and macro pins on the extraction, up to the
 median sink or the latest slice's registers less the 0.25 ns, whichever is
-later.
+later. On the extraction a slice's line that arrives over 0.15 ns after
+its stated arrival also loses its stage nearest the pin, where that stage
+is shorter than twice the lateness, as on the global route; the balance on
+the global route can end a line with a stage that the extraction finds
+late (run record *Top: the slices' clock lines, serial buffers and slow
+nets in the ECO*). The slices' reset registers take no stage in the
+trim: their outputs run into each slice's reset tree, whose recovery
+checks a later clock only shortens.
 
 The balance is measured at the slow corner. The fast corner and the skew over
 the whole domain are measured flat by ``make clock-report``.
@@ -977,9 +984,11 @@ through a ``buf_6`` at its pin: the macro's Liberty allows 0.028 pF on
 that size (run record *Top: long nets by resistance, the reset stages' clock
 and clock pin slew*). Each slice output pin whose loads reach more than
 200 um after global placement drives them through a ``buf_6`` at the pin,
-since neither the flow's repairs nor the ECO buffer a net that a block's
-pin drives (run record *Top: antennas by class, the slice's antenna
-figures, and the top's open classes*). Macro ``a`` of a pair stands on the outside
+since neither the flow's repairs nor the resizer's repairs in the ECO
+buffer a net that a block's pin drives (run record *Top: antennas by
+class, the slice's antenna figures, and the top's open classes*); the
+top's ECO adds one at any other slice output whose net it finds over
+1.35 ns of slew on the extraction. Macro ``a`` of a pair stands on the outside
 and macro ``b`` next to the spine. The macros keep R0, MX, MY or R180, so that
 their met4 supply rings stay vertical.
 
@@ -1235,8 +1244,19 @@ own for each group within 200 um, and stages up to the latest sink less
 0.15 ns: a read from a macro at the die's far end crosses about 1,700 um
 in half a cycle, and the check behind those registers has more than 2 ns
 of slack to give (run record *Top: the scrubber's reads, slice output
-buffers and the reset bound in shift*). A leaf's registers take one stage
-for each group of them within 200 um. The
+buffers and the reset bound in shift*). The gate controller's registers,
+which the slices' ``active`` lines reach with 3.0 ns of the cycle left by
+the slice's budget, take the same, since their own outputs into the clock
+gates' enables have about 7 ns to spare (run record *Top: the slices'
+clock lines, serial buffers and slow nets in the ECO*). A leaf's registers take one stage
+for each group of them within 200 um. Ahead of its repairs the top's
+ECO removes serial buffers on the paths within the setup margin (a buffer
+whose only load is another buffer within 20 um, where the hold slack at
+its input is at least 0.3 ns), puts a ``buf_6`` at each slice output pin
+and a ``buf_8`` at the driver of any other net whose slew on the
+extraction is over 1.35 ns, the latter in front of its loads over 150 um
+away (``flow/xbar_top/eco_repairs.tcl``; run record *Top: the slices'
+clock lines, serial buffers and slow nets in the ECO*). The
 changed nets are routed again incrementally, with every pin's access
 points computed first, and the top's sign-off reads the ECO's result. The
 slice's timing views are written from the same extraction of its final

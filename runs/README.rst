@@ -21,10 +21,10 @@ trunk and an H behind six gates*, run ``f`` of 9984dcc's flow on b046752's
 placement) is ``xbar_top_grt_gated.png``, drawn the same way from that
 database. The routed slice of the gated RTL (round 4 of its ECO,
 ``xbar_slice_routed.png``, record *Slice of the gated RTL through
-sign-off*) and the routed top of run i1 after its ECO
-(``xbar_top_routed_gated.png``, record *Top: the scrubber's reads, slice
-output buffers and the reset bound in shift*) come from their flow's
-final pictures, reduced the same way.
+sign-off*) and the routed top of run i1 after the ECO of variant ``f``
+(``xbar_top_routed_gated.png``, record *Top: the slices' clock lines,
+serial buffers and slow nets in the ECO*) come from their flow's final
+pictures, reduced the same way.
 
 .. list-table::
    :header-rows: 1
@@ -998,3 +998,43 @@ final pictures, reduced the same way.
      - 0 (router, 11 passes, and 12 in the ECO); DRC clean
      - 21,707 cells
      - *Top: the scrubber's reads, slice output buffers and the reset bound in shift*
+   * - run i1's route, ECO variants c and e: the slices' late lines shortened, reset registers out of the trim, serial buffers removed, slow nets buffered
+     - this record's commit (flow, before the gate controller's late captures)
+     - sign-off under another name, flat timing
+     - -0.459 (c), -0.492 (e) (``u_top_activity.regs_enable``)
+     - 
+     - 
+     - 
+     - 0 (router, 13 and 10 passes); DRC clean
+     - 
+     - *Top: the slices' clock lines, serial buffers and slow nets in the ECO*
+   * - run i1's route, ECO variant f: as e, with the gate controller's registers among the late captures; ``make eco-top``'s result
+     - this record's commit
+     - sign-off (``SIGNOFF OPEN``, 27 checks passed); flat timing, clock report, latency, hold buffers, scan flush, reset check, gate probe, idle power
+     - -0.251 (``u_top_activity.regs_enable``); flat -0.646
+     - -0.67
+     - +0.029 (ff)
+     - 
+     - 0 (router, 13 passes); DRC clean
+     - 21,701 cells
+     - *Top: the slices' clock lines, serial buffers and slow nets in the ECO*
+   * - run i1's route, ECO variant d: c with the antenna step and rounds
+     - this record's commit (flow, before the other slow nets' buffers and the late captures)
+     - ECO, first antenna round's detailed route; stopped for the landing
+     - 
+     - 
+     - 
+     - 
+     - 0 (router, 22 passes) after the step
+     - 
+     - *Top: the slices' clock lines, serial buffers and slow nets in the ECO*
+   * - the gate controller's registers in the route table's fence (trial, i1's synthesis)
+     - this record's commit, with the fence change that it left out
+     - global route
+     - -0.94 (``u_top_activity.station_enable``)
+     - -5.48
+     - +0.43
+     - 21
+     - 
+     - 
+     - *Top: the slices' clock lines, serial buffers and slow nets in the ECO*

@@ -27,10 +27,13 @@ The layout figures come from two sources, and each row names its own:
   100b05a with the same routed database (run records *Slice of the
   current RTL by make from an empty build/* and *Top: the scrubber's
   reads, slice output buffers and the reset bound in shift*); the top of
-  run i1, by `make` from its floorplan on the flow of 2bfa048 (the
-  current flow) and taken through its ECO with `make eco-top`'s recipe, judged by a whole `signoff run` and by
-  `make stachecks`, `make simchecks` and `make idle-power` on that run's
-  netlist and parasitics (the second of those records);
+  run i1, by `make` from its floorplan on the flow of 2bfa048 (whose
+  stages up to the ECO behave as the current flow's) and taken through
+  the ECO of 5e71789 (the current ECO) with `make eco-top`'s recipe (variant `f`
+  of run record *Top: the slices' clock lines, serial buffers and slow
+  nets in the ECO*), judged by a whole `signoff run` and by `make
+  stachecks`, `make simchecks` and `make idle-power` on that run's
+  netlist and parasitics;
 * the RTL before those changes, for the checks that have not run on the
   current RTL's layout since: `make signoff`'s steps at 8c91374 on an
   empty `build/` (run record *Make signoff on the current flow*).
@@ -44,21 +47,19 @@ workload below 3.6 words per cycle*) and the synthesis at ec8a9f8.
   passed, from `make` on an empty `build/` (and earlier at 4fd7e1c's ECO,
   whose figures are in `runs/signoff.csv`; the record check holds the new
   run within 2% of them).
-* The top of the current RTL, run i1, routed and through its ECO:
-  `SIGNOFF OPEN`, 26 checks passed, DRC, LVS, routing, hold and the
-  clocks' items among them. Open, each with its figure in
-  `signoff/pending`: setup at ss (0.615 ns on the slices' `active` lines
-  into the top's gate controller), slew at slice output pins (18),
-  antennas (377 nets), flat setup in func, the flat clock insertion (the
-  latest slice registers at 6.123 ns against 6.0), throughput, the die
-  outline and the record, which waits for the top to sign off (run record
-  *Top: the scrubber's reads, slice output buffers and the reset bound in
-  shift*).
+* The top of the current RTL, run i1, routed and through the current
+  ECO: `SIGNOFF OPEN`, 27 checks passed, DRC, LVS, routing, slew and
+  capacitance, hold and the clocks' items among them. Open, each with its
+  figure in `signoff/pending`: setup at ss (0.251 ns on the slices'
+  `active` lines into the top's gate controller), antennas (384 nets),
+  flat setup in func, throughput, the die outline and the record, which
+  waits for the top to sign off (run record *Top: the slices' clock lines,
+  serial buffers and slow nets in the ECO*).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.125 ns; top -0.615 ns on 7 endpoints, the slices' `active` lines into the top's gate controller; flat -1.014 ns in func, +8.283 ns in shift (run i1 on 2bfa048's flow, after the top's ECO; the scrubber's reads of half a cycle, -0.576 ns on ce129c2's flow, now meet it) | sign-off and `make flat-timing` |
-| hold at ff | no negative slack | slice +0.041 ns; top +0.031 ns; flat +0.012 ns in func and shift (run i1, after the top's ECO) | sign-off and `make flat-timing` |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.125 ns; top -0.251 ns on 5 endpoints, the slices' `active` lines into the top's gate controller; flat -0.646 ns in func, +8.278 ns in shift (run i1 after the current ECO, variant `f`; -0.615 and -1.014 ns after 2bfa048's) | sign-off and `make flat-timing` |
+| hold at ff | no negative slack | slice +0.041 ns; top +0.029 ns; flat +0.029 ns in func and shift (run i1 after the current ECO) | sign-off and `make flat-timing` |
 | sustained throughput, uniform workload | at least 3.6 words per cycle | 3.20 (bench, one 4,000-cycle window at seed 1); 3.35 (reference model, 100,000 cycles at seed 1, which follows the RTL word for word on the bench's traffic) | bench and model runs of the record *Reference model: uniform workload below 3.6 words per cycle* |
 | each port, permutation | 1.0 word per cycle | 1.0 | bench |
 | idle first word in to first word out | at most 15 cycles | 12 | bench |
@@ -67,13 +68,14 @@ workload below 3.6 words per cycle*) and the synthesis at ec8a9f8.
 | partition starting utilization | 50% | slice 40% (1601.2 x 257.5 um): at 50% no global route on met1 to met4 ended clean, the best with 154 overflow | `make floorplan-check` (43.1% with the repairs) |
 | die | outline at 50% utilization: 3,306.4 x 1,652.8 um | 3,306.4 x 1,776.1 um, since the slice stands at 40% | sign-off |
 | channels between partitions | at most 35 um | 34.7 um widest | `make floorplan-check` |
-| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | at ss 5.440 to 6.123 ns, skew 0.683 ns, 2,405 pins of u_slice0 and u_slice2 after 6.0 ns; at ff skew 0.285 ns (run i1, after the top's ECO; 5.217 to 5.930 ns, skew 0.713 ns, on ce129c2's flow) | `make clock-report`, sign-off |
-| slice clock latency, SDC against flat | within 0.3 ns | ss +0.144 to -0.102 ns, ff -0.081 to -0.177 ns (run i1, after the top's ECO) | `make latency-check` |
-| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.012%; top 0.267% (run i1, after the top's ECO) | sign-off |
-| idle standard-cell power | at most 15% of full load | 0.085 (idle 8.35 mW, busy 98.01 mW; run i1, after the top's ECO); 0.215 at 8c91374, before the gates | `make idle-power` |
-| hold buffers | under 8% of cell area | slice 0.25% (45 buffers); top 0.18% (49) (run i1, after the top's ECO) | `make hold-area` |
-| DRC, LVS, antennas | clean | slice clean; top DRC and LVS clean, 377 nets over the antenna ratio (run i1, after the top's ECO; 397 on ce129c2's flow, 751 on d140843's) | sign-off |
-| scan shift, four-state reset | every chain flushes, no unknown control output | the slice's four chains and the top's 19 chains (15,789 flops, slices included) flush on their sign-off netlists (run i1); the reset check passes on the current RTL | `make reset-check scan-flush` |
+| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | at ss 5.341 to 5.901 ns, skew 0.560 ns; at ff 1.976 to 2.205 ns, skew 0.228 ns (run i1 after the current ECO; 5.440 to 6.123 ns and 0.683 ns after 2bfa048's) | `make clock-report`, sign-off |
+| slice clock latency, SDC against flat | within 0.3 ns | ss -0.078 to -0.093 ns, ff -0.165 to -0.174 ns (run i1 after the current ECO) | `make latency-check` |
+| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.012%; top 0.267% (run i1 after the current ECO) | sign-off |
+| idle standard-cell power | at most 15% of full load | 0.086 (idle 8.38 mW, busy 97.94 mW; run i1 after the current ECO); 0.215 at 8c91374, before the gates | `make idle-power` |
+| hold buffers | under 8% of cell area | slice 0.25% (45 buffers); top 0.18% (49) (run i1 after the current ECO) | `make hold-area` |
+| DRC, LVS, antennas | clean | slice clean; top DRC and LVS clean, 384 nets over the antenna ratio (run i1 after the current ECO; 377 after 2bfa048's, 751 on d140843's flow) | sign-off |
+| slew and capacitance | the kit's and the SDC's limits | slice met; top met (run i1 after the current ECO; 18 slew pins after 2bfa048's) | sign-off |
+| scan shift, four-state reset | every chain flushes, no unknown control output | the slice's four chains and the top's 19 chains (15,789 flops, slices included) flush on their sign-off netlists (run i1 after the current ECO); the reset check passes on the current RTL | `make reset-check scan-flush` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 28 of 30 and 18 of 20 | sign-off |
 
@@ -83,8 +85,8 @@ workload below 3.6 words per cycle*) and the synthesis at ec8a9f8.
 
 The routed slice is the signed-off slice of the current RTL (run record
 *Slice of the gated RTL through sign-off*), the routed top that of run i1
-after its ECO (run record *Top: the scrubber's reads, slice output
-buffers and the reset bound in shift*), both the flow's final pictures; `runs/images/xbar_top_routed.png` is the routed top of the RTL
+after the current ECO (run record *Top: the slices' clock lines, serial
+buffers and slow nets in the ECO*), both the flow's final pictures; `runs/images/xbar_top_routed.png` is the routed top of the RTL
 before the clock gates (8c91374).
 
 ## State
@@ -141,25 +143,29 @@ behind six gates* and *Slice of the gated RTL through sign-off*):
 
 Open, each with its figure in `signoff/pending`:
 
-* The top of the current RTL, run i1, after its ECO (clock trim with the
-  scrubber's read registers on stages of their own, and repairs, 134 cells
-  changed): setup misses by 0.615 ns at ss on the slices' `active` lines
-  into the top's gate controller, whose path at the top takes 2.80 ns
-  against the 2.18 ns that the slice's budget leaves; the scrubber's reads
-  of half a cycle now meet it. 18 pins miss the slew limit at ss, nets
-  driven by slice outputs. DRC, LVS and routing are clean; no port is
-  unbuffered, no capacitance limit missed; the clock pins' slew passes.
-* 377 nets over the antenna ratio at the top (397 on ce129c2's flow, 751
-  on d140843's): receivers and diodes from a trial global route at the end
-  of the clock tree stage clear most of them on that route, and the
-  repairs after the trial add cells that it does not see. The ECO's
+* The top of the current RTL, run i1, after the current ECO (clock trim
+  with the scrubber's reads and the gate controller's registers on stages
+  of their own and the slices' late lines shortened, serial buffers off
+  the setup misses, buffers on the nets over 1.35 ns of slew, and repairs,
+  130 cells changed): setup misses by 0.251 ns at ss on the slices'
+  `active` lines into the top's gate controller, whose logic stands 480 um
+  west of the slices' pins on the way to the APB side and the scrubber
+  (about 2,100 um from `u_slice0`'s pin to the register) against the
+  2.18 ns that the slice's budget leaves. A fence that put the gate
+  controller's registers into the route table's fence placed them at its
+  edges and was worse at global route (-0.94 ns against -0.32). DRC, LVS,
+  routing, slew and capacitance are clean; no port is unbuffered.
+* 384 nets over the antenna ratio at the top (377 after 2bfa048's ECO, 751
+  on d140843's flow): receivers and diodes from a trial global route at
+  the end of the clock tree stage clear most of them on that route, and
+  the repairs after the trial add cells that it does not see. The ECO's
   antenna steps, which judge the routed wires, are written but not in
-  `make eco-top`'s recipe: their first round stopped on run i1.
-* Flat, after the ECO: func setup -1.014 ns at ss (the same `active`
-  lines), and 2,405 clock pins of `u_slice0` and `u_slice2` later than the
-  6.0 ns insertion limit (6.123 ns), skew 0.683 ns. Shift setup, the
-  slices' clock latency, hold, hold buffers, scan flush and idle power
-  (0.085) pass.
+  `make eco-top`'s recipe: on run i1 the step took about 2 h 20 min at
+  5 threads, and its first round's route had not ended 100 minutes later.
+* Flat, after the ECO: func setup -0.646 ns at ss (the same `active`
+  lines). The clock report passes (every pin within 6.0 ns, skew 0.560 ns
+  at ss), and so do shift setup, the slices' clock latency, hold, hold
+  buffers, scan flush and idle power (0.086).
 * The slice starts at 40% utilization against the specification's 50%,
   so the die is taller than the outline that 50% gives. Three attempts at
   50% (units fenced by data flow, padding of the crosspoints' storage with
