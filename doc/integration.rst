@@ -803,7 +803,8 @@ is one shift period less the tester's budget.
      - the slice's reset register's path, 3.6 ns at the top and about
        7 ns inside the slice; flat timing reads such long paths through a
        slice 0.3 to 0.4 ns worse than the top's sign-off on the slice's
-       views, a difference not yet isolated
+       views (``clk`` to ``active`` 11.684 ns flat against 11.293 ns on
+       the slow view), a difference not yet isolated
    * - antennas at the top
      - 384 nets over the ratio (377 after 2bfa048's ECO, 751 on
        d140843's flow)

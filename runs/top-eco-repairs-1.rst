@@ -99,7 +99,11 @@ differ from 2bfa048's.
   2 h 20 min after the ECO began. Round 1: 165 nets over the ratio by
   OpenROAD's check, 201 pins, 29 receivers and 170 diodes, one pin left
   as it was (``u_top_activity.qmem_enable[3]``'s ``D``, the same Tcl
-  error as on i1's first trial, ``FLW-0994``); 228 cells new, 163 nets
+  error as on i1's first trial, ``FLW-0994``; in a session of this record
+  on the database that ``d`` saved before its rounds, a receiver and a
+  diode went in front of that pin without an error, with and without
+  another diode on its net first, so the round's state that stops it was
+  not found); 228 cells new, 163 nets
   routed again; the round's detailed route began at 65,606 violations and
   stood at 5,517 after its seventh pass (65,606, 49,481, 48,439, 16,669,
   8,914, 6,736, 5,517), about 100 minutes into the round, when the run
@@ -156,9 +160,14 @@ cycles), the scan flush (15,789 flops on the chains) and idle power
   -0.021 on ``f``; the path runs 3.6 ns across the top and about 7 ns in
   the slice (a 1.59 ns hold buffer on the slice's ``rst_n`` among them).
   On the slice's views the top reads this path, and the ``active`` lines,
-  0.3 to 0.4 ns better than flat timing does; the 5% late derate over
-  the slice's 7 to 8 ns would be about that size, but the cause was not
-  isolated.
+  0.3 to 0.4 ns better than flat timing does. The top's sign-off derates
+  the slice's arc as flat timing derates the slice's cells (``clk`` to
+  ``active`` 11.293 ns at the top against the slow view's 10.755 ns at
+  that load); flat, the same arc takes 11.684 ns on ``f`` (the slice's
+  pin at 2.691 ns, ``active`` at 14.375 ns), of which 3.20 ns to the
+  register's clock pin and 8.48 ns from it. The views are written from
+  the flow's own extraction of the slice and flat timing reads
+  sign-off's; which part of the 0.39 ns lies where was not isolated.
 
 A trial: the gate controller in the route table's fence
 ------------------------------------------------------
