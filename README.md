@@ -52,13 +52,13 @@ workload below 3.6 words per cycle*) and the synthesis at ec8a9f8.
   capacitance, hold and the clocks' items among them. Open, each with its
   figure in `signoff/pending`: setup at ss (0.251 ns on the slices'
   `active` lines into the top's gate controller), antennas (384 nets),
-  flat setup in func, throughput, the die outline and the record, which
+  flat setup and recovery in func, throughput, the die outline and the record, which
   waits for the top to sign off (run record *Top: the slices' clock lines,
   serial buffers and slow nets in the ECO*).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.125 ns; top -0.251 ns on 5 endpoints, the slices' `active` lines into the top's gate controller; flat -0.646 ns in func, +8.278 ns in shift (run i1 after the current ECO, variant `f`; -0.615 and -1.014 ns after 2bfa048's) | sign-off and `make flat-timing` |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.125 ns; top -0.251 ns on 5 endpoints, the slices' `active` lines into the top's gate controller; flat -0.646 ns in func (recovery -0.021 ns), +8.278 ns in shift (run i1 after the current ECO, variant `f`; -0.615 and -1.014 ns after 2bfa048's) | sign-off and `make flat-timing` |
 | hold at ff | no negative slack | slice +0.041 ns; top +0.029 ns; flat +0.029 ns in func and shift (run i1 after the current ECO) | sign-off and `make flat-timing` |
 | sustained throughput, uniform workload | at least 3.6 words per cycle | 3.20 (bench, one 4,000-cycle window at seed 1); 3.35 (reference model, 100,000 cycles at seed 1, which follows the RTL word for word on the bench's traffic) | bench and model runs of the record *Reference model: uniform workload below 3.6 words per cycle* |
 | each port, permutation | 1.0 word per cycle | 1.0 | bench |
@@ -163,7 +163,11 @@ Open, each with its figure in `signoff/pending`:
   `make eco-top`'s recipe: on run i1 the step took about 2 h 20 min at
   5 threads, and its first round's route had not ended 100 minutes later.
 * Flat, after the ECO: func setup -0.646 ns at ss (the same `active`
-  lines). The clock report passes (every pin within 6.0 ns, skew 0.560 ns
+  lines) and recovery -0.021 ns into `u_slice1`'s crosspoint pointers
+  from its reset register (+0.006 ns on variant `c`); on such long paths
+  through a slice flat timing reads 0.3 to 0.4 ns worse than the top's
+  sign-off on the slice's views, a gap not yet isolated (run i1 after the
+  current ECO, `make stachecks`). The clock report passes (every pin within 6.0 ns, skew 0.560 ns
   at ss), and so do shift setup, the slices' clock latency, hold, hold
   buffers, scan flush and idle power (0.086).
 * The slice starts at 40% utilization against the specification's 50%,
