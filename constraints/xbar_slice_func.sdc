@@ -53,17 +53,22 @@ set_input_delay {*}$outside -max 5.2 $lane_inputs
 set_output_delay {*}$outside -min 0.0 $lane_outputs
 set_output_delay {*}$outside -max 5.2 $lane_outputs
 
-# Crossbar words, credits, reports and locks pass the spine stations, which
+# Crossbar words, credits and reports pass the spine stations, which
 # stand right under the overhang, so their registers leave 2.5 ns to arrive.
 set spine_inputs [get_ports {xi_* credit_in_pulse* report_in_* own_locks* wake}]
-set spine_outputs [get_ports {xo_* credit_pulse* report_valid report_count* report_parity* lock_* credit_want*}]
+set spine_outputs [get_ports {xo_* credit_pulse* report_valid report_count* report_parity* credit_want*}]
 set_input_delay {*}$outside -min 0.0 $spine_inputs
 set_input_delay {*}$outside -max 2.5 $spine_inputs
 set_output_delay {*}$outside -min 0.0 $spine_outputs
 set_output_delay {*}$outside -max 7.0 $spine_outputs
 
-# The other outputs' locks are decoded at the top from their slices' lock
-# registers without a station register, and registered here at the pin.
+# The locks pass no station. The top decodes the other outputs' locks from
+# the lock pins of three slices and the receiving slice registers the result
+# at its held_elsewhere pins, which it takes by 6.0 ns. The lock pins settle
+# by 3.261 ns (12.121 - 8.5 - 0.36), so the top keeps 2.739 ns for the decode
+# and the wire between the spine pins of a north and a south slice.
+set_output_delay {*}$outside -min 0.0 [get_ports lock_*]
+set_output_delay {*}$outside -max 8.5 [get_ports lock_*]
 set_input_delay {*}$outside -min 0.0 [get_ports held_elsewhere*]
 set_input_delay {*}$outside -max 6.0 [get_ports held_elsewhere*]
 

@@ -13,8 +13,9 @@ if {[info exists ::SIGNOFF_ROLE]} {
 set pin_arrival [dict get {slow 2.5 typical 1.7 fast 1.1} $corner_role]
 set_clock_latency -source $pin_arrival [get_clocks clk]
 
-# shift mode: scan enable and test mode high, every clock gate open
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the test mode high, so every clock gate is open. The scan
+# enable is a tester input like the chains, so that its fall before a capture
+# edge and its rise after it are timed.
 set_case_analysis 1 [get_ports scan_mode]
 
 # on-chip variation
@@ -31,7 +32,7 @@ set outside [at_mean_arrival clk]
 # tester budget on every other port
 set shift_inputs {}
 foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {scan_en scan_mode}} {
+    if {[get_full_name $port] ne "scan_mode"} {
         lappend shift_inputs $port
     }
 }

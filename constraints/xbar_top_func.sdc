@@ -77,8 +77,8 @@ if {[info exists ::env(SCAN_PINS_FREE)]} {
     set_input_delay {*}$core_outside -max 4.8 [get_ports scan_en]
 
     # The flow times the shift enable only so that shift paths get hold
-    # repair. Its setup belongs to the shift mode at 50 ns, and functional
-    # sign-off holds it low.
+    # repair. Its setup is timed in the shift mode against the tester's
+    # 10 ns, and functional sign-off holds it low.
     set_false_path -setup -from [get_ports scan_en]
 
     # The test mode pin is constant in every mode, set before a test starts

@@ -8,9 +8,10 @@ create_clock -name pclk -period 50.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.36 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
-# shift mode: scan enable and test mode high, so every clock gate is open and
-# the reset synchronizers are bypassed
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the test mode high, so every clock gate is open and the
+# reset synchronizers are bypassed. The scan enable is a tester input like
+# the chains, so that its fall before a capture edge and its rise after it
+# are timed.
 set_case_analysis 1 [get_ports scan_mode]
 
 # on-chip variation, and 10% on the queue macros, whose Liberty is typical only
@@ -34,7 +35,7 @@ set apb_outputs [get_ports {apb_rdata* apb_ready apb_slverr scan_out[18]}]
 set core_inputs {}
 foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
-    if {![string match apb_* $name] && $name ni {scan_in[18] scan_en scan_mode rst_n presetn}} {
+    if {![string match apb_* $name] && $name ni {scan_in[18] scan_mode rst_n presetn}} {
         lappend core_inputs $port
     }
 }
@@ -53,6 +54,14 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_input_delay {*}$apb_outside -max 10.0 $apb_inputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
+
+# The scan enable reaches the flops of both clocks, so it has the tester's
+# budget on each, and each domain's flops take it against their own clock.
+# Its launch on one clock and capture on the other is not a path.
+set_input_delay {*}$apb_outside -min 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -max 10.0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # The resets drive the flops directly in test mode. They stay still while the
 # chains shift, so hold is not checked from them, and a change at a port

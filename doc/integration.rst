@@ -170,8 +170,13 @@ on the queue macros).
      - ``pclk``, 50 ns
      - 10.0, 0.0
      - 10.0, 0.0
-   * - test pins
-     - ``scan_en``, ``scan_mode``
+   * - scan enable
+     - ``scan_en``
+     - ``clk`` and ``pclk``, 50 ns, each to its own domain's flops
+     - 10.0, 0.0
+     -
+   * - test mode
+     - ``scan_mode``
      -
      - held at 1
      -
@@ -491,7 +496,8 @@ reset ports drive the flops directly, so ``rst_n`` and ``presetn`` must be
 held high while the chains shift. Each chain shifts on its own domain's
 clock at 20 MHz, and no chain mixes clocks. A capture takes ``scan_en``
 low with ``scan_mode`` still high. The constraints time the functional and
-the shift mode only.
+the shift mode only. The shift mode times ``scan_en`` as a tester input, so
+its fall before a capture edge and its rise after it are checked at 50 ns.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -506,7 +512,7 @@ the shift mode only.
      - ``clk`` 12.121 ns, ``pclk`` 40 ns
    * - ``shift``
      - 1
-     - 1
+     - timed, 10.0 ns from the tester
      - ``clk`` and ``pclk`` 50 ns
 
 .. list-table:: Chains
@@ -691,7 +697,7 @@ gives the difference for each of ``u_slice0`` to ``u_slice3``.
    * - locks
      - ``lock_valid``, ``lock_owner``, ``own_locks``
      - 2.5 (``own_locks``)
-     - 7.0
+     - 8.5 (``lock_valid``, ``lock_owner``)
    * - other outputs' locks
      - ``held_elsewhere``
      - 6.0
@@ -738,8 +744,13 @@ gives the difference for each of ``u_slice0`` to ``u_slice3``.
 The budgets are those of ``constraints/xbar_slice_func.sdc``, the same at
 every corner and counted from the mean arrival of ``clk`` at the slice's
 registers. Every port's smallest delay outside is 0.0 ns, so the slice
-meets hold with no delay outside it. In shift mode every port takes 10.0 ns
-in and out at 50 ns.
+meets hold with no delay outside it. The lock pins pass no station. With
+8.5 ns outside they settle by 3.261 ns after the clock (less the 0.36 ns
+uncertainty), and ``held_elsewhere`` is taken by 6.0 ns, which leaves the
+top 2.739 ns to decode three slices' lock pins and to cross from a north
+slice's spine pins to a south slice's, about 1,220 um. In shift mode every
+port takes 10.0 ns in and out at 50 ns, ``scan_en`` among them, and
+``scan_mode`` is held at 1.
 
 .. list-table:: Size, last full build (run record *Make signoff on the
    current flow*)

@@ -4,7 +4,7 @@ module xbar_crosspoint
   input  logic               clk,
   input  logic               rst_n,
   input  logic [2:0]         in_valid,
-  input  logic [CODE_W-1:0]  in_code,
+  input  logic [ENTRY_W-1:0] in_code,
   input  logic               fault,
   input  logic               grant_pop,
   input  logic               head_end,
@@ -13,7 +13,7 @@ module xbar_crosspoint
   input  logic [CODE_W-1:0]  flip_mask,
   output logic               flip_done,
   output logic               head_ready,
-  output logic [CODE_W-1:0]  head_code,
+  output logic [ENTRY_W-1:0] head_code,
   output logic               head_close,
   output logic               pop,
   output logic [COUNT_W-1:0] free_count,
@@ -38,8 +38,9 @@ module xbar_crosspoint
   logic               head_load;
   logic               discard_pop;
   logic               head_take;
-  logic [CODE_W-1:0]  head_source;
+  logic [ENTRY_W-1:0] head_source;
   logic               head_valid;
+  logic               in_end;
   logic               in_packet;
   logic               dropping;
   logic               discarding;
@@ -50,8 +51,8 @@ module xbar_crosspoint
   logic [PTR_W-1:0]   write_ptr;
   logic [PTR_W-1:0]   write_ptr_step;
   logic [PTR_W-1:0]   tail_ptr;
-  logic [CODE_W-1:0]  write_code;
-  logic [CODE_W-1:0]  body_code [BODY_DEPTH];
+  logic [ENTRY_W-1:0] write_code;
+  logic [ENTRY_W-1:0] body_code [BODY_DEPTH];
   logic [BODY_DEPTH-1:0] body_close;
   logic               head_clk;
 
@@ -64,7 +65,7 @@ module xbar_crosspoint
   assign store = valid & ~fault & ~dropping & ~full;
   assign overflow = valid & ~fault & (dropping | full);
   assign close_tail = valid & ~fault & ~dropping & full & in_packet;
-  assign write_code = flip_arm ? in_code ^ flip_mask : in_code;
+  assign write_code = flip_arm ? in_code ^ ENTRY_W'(flip_mask) : in_code;
   assign flip_done = flip_arm & store;
 
   // departure
@@ -125,7 +126,7 @@ module xbar_crosspoint
   // at write_ptr, so that the arbiter stays off the entry enables
   for (genvar slot = 0; slot < BODY_DEPTH; slot++) begin : g_entry
     logic              entry_clk;
-    logic [CODE_W-1:0] entry_code;
+    logic [ENTRY_W-1:0] entry_code;
 
     xbar_store_gate u_gate (
       .clk         (clk),
@@ -169,6 +170,8 @@ module xbar_crosspoint
   end
 
   // packet tracking at the input
+  assign in_end = end_vote(in_code);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_packet <= 1'b0;
@@ -179,9 +182,9 @@ module xbar_crosspoint
     end else if (valid) begin
       if (dropping | full) begin
         in_packet <= 1'b0;
-        dropping <= ~in_code[FLAG_END];
+        dropping <= ~in_end;
       end else begin
-        in_packet <= ~in_code[FLAG_END];
+        in_packet <= ~in_end;
       end
     end
   end

@@ -3,7 +3,7 @@ module xbar_egress
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic [4*CODE_W-1:0] head_code,
+  input  logic [4*ENTRY_W-1:0] head_code,
   input  logic [3:0]          head_close,
   output logic [3:0]          head_end,
   output logic [3:0]          head_bad,
@@ -36,12 +36,12 @@ module xbar_egress
   // correction of every head, ahead of the grant
   for (genvar i = 0; i < 4; i++) begin : g_head
     xbar_ecc_decode u_decode (
-      .code          (head_code[CODE_W*i +: CODE_W]),
+      .code          (head_code[ENTRY_W*i +: CODE_W]),
       .word          (head_word[i]),
       .corrected     (head_corrected[i]),
       .uncorrectable (head_bad[i])
     );
-    assign head_end[i] = head_word[i][FLAG_END];
+    assign head_end[i] = end_vote(head_code[ENTRY_W*i +: ENTRY_W]);
   end
 
   // word to transmit

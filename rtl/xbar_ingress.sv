@@ -23,7 +23,7 @@ module xbar_ingress
 
   output logic                          voq_wr_en,
   output logic [VOQ_ADDR_W-1:0]         voq_wr_addr,
-  output logic [CODE_W-1:0]             voq_wr_data,
+  output logic [ENTRY_W-1:0]            voq_wr_data,
 
   input  logic [3:0]                    fault_row,
 
@@ -79,6 +79,8 @@ module xbar_ingress
 
   logic              head_valid;
   entry_t            head;
+  logic              open_packet;
+  logic [1:0]        open_port;
   logic              discarding;
   logic              fault_drop;
   logic              head_take;
@@ -208,12 +210,19 @@ module xbar_ingress
     voq_push[head.port] = head_write;
   end
 
-  // a packet that lost a word to the fault map is dropped through its end
+  // A packet whose port is marked while it is open is dropped through its
+  // end, also when its lane pauses through the whole mark.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      open_packet <= 1'b0;
+      open_port <= '0;
       discarding <= 1'b0;
     end else if (head_take & ~head.miss) begin
+      open_packet <= ~head.word[FLAG_END];
+      open_port <= head.port;
       discarding <= fault_drop & ~head.word[FLAG_END];
+    end else if (open_packet & fault_row[open_port]) begin
+      discarding <= 1'b1;
     end
   end
 
@@ -248,7 +257,7 @@ module xbar_ingress
       voq_wr_en <= head_write;
       if (head_write) begin
         voq_wr_addr <= {head.port, voq_wr_ptr[head.port]};
-        voq_wr_data <= head_code ^ flip;
+        voq_wr_data <= {{2{head.word[FLAG_END]}}, head_code ^ flip};
       end
       inject_fired <= inject_hit;
       ev_route_miss <= head_take & head.header & head.miss;

@@ -4,7 +4,7 @@ module xbar_output
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic [11:0]          xi_valid,
-  input  logic [4*CODE_W-1:0]  xi_code,
+  input  logic [4*ENTRY_W-1:0] xi_code,
   input  logic                 report_tick,
   input  logic [3:0]           held_elsewhere,
   input  logic [3:0]           fault_col,
@@ -39,7 +39,7 @@ module xbar_output
   localparam int PARITY_BIT = 5;
 
   logic [3:0]           head_ready;
-  logic [4*CODE_W-1:0]  head_code;
+  logic [4*ENTRY_W-1:0] head_code;
   logic [3:0]           head_close;
   logic [3:0]           head_end;
   logic [3:0]           head_bad;
@@ -85,7 +85,7 @@ module xbar_output
       .clk           (clk),
       .rst_n         (rst_n),
       .in_valid      (xi_valid[3*i +: 3]),
-      .in_code       (xi_code[CODE_W*i +: CODE_W]),
+      .in_code       (xi_code[ENTRY_W*i +: ENTRY_W]),
       .fault         (fault[i]),
       .grant_pop     (grant[i]),
       .head_end      (head_end[i]),
@@ -94,7 +94,7 @@ module xbar_output
       .flip_mask     (flip_mask),
       .flip_done     (flip_done[i]),
       .head_ready    (head_ready[i]),
-      .head_code     (head_code[CODE_W*i +: CODE_W]),
+      .head_code     (head_code[ENTRY_W*i +: ENTRY_W]),
       .head_close    (head_close[i]),
       .pop           (pop[i]),
       .free_count    (free_count[i]),

@@ -5,15 +5,15 @@ module xbar_qmem
 
   input  logic                  voq_wr_en,
   input  logic [VOQ_ADDR_W-1:0] voq_wr_addr,
-  input  logic [CODE_W-1:0]     voq_wr_data,
+  input  logic [ENTRY_W-1:0]    voq_wr_data,
   input  logic                  voq_rd_en,
   input  logic [VOQ_ADDR_W-1:0] voq_rd_addr,
-  output logic [CODE_W-1:0]     voq_rd_data,
+  output logic [ENTRY_W-1:0]    voq_rd_data,
 
   input  logic                  scrub_en,
   input  logic                  scrub_write,
   input  logic [VOQ_ADDR_W-1:0] scrub_addr,
-  input  logic [CODE_W-1:0]     scrub_wr_data,
+  input  logic [ENTRY_W-1:0]    scrub_wr_data,
   output logic                  scrub_grant,
   output logic [CODE_W-1:0]     scrub_rd_data
 );
@@ -21,7 +21,7 @@ module xbar_qmem
   logic                  port0_select;
   logic                  port0_write;
   logic [VOQ_ADDR_W-1:0] port0_addr;
-  logic [CODE_W-1:0]     port0_data;
+  logic [ENTRY_W-1:0]    port0_data;
   logic                  read_collision;
   logic [31:0]           b_din;
   logic [31:0]           a_dout0;
@@ -39,7 +39,7 @@ module xbar_qmem
   assign port0_write = voq_wr_en | scrub_write;
   assign port0_addr = voq_wr_en ? voq_wr_addr : scrub_addr;
   assign port0_data = voq_wr_en ? voq_wr_data : scrub_wr_data;
-  assign b_din = {{(64 - CODE_W){1'b0}}, port0_data[CODE_W-1:32]};
+  assign b_din = {{(64 - ENTRY_W){1'b0}}, port0_data[ENTRY_W-1:32]};
 
   xbar_sram u_a (
     .clk(clk),
@@ -54,7 +54,7 @@ module xbar_qmem
     .dout1(a_dout1)
   );
 
-  // macro b: bits 42:32 in its two low bytes
+  // macro b: bits 44:32 in its two low bytes
   xbar_sram u_b (
     .clk(clk),
     .csb0(~port0_select),
@@ -68,7 +68,7 @@ module xbar_qmem
     .dout1(b_dout1)
   );
 
-  assign voq_rd_data = {b_dout1[CODE_W-33:0], a_dout1};
+  assign voq_rd_data = {b_dout1[ENTRY_W-33:0], a_dout1};
   assign scrub_rd_data = {b_dout0[CODE_W-33:0], a_dout0};
 
 endmodule

@@ -10,11 +10,11 @@ module xbar_scheduler
 
   output logic                          voq_rd_en,
   output logic [VOQ_ADDR_W-1:0]         voq_rd_addr,
-  input  logic [CODE_W-1:0]             voq_rd_data,
+  input  logic [ENTRY_W-1:0]            voq_rd_data,
 
   output logic [2:0]                    xo_valid,
   output logic [5:0]                    xo_dest,
-  output logic [CODE_W-1:0]             xo_code,
+  output logic [ENTRY_W-1:0]            xo_code,
 
   input  logic [3:0]                    credit_in_pulse,
   input  logic [3:0]                    report_in_valid,

@@ -12,7 +12,7 @@ module xbar_scrubber
   output logic [3:0]              scrub_en,
   output logic                    scrub_write,
   output logic [VOQ_ADDR_W-1:0]   scrub_addr,
-  output logic [CODE_W-1:0]       scrub_wr_data,
+  output logic [ENTRY_W-1:0]      scrub_wr_data,
   input  logic [3:0]              scrub_grant,
   input  logic [4*CODE_W-1:0]     scrub_rd_data,
 
@@ -229,7 +229,8 @@ module xbar_scrubber
 
   // write-back, dropped when its entry is written or read first. address
   // and data follow the check stage while none is pending, so the decoder
-  // result drives only a few loads.
+  // result drives only a few loads. the end marks are rebuilt from the
+  // corrected word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
@@ -242,7 +243,7 @@ module xbar_scrubber
       if (!write_pending) begin
         write_pair <= check_pair;
         write_entry <= check_entry;
-        scrub_wr_data <= fixed_code;
+        scrub_wr_data <= {{2{fixed_word[FLAG_END]}}, fixed_code};
       end
       if (write_start) begin
         write_pending <= 1'b1;

@@ -27,16 +27,16 @@ module xbar_slice
 
   output logic                   voq_wr_en,
   output logic [VOQ_ADDR_W-1:0]  voq_wr_addr,
-  output logic [CODE_W-1:0]      voq_wr_data,
+  output logic [ENTRY_W-1:0]     voq_wr_data,
   output logic                   voq_rd_en,
   output logic [VOQ_ADDR_W-1:0]  voq_rd_addr,
-  input  logic [CODE_W-1:0]      voq_rd_data,
+  input  logic [ENTRY_W-1:0]     voq_rd_data,
 
   output logic [2:0]             xo_valid,
   output logic [5:0]             xo_dest,
-  output logic [CODE_W-1:0]      xo_code,
+  output logic [ENTRY_W-1:0]     xo_code,
   input  logic [11:0]            xi_valid,
-  input  logic [4*CODE_W-1:0]    xi_code,
+  input  logic [4*ENTRY_W-1:0]   xi_code,
 
   output logic                   lock_valid,
   output logic [1:0]             lock_owner,

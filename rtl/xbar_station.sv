@@ -7,9 +7,9 @@ module xbar_station
   // crossbar words
   input  logic [11:0]   xo_valid,
   input  logic [23:0]   xo_dest,
-  input  logic [4*CODE_W-1:0] xo_code,
+  input  logic [4*ENTRY_W-1:0] xo_code,
   output logic [47:0]   xi_valid,
-  output logic [4*CODE_W-1:0] xi_code,
+  output logic [4*ENTRY_W-1:0] xi_code,
 
   // lock broadcast
   input  logic [3:0]    lock_valid,
@@ -53,7 +53,7 @@ module xbar_station
 
   logic [11:0]          word_valid_q;
   logic [23:0]          word_dest_q;
-  logic [4*CODE_W-1:0]  word_code_q;
+  logic [4*ENTRY_W-1:0] word_code_q;
   logic [11:0]          flip;
   logic [11:0]          next_valid;
   logic [23:0]          next_dest;

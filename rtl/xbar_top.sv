@@ -85,16 +85,16 @@ module xbar_top
 
   logic [3:0]                      voq_wr_en;
   logic [3:0][VOQ_ADDR_W-1:0]      voq_wr_addr;
-  logic [3:0][CODE_W-1:0]          voq_wr_data;
+  logic [3:0][ENTRY_W-1:0]         voq_wr_data;
   logic [3:0]                      voq_rd_en;
   logic [3:0][VOQ_ADDR_W-1:0]      voq_rd_addr;
-  logic [3:0][CODE_W-1:0]          voq_rd_data;
+  logic [3:0][ENTRY_W-1:0]         voq_rd_data;
 
   logic [3:0][2:0]                 xo_valid;
   logic [3:0][5:0]                 xo_dest;
-  logic [3:0][CODE_W-1:0]          xo_code;
+  logic [3:0][ENTRY_W-1:0]         xo_code;
   logic [3:0][11:0]                xi_valid;
-  logic [4*CODE_W-1:0]             xi_code;
+  logic [4*ENTRY_W-1:0]            xi_code;
 
   logic [3:0]                      lock_valid;
   logic [3:0][1:0]                 lock_owner;
@@ -162,7 +162,7 @@ module xbar_top
   logic [3:0]                      scrub_en;
   logic                            scrub_write;
   logic [VOQ_ADDR_W-1:0]           scrub_addr;
-  logic [CODE_W-1:0]               scrub_wr_data;
+  logic [ENTRY_W-1:0]              scrub_wr_data;
   logic [3:0]                      scrub_grant;
   logic [3:0][CODE_W-1:0]          scrub_rd_data;
 

@@ -21,8 +21,9 @@ sdc = ["constraints/xbar_slice_shift.sdc"]
 # Port budgets of the partition, measured from the mean clock arrival at its
 # registers. Registered outputs leave 7.0 ns to the top. Inputs from the
 # spine stations arrive by 2.5 ns, the other outputs' locks, decoded at the
-# top from their slices' lock registers, by 6.0 ns, those from the top's
-# registers by 3.0 ns and the reset by 4.0 ns. The root gate's enable, a
+# top from their slices' lock pins, by 6.0 ns, those from the top's
+# registers by 3.0 ns and the reset by 4.0 ns. The lock pins leave 8.5 ns,
+# so that the top keeps 2.739 ns for that decode. The root gate's enable, a
 # path through the activity detector, leaves 3.0 ns to the top's gate
 # controller. The lanes keep the top's 4.8 ns plus 0.4 ns for
 # its port buffers, and SRAM read data arrives after the falling edge.
@@ -42,10 +43,17 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
 [[timing.port]]
-name = ["xi_*", "xo_*", "credit_*", "report_*", "lock_*", "own_locks*", "wake", "route_*"]
+name = ["xi_*", "xo_*", "credit_*", "report_*", "own_locks*", "wake", "route_*"]
 modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["lock_*"]
+modes = ["func"]
+output_ns = [0.0, 8.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 

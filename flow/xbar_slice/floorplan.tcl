@@ -59,7 +59,7 @@ set north $die_height
 
 # read data under the dout1 pins of macro a and macro b
 spread [bus voq_rd_data 32] $south 143.5 530.4 met2
-spread [lrange [bus voq_rd_data 43] 32 end] $south [expr {718.1 + 143.5}] [expr {718.1 + 268.0}] met2
+spread [lrange [bus voq_rd_data 45] 32 end] $south [expr {718.1 + 143.5}] [expr {718.1 + 292.4}] met2
 
 # read address beside the address pins of macro a
 spread [concat voq_rd_en [bus voq_rd_addr 9]] $south 560.0 675.0 met2
@@ -70,7 +70,7 @@ spread clk $south 700.6 700.6 met2
 spread [concat scan_mode [bus scan_out 4]] $south 703.0 715.0 met2
 
 # write port, down the channel to the memory muxes
-spread [concat voq_wr_en [bus voq_wr_addr 9] [bus voq_wr_data 43]] $south 722.0 855.0 met2
+spread [concat voq_wr_en [bus voq_wr_addr 9] [bus voq_wr_data 45]] $south 722.0 855.0 met2
 
 # Crossbar, lock, credit, route, configuration and event pins drop
 # straight into the spine from the overhang, on met2 and met4 tracks in turn

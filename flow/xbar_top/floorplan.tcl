@@ -47,7 +47,7 @@ foreach slice $slices {
 }
 
 # A macro belongs to the slice that its read data feeds: macro a holds
-# codeword bits 31 to 0, macro b bits 42 to 32.
+# queue entry bits 31 to 0, macro b bits 44 to 32.
 set macro_of {}
 foreach macro $macros {
     foreach iterm [peers $macro {dout1[0]}] {
