@@ -73,6 +73,15 @@ syndrome is a double error. The all-zero codeword is valid. Encoder and
 decoder are the modules ``xbar_ecc_encode`` and ``xbar_ecc_decode``; the
 matrix is defined once in ``xbar_pkg``.
 
+A queue entry is 45 bits: the codeword and, in bits ``[44:43]``, two more
+copies of the end flag written by the ingress from the received word. Every
+packet boundary after the ingress (a crosspoint's packet tracking at its
+input, its discard after a double error and the arbiter's lock release)
+takes the majority of the codeword's end bit and these two marks
+(``end_vote`` in ``xbar_pkg``). An error confined to the codeword can change
+one of the three, so a double error never moves a boundary, and a single
+error anywhere in the entry is outvoted.
+
 Data path
 ---------
 
@@ -93,13 +102,16 @@ The enqueue stage takes the FIFO head, encodes it, and writes it into VOQ
 ``j`` of the current packet through SRAM port 0. The answer of a header gives
 ``j`` for the whole packet. A word whose VOQ is full waits in the FIFO.
 Words of a route miss, and words routed to ``j`` while the fault map marks
-the crosspoint from this input to ``j`` failed, are taken and dropped.
+the crosspoint from this input to ``j`` failed, are taken and dropped. The
+enqueue stage keeps the port of the packet it has open, and a mark of that
+port cuts the packet even when no word of it arrives while the mark stands.
+The rest of a cut packet is dropped through its last word.
 
 Queue memory
 ~~~~~~~~~~~~
 
 The pair of macros of input ``i`` is addressed ``{queue[1:0], pointer[6:0]}``.
-Macro ``a`` holds codeword bits ``[31:0]`` and macro ``b`` bits ``[42:32]`` in
+Macro ``a`` holds entry bits ``[31:0]`` and macro ``b`` bits ``[44:32]`` in
 its two low bytes, with its two high bytes masked off on write. The macro
 registers its inputs at the rising edge and drives read data after the
 falling edge. An entry written at edge ``n`` can be read at edge ``n+1``, and
@@ -127,7 +139,8 @@ it, which are repeated) plus one for each cycle in which an ingress write to
 the visited pair holds back a read. A single error is written back
 corrected in the next port-0 cycle without an ingress write, unless that
 entry has been written by the ingress or read by the scheduler since the scrub
-read, in which case the write-back is dropped. ``xbar_qmem`` also holds back a
+read, in which case the write-back is dropped. A write-back rebuilds the
+two end marks from the corrected word. ``xbar_qmem`` also holds back a
 write-back whose address equals the port-1 read address of the same cycle,
 and that read then drops it. ``SCRUB_CORRECTED`` counts write-backs done, and
 ``SCRUB_UNCORRECTABLE`` every double error found. Both include stale entries
@@ -160,12 +173,12 @@ Crosspoints and arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Crosspoint ``XP[i][j]``, in slice ``j``, is a register FIFO of ``XP_DEPTH``
-codewords. Its head word is held in a register. When a word leaves, the
+queue entries. Its head word is held in a register. When a word leaves, the
 crosspoint sends one credit pulse to scheduler ``i``.
 
 The arbiter of output ``j`` is locked to one crosspoint from a header until
-that packet's last word. The end flag is corrected from the head word's
-syndrome in the arbitration cycle. When the output is free, the arbiter picks
+that packet's last word, which the vote of the head entry's three end flags
+marks in the arbitration cycle. When the output is free, the arbiter picks
 in round-robin order, after the last owner:
 
 #. a non-empty crosspoint that has already been passed over eight times
@@ -552,7 +565,7 @@ input and as an output.
      - answer, ``ROUTE_LATENCY`` cycles after the request
    * - ``voq_wr_en``, ``voq_wr_addr``, ``voq_wr_data``
      - out
-     - 1, 9, 43
+     - 1, 9, 45
      - VOQ write, registered, sampled by SRAM port 0 at the next edge
    * - ``voq_rd_en``, ``voq_rd_addr``
      - out
@@ -560,17 +573,17 @@ input and as an output.
      - VOQ read, registered, sampled by SRAM port 1 at the next edge
    * - ``voq_rd_data``
      - in
-     - 43
+     - 45
      - SRAM port 1 read data, valid before the edge after the sampling edge
    * - ``xo_valid``, ``xo_dest``, ``xo_code``
      - out
-     - 3, 6, 43
-     - outgoing word: three copies of valid and of ``dest[1:0]``, codeword
+     - 3, 6, 45
+     - outgoing word: three copies of valid and of ``dest[1:0]``, queue entry
    * - ``xi_valid``, ``xi_code``
      - in
-     - 12, 172
+     - 12, 180
      - incoming words from inputs 0 to 3: three valid copies each (bits
-       ``3i+2:3i``), codewords (bits ``43i+42:43i``)
+       ``3i+2:3i``), queue entries (bits ``45i+44:45i``)
    * - ``lock_valid``, ``lock_owner``
      - out
      - 1, 2
