@@ -242,12 +242,15 @@ the handshake between the clocks. The top's logic leaves reset two ``clk``
 edges after ``rst_n`` rises, and the four slices one edge later, all at the
 same edge. The queue memories are then initialized, and ``STATUS.INIT_DONE``
 is set 512 cycles after the reset ends. While ``rst_n`` is asserted and
-until ``INIT_DONE``, ``rxN_ready`` and ``txN_valid`` are low. While the core
-is in reset, every APB transfer ends at once with ``apb_slverr`` and has no
-effect, and a transfer that starts after the reset is served normally, also
-before ``INIT_DONE``. A reset of the
-APB side alone stops no traffic, abandons a transfer in progress and holds
-``apb_ready`` low while ``presetn`` is asserted. In ``scan_mode`` every
+until ``INIT_DONE``, ``rxN_ready`` and ``txN_valid`` are low. An APB transfer
+that starts while ``rst_n`` is low, from the second ``pclk`` edge after its
+fall, ends after one wait state with ``apb_slverr`` and has no effect. A
+transfer that started earlier ends by the fourth ``pclk`` edge after the
+fall, with ``apb_slverr`` unless the APB side had sampled the core's answer
+before the fall. A transfer that starts after the reset is served normally,
+also before ``INIT_DONE``. A reset of the APB side alone stops no traffic,
+abandons a transfer in progress and holds ``apb_ready`` low while
+``presetn`` is asserted. In ``scan_mode`` every
 synchronizer and reset stage is bypassed, and the reset ports drive the
 flops directly.
 

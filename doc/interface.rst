@@ -160,7 +160,8 @@ A packet may be routed back to its own input port.
 
 A write of a route table entry or of ``FAULT_MAP`` applies to every header
 that is looked up after the APB transfer has completed. A header looked up
-earlier keeps its answer, except that the fault map rule below still applies
+during that transfer may get the old or the new value. A header keeps the
+answer of its lookup, except that the fault map rule below still applies
 to it.
 
 Throughput and latency
@@ -333,7 +334,8 @@ fault that has not yet fired.
      - arbiter copy, 0 to 2
    * - 12
      - ``DOUBLE``
-     - flip ``BIT_B`` as well
+     - flip ``BIT_B`` as well. ``BIT_B`` equal to ``BIT_A`` inverts that bit
+       once.
    * - ``[11:6]``
      - ``BIT_B``
      - second bit
@@ -361,7 +363,8 @@ Codeword bits 0 to 35 are the word and 36 to 42 the check bits.
      - the next credit pulse from crosspoint ``SOURCE`` to ``DEST`` is dropped
    * - 4
      - one spurious credit pulse is sent from crosspoint ``SOURCE`` to
-       ``DEST`` to its scheduler
+       ``DEST`` to its scheduler, in the first cycle in which that crosspoint
+       sends no credit pulse of its own
    * - 5
      - the next free-count report from crosspoint ``SOURCE`` to ``DEST`` has
        bit ``BIT_A`` inverted (bits 0 to 3 the count at ``XP_DEPTH`` 12,
@@ -375,6 +378,9 @@ Codeword bits 0 to 35 are the word and 36 to 42 the check bits.
        ``SOURCE`` keeps for output ``DEST`` is inverted once, as an upset
        of the counter itself would do; the counter is a signed five-bit
        value, so bit 4 is its sign
+
+Apart from kind 5, other values of ``BIT_A``, ``BIT_B`` and ``COPY`` are
+not allowed.
 
 Error handling
 --------------
@@ -419,8 +425,10 @@ closed the same way, with a zero-data error end if the output is locked on
 it, and every one of its words is counted once as delivered, ``OVERFLOW`` or
 ``DISCARD``.
 
-When the mark is cleared, the crosspoint starts empty with full credit. New
-headers are routed around a marked crosspoint by the route rule above.
+When the mark is cleared, the crosspoint starts empty with full credit. A
+packet that a mark has cut is discarded through its last word, also when the
+mark is cleared before that word arrives. New headers are routed around a
+marked crosspoint by the route rule above.
 
 Resets
 ------
@@ -429,8 +437,12 @@ Resets
 table, fault map, counters and the core side of the APB handshake. While it is
 asserted and until the queue memories are initialized (512 cycles after the
 reset ends, ``STATUS.INIT_DONE``), ``rxN_ready`` and ``txN_valid`` are low.
-Every APB transfer while the core domain is in reset ends at once with
-``apb_slverr`` high and has no effect.
+The APB side sees ``rst_n`` fall two ``pclk`` edges later, through a two-flop
+synchronizer. An APB transfer that starts while ``rst_n`` is low, at that edge
+or later, ends after one wait state with ``apb_slverr`` high and has no
+effect. A transfer that started earlier ends by the fourth ``pclk`` edge after
+the fall, with ``apb_slverr`` high unless the APB side had sampled the core's
+answer before the fall.
 
 ``presetn`` resets the APB slave alone. Traffic keeps flowing. An APB transfer
 in progress is abandoned. ``apb_ready`` is low while ``presetn`` is asserted.

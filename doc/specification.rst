@@ -203,8 +203,10 @@ grant to the arrival of a report sampled when that grant's word has arrived;
 the RTL derives it from the pipeline depths. A difference from the running
 count is counted as ``RESYNC``.
 
-``C[j]`` is a signed count from ``-RTT`` to ``XP_DEPTH``. A load and a
-returned pulse are capped at ``XP_DEPTH``, but a load is not clamped at zero.
+Unless the counter itself is upset, ``C[j]`` is a signed count from ``-RTT``
+to ``XP_DEPTH``. A load, and the running count after its pulse and grant, are
+capped at ``XP_DEPTH`` at every edge, so an upset above ``XP_DEPTH`` lasts one
+cycle. A load is not clamped at zero.
 A negative ``F - G`` means that a spurious pulse has let the scheduler send
 words for which the crosspoint has no room. Keeping it lets the first good
 report sampled after the pulse remove the spurious credit. The scheduler
@@ -448,9 +450,11 @@ the lock register and their own input register. The lookup FIFO has 8
 entries. The figures below come from
 ``python3 model/xbar_model.py workload --seed 1 --cycles 100000`` (run
 record *Reference model: uniform workload below 3.6 words per cycle*),
-which takes about 30 s on four processes (``--load`` sets an offered load
-below one word per cycle). With seed 2 every figure lies within 0.06 of
-these. Each column after the full design changes one point of it:
+which takes about 30 s on four processes. ``--load`` sets an offered load
+below one word per cycle, at which the model adds a word to each lane in each
+cycle with the probability of the load, and the word waits until rx takes it.
+With seed 2 every figure lies within 0.06 of these. Each column after the
+full design changes one point of it:
 
 * without scheduler priority, each scheduler picks among all eligible VOQs
   in plain round-robin order;
@@ -863,10 +867,13 @@ later.
 
 An armed fault keeps the top awake only for ``KIND`` 5, a corrupted report,
 which waits for its slice's report timer: the station raises that slice's
-``wake`` while it is armed. Every other kind fires at the next word that
-matches it, which wakes the slices on its way, or at once in the 16 cycles
-that the changed setting opens (kinds 2, 4 and 7), so an armed fault that
-waits for traffic leaves an idle router asleep (review case G4).
+``wake`` while it is armed. Kinds 0, 1, 3 and 6 fire at the next word that
+matches them, which wakes the slices on its way. Kinds 2 and 7 fire at once
+in the 16 cycles that the changed setting opens. Kind 4 fires in the first
+cycle in which its crosspoint sends no credit pulse of its own, at once on an
+idle router, but not while a flow leaves that crosspoint in every cycle. An
+armed fault that waits for traffic therefore leaves an idle router asleep
+(review case G4).
 
 Resets
 ------
