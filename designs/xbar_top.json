@@ -75,7 +75,8 @@
       "+test=sleep,gated_credit,sparse_idle",
       "+test=credits",
       "+test=backpressure +seed=2",
-      "+test=scrub_collision"
+      "+test=scrub_collision",
+      "+test=end_flags,mark_cleared"
     ]
   },
   "spec": "doc/specification.rst",

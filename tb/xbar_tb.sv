@@ -1313,8 +1313,9 @@ module xbar_tb;
     drain(3000, what);
   endtask
 
-  // double error
-  task automatic double_error(int kind, int source, int dest, int length, int index, int bit_a, int bit_b, string what);
+  // double error, followed by a packet of next_length words from the same input
+  task automatic double_error(int kind, int source, int dest, int length, int index, int bit_a, int bit_b, int next_length,
+                              string what);
     int id;
     int next;
     int rival;
@@ -1339,7 +1340,7 @@ module xbar_tb;
     wait_lane_idle(source, kind == KIND_VOQ ? 12 : 60);
     inject(kind, source, dest, 0, bit_a, bit_b, 1'b1);
     queue_words(id, index, length - 1);
-    next = send_packet(source, dest, 5);
+    next = send_packet(source, dest, next_length);
     wait_fired(2000, what);
     wait_packet(id, 2000, what);
     wait_packet(next, 2000, what);
@@ -1555,11 +1556,11 @@ module xbar_tb;
     check_counters("after single errors");
 
     // double errors on a last word, a middle word and a header
-    double_error(KIND_VOQ, 0, 2, 8, 7, 37, 41, "voq double error on a last word");
-    double_error(KIND_VOQ, 1, 3, 8, 2, 36, 42, "voq double error on a middle word");
-    double_error(KIND_VOQ, 2, 0, 8, 0, 38, 40, "voq double error on a header");
-    double_error(KIND_CROSSPOINT, 3, 1, 8, 7, 36, 39, "crosspoint double error on a last word");
-    double_error(KIND_CROSSPOINT, 0, 3, 9, 4, 7, 39, "crosspoint double error in data and check bits");
+    double_error(KIND_VOQ, 0, 2, 8, 7, 37, 41, 5, "voq double error on a last word");
+    double_error(KIND_VOQ, 1, 3, 8, 2, 36, 42, 5, "voq double error on a middle word");
+    double_error(KIND_VOQ, 2, 0, 8, 0, 38, 40, 5, "voq double error on a header");
+    double_error(KIND_CROSSPOINT, 3, 1, 8, 7, 36, 39, 5, "crosspoint double error on a last word");
+    double_error(KIND_CROSSPOINT, 0, 3, 9, 4, 7, 39, 5, "crosspoint double error in data and check bits");
     check_counters("after double errors");
 
     // arbiter copies, on every output so that each VOTE counter holds a count, and station copies
@@ -1632,6 +1633,133 @@ module xbar_tb;
     check_counters("before single clears");
     clear_singly("after the error paths");
     check_counters("after single clears");
+  endtask
+
+  // a failed case leaves packets behind, which are given up so that the next case starts clean
+  function automatic void forget_leftovers();
+    drop_optional();
+    for (int j = 0; j < 4; j++) begin
+      if (out_packet[j] >= 0) begin
+        packet_state[out_packet[j]] = STATE_LOST;
+        out_packet[j] = -1;
+      end
+    end
+  endfunction
+
+  // double error with the end flag as one of its bits
+  task automatic end_flag_double(int kind, int source, int dest, int length, int index, int bit_b, int next_length);
+    string what;
+    what = $sformatf("%s double error on the end flag and bit %0d, word %0d of %0d from input %0d to output %0d",
+                     kind == KIND_VOQ ? "voq" : "crosspoint", bit_b, index, length, source, dest);
+    double_error(kind, source, dest, length, index, BIT_END, bit_b, next_length, what);
+    check_counters(what);
+    forget_leftovers();
+  endtask
+
+  // Word hold of a stalled packet waits in its lane while a spurious credit overflows the full crosspoint, and it
+  // then enters the queue with a single error on its end flag. The drop must end at the packet's real last word.
+  task automatic overflow_end_flag(int source, int dest, int length, int hold, int next_length);
+    int id;
+    int next;
+    int overflow_before;
+    int overflow;
+    int discard_before;
+    int discard;
+    int corrected_before;
+    int corrected;
+    bit dropped;
+    string what;
+    what = $sformatf("overflow of a %0d-word packet from input %0d to output %0d, end flag error on word %0d",
+                     length, source, dest, hold);
+    read_counter(dest, CNT_OVERFLOW, overflow_before);
+    read_counter(dest, CNT_DISCARD, discard_before);
+    read_counter(dest, CNT_CORRECTED, corrected_before);
+    stall[dest] = 1'b1;
+    id = make_packet(source, dest, length, 0);
+    packet_mode[id] = MODE_CUT_KEEP;
+    expect_packet(id);
+    queue_words(id, 0, hold - 1);
+    wait_lane_idle(source, 100);
+
+    // a report can repair the credit before the scheduler uses it, so it is given again
+    dropped = 1'b0;
+    for (int attempt = 0; attempt < 4 && !dropped; attempt++) begin
+      inject(KIND_EXTRA_CREDIT, source, dest, 0, 0, 0, 1'b0);
+      wait_fired(500, what);
+      wait_cycles(30);
+      read_counter(dest, CNT_OVERFLOW, overflow);
+      dropped = overflow != overflow_before;
+    end
+    if (!dropped) begin
+      complain($sformatf("%s: four spurious credits never overflowed the crosspoint", what));
+    end
+
+    inject(KIND_VOQ, source, dest, 0, BIT_END, 0, 1'b0);
+    queue_words(id, hold, length - 1);
+    next = send_packet(source, dest, next_length);
+    wait_fired(500, what);
+    wait_lane_idle(source, 10);
+    stall[dest] = 1'b0;
+    wait_packet(id, 3000, what);
+    wait_packet(next, 3000, what);
+    drain(3000, what);
+    settle_counter(dest, CNT_OVERFLOW, overflow);
+    read_counter(dest, CNT_DISCARD, discard);
+    read_counter(dest, CNT_CORRECTED, corrected);
+    note($sformatf("%s: %0d words out, OVERFLOW +%0d, DISCARD +%0d, CORRECTED +%0d", what, packet_delivered[id],
+                   overflow - overflow_before, discard - discard_before, corrected - corrected_before));
+    if (dropped && (packet_state[id] != STATE_CUT || packet_delivered[id] >= hold)) begin
+      complain($sformatf("%s: %0d words of the packet left (state %0d), expected an error end before word %0d",
+                         what, packet_delivered[id], packet_state[id], hold));
+    end
+    if (overflow - overflow_before != length - packet_delivered[id] || discard != discard_before) begin
+      complain($sformatf("%s: %0d words of the packet not delivered, OVERFLOW +%0d and DISCARD +%0d, expected +%0d and +0",
+                         what, length - packet_delivered[id], overflow - overflow_before, discard - discard_before,
+                         length - packet_delivered[id]));
+    end
+    // the word never reaches the output's corrector, so whether its correction is counted is left open
+    if (corrected - corrected_before > 1) begin
+      complain($sformatf("%s: CORRECTED +%0d for one single error", what, corrected - corrected_before));
+    end
+    expected_count[dest][CNT_OVERFLOW] = overflow;
+    expected_count[dest][CNT_DISCARD] = discard;
+    expected_count[dest][CNT_CORRECTED] = corrected;
+    report_round(dest);
+    count_free[source][CNT_RESYNC] = 1'b1;
+    check_counters(what);
+    count_free[source][CNT_RESYNC] = 1'b0;
+    forget_leftovers();
+  endtask
+
+  // a double error closes its packet whatever its end flag reads, and a single error on the flag is corrected
+  // before the packet boundary is taken
+  task automatic test_end_flags();
+    bring_up(1'b1);
+    apb_write_word(REG_SCRUB_INTERVAL, 0);
+
+    // one-word packets with the end flag cleared, each followed by a three-word packet
+    end_flag_double(KIND_CROSSPOINT, 2, 3, 1, 0, 5, 3);
+    end_flag_double(KIND_VOQ, 2, 3, 1, 0, 38, 3);
+    end_flag_double(KIND_CROSSPOINT, 2, 3, 1, 0, 42, 3);
+    end_flag_double(KIND_VOQ, 2, 3, 1, 0, 20, 3);
+    end_flag_double(KIND_VOQ, 0, 1, 1, 0, 36, 3);
+    end_flag_double(KIND_CROSSPOINT, 1, 0, 1, 0, 31, 3);
+
+    // the end flag set on a middle word of a five-word packet
+    end_flag_double(KIND_VOQ, 2, 3, 5, 1, 36, 5);
+    end_flag_double(KIND_CROSSPOINT, 2, 3, 5, 2, 27, 5);
+    end_flag_double(KIND_VOQ, 2, 3, 5, 3, 0, 5);
+    end_flag_double(KIND_CROSSPOINT, 2, 3, 5, 1, 41, 5);
+    end_flag_double(KIND_VOQ, 2, 3, 5, 2, 39, 5);
+    end_flag_double(KIND_CROSSPOINT, 2, 3, 5, 3, 37, 5);
+    end_flag_double(KIND_VOQ, 3, 2, 5, 2, 40, 5);
+    end_flag_double(KIND_CROSSPOINT, 0, 0, 5, 1, 12, 5);
+
+    // single end flag errors in words that an overflow drops: a middle word, then the last word
+    overflow_end_flag(1, 2, 36, 20, 3);
+    overflow_end_flag(3, 0, 30, 24, 1);
+    overflow_end_flag(0, 3, 33, 32, 4);
+    overflow_end_flag(2, 1, 38, 37, 2);
   endtask
 
   // crosspoint 2 to 0 marked while it drops the rest of an overflowed packet; once cleared it must take a packet whole
@@ -2002,6 +2130,91 @@ module xbar_tb;
     check_counters("after the scrubber test");
 
     mark_while_dropping();
+  endtask
+
+  // Lane source pauses after word 9 of a 40-word packet, and the crosspoint is marked and cleared in the pause.
+  // With rival set, the packet's header still waits behind a packet from rival when the mark lands.
+  task automatic mark_in_pause(int source, int dest, int rival);
+    int id;
+    int ahead;
+    int next;
+    int discard_in;
+    int discard_out;
+    int in_after;
+    int out_after;
+    int wanted;
+    longint start;
+    longint cleared;
+    string what;
+    what = $sformatf("crosspoint %0d to %0d marked and cleared in a pause of its packet%s", source, dest,
+                     rival < 0 ? "" : $sformatf(", behind input %0d", rival));
+    read_counter(source, CNT_DISCARD, discard_in);
+    read_counter(dest, CNT_DISCARD, discard_out);
+    ahead = -1;
+    if (rival >= 0) begin
+      ahead = send_packet(rival, dest, 200);
+      start = cycle;
+      while (packet_delivered[ahead] == 0 && cycle - start < 200) begin
+        @(posedge clk);
+      end
+    end
+
+    // nothing of a packet that waits behind the other input's may leave, so it is not expected
+    id = make_packet(source, dest, 40, 0);
+    if (rival < 0) begin
+      packet_mode[id] = MODE_CUT_ZERO;
+      expect_packet(id);
+    end
+    queue_words(id, 0, 9);
+    wait_lane_idle(source, 30);
+    if (rival < 0 && packet_delivered[id] != 10) begin
+      complain($sformatf("%s: %0d of words 0 to 9 left before the mark, expected all", what, packet_delivered[id]));
+    end
+    if (rival >= 0 && packet_state[ahead] != STATE_LEAVING) begin
+      complain($sformatf("%s: output %0d was not sending the packet from input %0d when the mark was written", what, dest, rival));
+    end
+    apb_write_word(REG_FAULT_MAP, 32'h1 << (4 * source + dest));
+    wait_cycles(40);
+    cleared = cycle;
+    apb_write_word(REG_FAULT_MAP, 0);
+    wait_cycles(20);
+    queue_words(id, 10, 39);
+    next = send_packet(source, dest, 6);
+    if (ahead >= 0) begin
+      wait_packet(ahead, 1000, what);
+    end
+    wait_packet(next, 1000, what);
+    drain(1000, what);
+
+    if (rival < 0 && (packet_state[id] != STATE_CUT || packet_delivered[id] != 10 || packet_end_cycle[id] > cleared)) begin
+      complain($sformatf("%s: %0d words out (state %0d, ended at cycle %0d), expected words 0 to 9 and a zero error end before cycle %0d",
+                         what, packet_delivered[id], packet_state[id], packet_end_cycle[id], cleared));
+    end
+    read_counter(source, CNT_DISCARD, in_after);
+    read_counter(dest, CNT_DISCARD, out_after);
+    wanted = (rival < 0) ? 30 : 40;
+    note($sformatf("%s: DISCARD +%0d at input %0d and +%0d at output %0d", what, in_after - discard_in, source,
+                   out_after - discard_out, dest));
+    if (in_after - discard_in + out_after - discard_out != wanted) begin
+      complain($sformatf("%s: DISCARD +%0d at input %0d and +%0d at output %0d, expected %0d in all",
+                         what, in_after - discard_in, source, out_after - discard_out, dest, wanted));
+    end
+    expected_count[source][CNT_DISCARD] = in_after;
+    expected_count[dest][CNT_DISCARD] = out_after;
+    report_round(dest);
+    count_free[source][CNT_RESYNC] = 1'b1;
+    check_counters(what);
+    count_free[source][CNT_RESYNC] = 1'b0;
+    forget_leftovers();
+  endtask
+
+  // a packet cut by the fault map is discarded through its last word after the mark is cleared
+  task automatic test_mark_cleared();
+    bring_up(1'b1);
+    mark_in_pause(1, 2, -1);
+    mark_in_pause(3, 0, -1);
+    mark_in_pause(0, 3, 2);
+    mark_in_pause(2, 1, 3);
   endtask
 
   // a whole sweep at an interval of 1, after the longest wait that the reset interval leaves
@@ -3675,6 +3888,18 @@ module xbar_tb;
     test_done = 1'b1;
   end
 
+  initial begin
+    wait (test_running == 20);
+    test_end_flags();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_running == 21);
+    test_mark_cleared();
+    test_done = 1'b1;
+  end
+
   // watchdog
   initial begin
     #8_000_000.0;
@@ -3705,6 +3930,8 @@ module xbar_tb;
       "sparse_idle": return 17;
       "gated_inject": return 18;
       "cold_start": return 19;
+      "end_flags": return 20;
+      "mark_cleared": return 21;
       default: return -1;
     endcase
   endfunction
