@@ -29,7 +29,9 @@ set_max_transition 1.5 [current_design]
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
-# tester budget: the apb ports and chain 18 on pclk, every other port on clk
+# Tester budget: the apb ports and chain 18 on pclk, every other port on clk.
+# The scan enable is one of the latter, so its paths to the APB side's flops
+# cross to pclk and keep the crossings' bound below.
 set apb_inputs [get_ports {apb_addr* apb_sel apb_enable apb_write apb_wdata* scan_in[18]}]
 set apb_outputs [get_ports {apb_rdata* apb_ready apb_slverr scan_out[18]}]
 set core_inputs {}
@@ -54,14 +56,6 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_input_delay {*}$apb_outside -max 10.0 $apb_inputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
-
-# The scan enable reaches the flops of both clocks, so it has the tester's
-# budget on each, and each domain's flops take it against their own clock.
-# Its launch on one clock and capture on the other is not a path.
-set_input_delay {*}$apb_outside -min 0.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_outside -max 10.0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # The resets drive the flops directly in test mode. They stay still while the
 # chains shift, so hold is not checked from them, and a change at a port

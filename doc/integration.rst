@@ -172,7 +172,8 @@ on the queue macros).
      - 10.0, 0.0
    * - scan enable
      - ``scan_en``
-     - ``clk`` and ``pclk``, 50 ns, each to its own domain's flops
+     - ``clk``, 50 ns, and within 12.121 ns of the port to the ``pclk``
+       flops, as every path between the clocks
      - 10.0, 0.0
      -
    * - test mode
