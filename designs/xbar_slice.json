@@ -57,7 +57,7 @@
       "+test=workload",
       "+test=permutation,apb_idle,gated_inject",
       "+test=cold_start,latency,gated_latency",
-      "+test=errors",
+      "+test=errors,end_flags,mark_cleared,end_marks",
       "+test=faults,route_sweep",
       "+test=registers",
       "+test=resets",

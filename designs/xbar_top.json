@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=permutation,apb_idle,gated_inject",
       "+test=cold_start,latency,gated_latency",
-      "+test=errors",
+      "+test=errors,end_flags,mark_cleared,end_marks",
       "+test=faults,route_sweep",
       "+test=registers",
       "+test=resets",
@@ -75,8 +75,7 @@
       "+test=sleep,gated_credit,sparse_idle",
       "+test=credits",
       "+test=backpressure +seed=2",
-      "+test=scrub_collision",
-      "+test=end_flags,mark_cleared"
+      "+test=scrub_collision"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,8 +77,11 @@ row stays open until its test or run passes.
        per crosspoint.
      - testbench with ``ERR_INJECT`` kinds 0 and 1: the end flag flipped on
        a last and on a middle word, in a VOQ and in a crosspoint, and a
-       double error on a last word
-     - passes, bench run test=errors
+       double error on a last word; test ``end_marks``: an end mark of a
+       stored queue entry inverted on a last and on a middle word, alone and
+       beside an end flag flipped by ``ERR_INJECT``, for the lock release and
+       for the drop after an overflow at every crosspoint
+     - passes, bench run test=errors,end_flags,mark_cleared,end_marks
    * - R5
      - Single upsets in control bits outside the code overflow a crosspoint.
        A spurious credit while ``XP[i][j]`` is full and its output stalled
@@ -93,7 +96,8 @@ row stays open until its test or run passes.
      - testbench with ``ERR_INJECT`` kinds 4 and 5: a spurious credit with
        the output stalled and a corrupted report, with no stored word
        overwritten and the counters matching
-     - passes, bench runs test=errors and test=credits
+     - passes, bench runs test=errors,end_flags,mark_cleared,end_marks and
+       test=credits
    * - R6
      - A scrubber write-back can meet a scheduler read of the same entry in
        one cycle. The macro leaves that case undefined, so a correctable
@@ -187,7 +191,7 @@ row stays open until its test or run passes.
        register through the station and are voted at the receiving output,
        so a single upset is corrected. ``ERR_INJECT`` kind 6 flips one copy.
      - testbench run ``test=errors``
-     - passes, bench run test=errors
+     - passes, bench run test=errors,end_flags,mark_cleared,end_marks
    * - C3
      - A credit lost to an upset is restored only by a report, and a
        sleeping destination slice sends none. A VOQ whose credit counter is

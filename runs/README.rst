@@ -1038,3 +1038,13 @@ pictures, reduced the same way.
      - 
      - 
      - *Top: the slices' clock lines, serial buffers and slow nets in the ECO*
+   * - testbench: end marks upset in stored queue entries, mutants on both levels
+     - this record's commit
+     - bench and mutants on RTL; the new test on the slice's synthesized netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Testbench: end marks upset in stored queue entries*

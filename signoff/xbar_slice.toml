@@ -6,9 +6,11 @@ synth = "build/xbar_slice/results/sky130hd/xbar_slice/base/1_2_yosys.v"
 odb = "build/xbar_slice/results/sky130hd/xbar_slice/eco/6_final.odb"
 gds = "build/xbar_slice/results/sky130hd/xbar_slice/eco/6_final.gds"
 
-# the queue macros stand in the top's bench, which tests the slice in place
+# The queue macros stand in the top's bench, which tests the slice in place.
+# Their model is the kit's with the bench's backdoor bound in, as at the top.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/xbar_sram_backdoor.sv"]
 
 [[mode]]
 name = "func"

@@ -16,10 +16,13 @@ name = "shift"
 sdc = ["constraints/xbar_top_shift.sdc"]
 
 # The queue macro's LEF is the flow's run-time copy, which gives each input
-# pin a gate area for antenna repair.
+# pin a gate area for antenna repair. Its model is the kit's with the bench's
+# backdoor bound in, which inverts a bit of a stored entry from inside the
+# macro, so that it reaches the entry in the netlists too.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/xbar_sram_backdoor.sv"]
 
 [[macro]]
 name = "xbar_slice"

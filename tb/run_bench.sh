@@ -26,6 +26,8 @@ done
 mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('$root/designs/xbar_top.json'))['files']))")
 mapfile -t bench < <(python3 -c "import json; print('\n'.join(json.load(open('$root/designs/xbar_top.json'))['bench']['files']))")
 mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('$root/designs/xbar_top.json'))['bench']['plusargs']))")
+# the queue macro's backdoor, which the sign-off configurations give as part of the macro's model
+bench+=(tb/xbar_sram_backdoor.sv)
 top=(--top-module xbar_tb)
 obj=$scratch/obj
 if [ "${BENCH_PROBE:-0}" = 1 ]; then

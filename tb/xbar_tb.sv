@@ -2217,6 +2217,229 @@ module xbar_tb;
     mark_in_pause(2, 1, 3);
   endtask
 
+  // end marks upset in stored queue entries, through the backdoor in the queue macros. Behind a stalled output the
+  // tx register, two skid entries and the crosspoint take words 0 to 14 of a packet, so words 15 on wait in the queue.
+  localparam int MARK_LENGTH = 24;
+  localparam int MARK_MIDDLE = 19;
+  localparam int DROP_LENGTH = 30;
+  localparam int DROP_MIDDLE = 22;
+  // the three copies of a word's end flag: the codeword's end bit, upset through ERR_INJECT, and the two marks
+  localparam int COPY_CODE = 0;
+  localparam int COPY_MARK0 = 1;
+  localparam int COPY_MARK1 = 2;
+
+  // words written into each queue since the reset, and the count at each packet's first word
+  int voq_count [4][4];
+  int voq_first [int];
+
+  function automatic void clear_voq_count();
+    for (int s = 0; s < 4; s++) begin
+      for (int d = 0; d < 4; d++) begin
+        voq_count[s][d] = 0;
+      end
+    end
+    voq_first.delete();
+  endfunction
+
+  function automatic void count_voq(int id);
+    voq_first[id] = voq_count[packet_source[id]][packet_output[id]];
+    voq_count[packet_source[id]][packet_output[id]] += packet_length[id];
+  endfunction
+
+  function automatic logic [44:0] stored_entry(logic [35:0] word);
+    logic [CHECK_W-1:0] check;
+    for (int r = 0; r < CHECK_W; r++) begin
+      check[r] = ^(word & ROW_MASK[r*WORD_W +: WORD_W]);
+    end
+    return {{2{word[BIT_END]}}, check, word};
+  endfunction
+
+  function automatic string copy_name(int copy);
+    case (copy)
+      COPY_CODE: return "codeword end bit";
+      COPY_MARK0: return "mark 43";
+      default: return "mark 44";
+    endcase
+  endfunction
+
+  // one end mark of a stored word inverted; macro b holds entry bits 44:32
+  task automatic upset_mark(int id, int index, int copy, string what);
+    upset_pair = packet_source[id];
+    upset_address = VOQ_DEPTH * packet_output[id] + (voq_first[id] + index) % VOQ_DEPTH;
+    upset_bit = END_MARK + copy - COPY_MARK0 - 32;
+    upset_entry = stored_entry(word_store[packet_sent[id] + index]);
+    upset_matched = 0;
+    upset_flipped = 0;
+    upset_serial++;
+    wait_cycles(1);
+    if (upset_matched != 1 || upset_flipped != 1) begin
+      complain($sformatf("%s: word %0d of packet %0d matched in %0d data macros of pair %0d at entry %03h, and %0d marks were inverted",
+                         what, index, id, upset_matched, upset_pair, upset_address, upset_flipped));
+    end
+  endtask
+
+  // Queues packet id with one end flag upset on word middle and one on its last word. ERR_INJECT takes the next
+  // word written, so the lane pauses ahead of a codeword upset. Marks are inverted once the words are stored.
+  task automatic queue_with_upsets(int id, int middle, int middle_copy, int last_copy, string what);
+    int source;
+    int first;
+    int at [2];
+    int copy [2];
+    source = packet_source[id];
+    at[0] = middle;
+    at[1] = packet_length[id] - 1;
+    copy[0] = middle_copy;
+    copy[1] = last_copy;
+    first = 0;
+    for (int n = 0; n < 2; n++) begin
+      if (copy[n] == COPY_CODE) begin
+        queue_words(id, first, at[n] - 1);
+        wait_lane_idle(source, 12);
+        inject(KIND_VOQ, source, packet_output[id], 0, BIT_END, 0, 1'b0);
+        queue_words(id, at[n], at[n]);
+        wait_fired(500, what);
+        first = at[n] + 1;
+      end
+    end
+    queue_words(id, first, packet_length[id] - 1);
+    wait_lane_idle(source, 40);
+    for (int n = 0; n < 2; n++) begin
+      if (copy[n] != COPY_CODE) begin
+        upset_mark(id, at[n], copy[n], what);
+      end
+    end
+  endtask
+
+  // A packet from source holds the stalled output, with one end flag upset on a middle word and one on its last
+  // word, and a packet from rival waits for the output. The middle word must not release the output and the last
+  // word must, so both packets leave whole.
+  task automatic boundary_upsets(int source, int dest, int rival, int middle_copy, int last_copy);
+    int id;
+    int behind;
+    string what;
+    what = $sformatf("%s inverted on word %0d and %s on the last word of a packet from input %0d to output %0d",
+                     copy_name(middle_copy), MARK_MIDDLE, copy_name(last_copy), source, dest);
+    stall[dest] = 1'b1;
+    id = make_packet(source, dest, MARK_LENGTH, 0);
+    expect_packet(id);
+    count_voq(id);
+    queue_with_upsets(id, MARK_MIDDLE, middle_copy, last_copy, what);
+    behind = send_packet(rival, dest, 5);
+    count_voq(behind);
+    wait_lane_idle(rival, 20);
+    stall[dest] = 1'b0;
+    wait_packet(id, 1000, what);
+    wait_packet(behind, 1000, what);
+    expected_count[dest][CNT_CORRECTED] += int'(middle_copy == COPY_CODE) + int'(last_copy == COPY_CODE);
+    drain(1000, what);
+  endtask
+
+  // A spurious credit overflows the stalled crosspoint while words 15 on still wait in the queue, with one end flag
+  // upset on a middle word and one on the last word. The drop must go on through the middle word and end at the
+  // last, so that the next packet from source leaves whole.
+  task automatic dropped_upsets(int source, int dest, int middle_copy, int last_copy);
+    int id;
+    int next;
+    int overflow_before;
+    int overflow;
+    int discard_before;
+    int discard;
+    int corrected_before;
+    int corrected;
+    int code_upsets;
+    bit dropped;
+    string what;
+    what = $sformatf("overflow with %s inverted on word %0d and %s on the last word of a packet from input %0d to output %0d",
+                     copy_name(middle_copy), DROP_MIDDLE, copy_name(last_copy), source, dest);
+    code_upsets = int'(middle_copy == COPY_CODE) + int'(last_copy == COPY_CODE);
+    read_counter(dest, CNT_OVERFLOW, overflow_before);
+    read_counter(dest, CNT_DISCARD, discard_before);
+    read_counter(dest, CNT_CORRECTED, corrected_before);
+    stall[dest] = 1'b1;
+    id = make_packet(source, dest, DROP_LENGTH, 0);
+    packet_mode[id] = MODE_CUT_KEEP;
+    expect_packet(id);
+    count_voq(id);
+    queue_with_upsets(id, DROP_MIDDLE, middle_copy, last_copy, what);
+
+    // a report can repair the credit before the scheduler uses it, so it is given again
+    dropped = 1'b0;
+    for (int attempt = 0; attempt < 4 && !dropped; attempt++) begin
+      inject(KIND_EXTRA_CREDIT, source, dest, 0, 0, 0, 1'b0);
+      wait_fired(500, what);
+      wait_cycles(30);
+      read_counter(dest, CNT_OVERFLOW, overflow);
+      dropped = overflow != overflow_before;
+    end
+    if (!dropped) begin
+      complain($sformatf("%s: four spurious credits never overflowed the crosspoint", what));
+    end
+
+    next = send_packet(source, dest, 3);
+    count_voq(next);
+    wait_lane_idle(source, 10);
+    stall[dest] = 1'b0;
+    wait_packet(id, 3000, what);
+    wait_packet(next, 3000, what);
+    drain(3000, what);
+    settle_counter(dest, CNT_OVERFLOW, overflow);
+    read_counter(dest, CNT_DISCARD, discard);
+    read_counter(dest, CNT_CORRECTED, corrected);
+    note($sformatf("%s: %0d words out, OVERFLOW +%0d, DISCARD +%0d, CORRECTED +%0d", what, packet_delivered[id],
+                   overflow - overflow_before, discard - discard_before, corrected - corrected_before));
+    if (dropped && (packet_state[id] != STATE_CUT || packet_delivered[id] > DROP_MIDDLE)) begin
+      complain($sformatf("%s: %0d words of the packet left (state %0d), expected an error end before word %0d",
+                         what, packet_delivered[id], packet_state[id], DROP_MIDDLE));
+    end
+    if (overflow - overflow_before != DROP_LENGTH - packet_delivered[id] || discard != discard_before) begin
+      complain($sformatf("%s: %0d words of the packet not delivered, OVERFLOW +%0d and DISCARD +%0d, expected +%0d and +0",
+                         what, DROP_LENGTH - packet_delivered[id], overflow - overflow_before, discard - discard_before,
+                         DROP_LENGTH - packet_delivered[id]));
+    end
+    // a dropped word never reaches the output's corrector, so whether its correction is counted is left open
+    if (corrected - corrected_before > code_upsets) begin
+      complain($sformatf("%s: CORRECTED +%0d for %0d single errors", what, corrected - corrected_before, code_upsets));
+    end
+    expected_count[dest][CNT_OVERFLOW] = overflow;
+    expected_count[dest][CNT_DISCARD] = discard;
+    expected_count[dest][CNT_CORRECTED] = corrected;
+    report_round(dest);
+    count_free[source][CNT_RESYNC] = 1'b1;
+    check_counters(what);
+    count_free[source][CNT_RESYNC] = 1'b0;
+    forget_leftovers();
+  endtask
+
+  // A single upset anywhere in a queue entry is outvoted at every packet boundary. Every crosspoint meets each flag
+  // alone on a middle word and each pair of flags alone on a last word at its lock release, and one such case in a
+  // drop after an overflow; crosspoints 3 to 0 and 3 to 3 meet all three in a drop.
+  task automatic test_end_marks();
+    int rounds;
+    bring_up(1'b1);
+    apb_write_word(REG_SCRUB_INTERVAL, 0);
+    clear_voq_count();
+
+    // lock release, every crosspoint with each flag cleared on its last word
+    for (int dest = 0; dest < 4; dest++) begin
+      for (int source = 0; source < 4; source++) begin
+        for (int last = 0; last < 3; last++) begin
+          boundary_upsets(source, dest, (source + 1 + last) % 4, (source + dest + last + 1) % 3, last);
+        end
+      end
+      check_counters($sformatf("after end flag upsets at output %0d", dest));
+    end
+
+    // drop after an overflow, every crosspoint
+    for (int dest = 0; dest < 4; dest++) begin
+      for (int source = 0; source < 4; source++) begin
+        rounds = (source == 3 && (dest == 0 || dest == 3)) ? 3 : 1;
+        for (int last = 0; last < rounds; last++) begin
+          dropped_upsets(source, dest, (source + dest + last + 1) % 3, (source + 2 * dest + last) % 3);
+        end
+      end
+    end
+  endtask
+
   // a whole sweep at an interval of 1, after the longest wait that the reset interval leaves
   task automatic wait_scrub_count(logic [11:0] address, string what);
     logic [31:0] data;
@@ -3900,6 +4123,12 @@ module xbar_tb;
     test_done = 1'b1;
   end
 
+  initial begin
+    wait (test_running == 22);
+    test_end_marks();
+    test_done = 1'b1;
+  end
+
   // watchdog
   initial begin
     #8_000_000.0;
@@ -3932,6 +4161,7 @@ module xbar_tb;
       "cold_start": return 19;
       "end_flags": return 20;
       "mark_cleared": return 21;
+      "end_marks": return 22;
       default: return -1;
     endcase
   endfunction

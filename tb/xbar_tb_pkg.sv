@@ -55,6 +55,17 @@ package xbar_tb_pkg;
 
   localparam int ROUTE_ENTRIES = 256;
 
+  // Backdoor on the stored queue entries, served by xbar_sram_backdoor inside every queue macro. The bench names
+  // a pair, an address, the entry that it expects there and a bit of macro b, then steps upset_serial. The
+  // probe of macro a counts a match of the data bits, and that of macro b inverts its bit when bits 44:32 match.
+  int          upset_serial = 0;
+  int          upset_pair = 0;
+  int          upset_address = 0;
+  int          upset_bit = 0;
+  logic [44:0] upset_entry = '0;
+  int          upset_matched = 0;
+  int          upset_flipped = 0;
+
   // credit loop, report path and report round trip of the specification, and the scrubber's sweep
   localparam int CREDIT_LOOP = 8;
   localparam int REPORT_PATH = 2;
