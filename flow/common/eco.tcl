@@ -159,19 +159,31 @@ if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT)} {
 proc eco_repair {args} {
     set block [ord::get_db_block]
     set failed_nets {}
+    set kept {}
     for {set attempt 1} {$attempt <= 10} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {uplevel 1 $args} message]
         set log [utl::teeStringEnd]
         if {!$failed} {
-            return
+            break
         }
         if {$attempt == 10 || ![regexp {RSZ-0074\] .* and net '([^']+)'} $log -> name]} {
             error $message
         }
         if {$name in $failed_nets && [lindex $args 0] eq "repair_design"} {
             utl::warn FLW 974 "eco: repair_design stopped twice on $name (RSZ-0074) and is left out"
-            return
+            break
+        }
+
+        # A net whose global route stays incomplete after it was routed again
+        # is kept as it is, and setup repair goes on around it. In the
+        # slice's fourth round of 2e2bee5, _0658_ stopped repair_timing ten
+        # times in a row.
+        if {$name in $failed_nets} {
+            set_dont_touch [get_nets $name]
+            lappend kept $name
+            utl::warn FLW 975 "eco: [lindex $args 0] stopped twice on $name (RSZ-0074); the net is kept as it is"
+            continue
         }
         lappend failed_nets $name
         set net [$block findNet $name]
@@ -193,6 +205,9 @@ proc eco_repair {args} {
         global_route -end_incremental -allow_congestion
         global_route -start_incremental
         utl::info FLW 956 "eco: $name had an incomplete global route; its wiring removed, [lindex $args 0] again"
+    }
+    foreach name $kept {
+        unset_dont_touch [get_nets $name]
     }
 }
 
