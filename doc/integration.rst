@@ -781,8 +781,9 @@ port takes 10.0 ns in and out at 50 ns, ``scan_en`` among them, and
      - 0.22% (41)
      - 0.12% (32)
 
-The current RTL synthesizes to 16,004 cells per slice and 15,092 at the
-top (run record *Top clock gates and registered settings in the RTL*).
+The current RTL synthesizes to 16,200 cells per slice and 15,220 at the
+top (run record *Packet boundaries and port budgets: both levels laid out
+again*).
 
 Not signed off
 --------------

@@ -1293,8 +1293,8 @@ depth, so the smallest, 12, is nearest. ``XP_DEPTH`` is therefore 12 (run
 record *Crosspoint depth from the first synthesis*).
 
 The estimate was low, and the plan below is the measured synthesis of the
-current RTL at ``XP_DEPTH`` 12 (run record *Top clock gates and registered
-settings in the RTL*), each module's own cells as Yosys reports them. Units that synthesis keeps as
+current RTL at ``XP_DEPTH`` 12 (run record *Packet boundaries and port
+budgets: both levels laid out again*), each module's own cells as Yosys reports them. Units that synthesis keeps as
 modules are counted alone, and the rest of each level under its top module.
 
 .. list-table:: Slice
@@ -1305,26 +1305,26 @@ modules are counted alone, and the rest of each level under its top module.
      - plan (measured)
    * - four crosspoints (storage, head registers, read selection)
      - 6,500 at ``XP_DEPTH`` 16
-     - 6,568
+     - 6,806
    * - ingress, lookup FIFO, encoder, VOQ control
      - 2,500
-     - 2,401
+     - 2,446
    * - scheduler, credit counters, resynchronization, ``credit_want``
      - 1,500
-     - 2,247
+     - 2,252
    * - egress, decoder, skid buffer
      - 2,000 with the arbiter
-     - 3,034
+     - 2,951
    * - three arbiter copies
      - with the egress
      - 738
    * - arbiter vote, root clock gate, activity detector, settings
        registers, event outputs
      - 1,500
-     - 1,016
+     - 1,007
    * - slice total
      - 14,000
-     - 16,004
+     - 16,200
 
 .. list-table:: Top
    :header-rows: 1
@@ -1337,11 +1337,11 @@ modules are counted alone, and the rest of each level under its top module.
      - 4,141
    * - scrubber
      - 3,500 with the stations and muxes
-     - 2,523
+     - 2,619
    * - spine stations, queue memory muxes, APB slave, clock gates and
        their controller, reset stages and synchronizers
      - with the rows above and below
-     - 2,221
+     - 2,245
    * - register file
      - 2,500 with the APB slave and counters
      - 1,550
@@ -1350,30 +1350,30 @@ modules are counted alone, and the rest of each level under its top module.
      - 4,657
    * - top total
      - 10,000
-     - 15,092
+     - 15,220
    * - design, four slices and the top
      - 66,000
-     - 79,108
+     - 80,020
 
 The slice's scheduler and egress and the top's error counters are over
 their estimates most: the saturating 16-bit counters take about 140 cells
 each, and the egress's correction and skid buffer about 1,000 more than
-planned. The total stands 20% over the estimate. The locked ceilings of
+planned. The total stands 21% over the estimate. The locked ceilings of
 28,000 cells in the slice and 20,000 at the top hold.
 
-A slice has 3,256 flops at ``XP_DEPTH`` 12. The crosspoints hold
-4 x 12 x 43 = 2,064 storage flops, and the rest of the slice 1,192. All
-flops are scan flops, so each of the four chains of a slice holds about 814
-flops. Its cells take 135,480 um2 after synthesis, before the scan flops
+A slice has 3,358 flops at ``XP_DEPTH`` 12. The crosspoints hold
+4 x 12 x 45 = 2,160 storage flops, and the rest of the slice 1,198. All
+flops are scan flops, so each of the four chains of a slice holds about 840
+flops. Its cells take 139,042 um2 after synthesis, before the scan flops
 replace the plain ones (26.3 um2 without reset, ``sdfxtp_1``, and 31.3 um2
 with reset, ``sdfrtp_1``), which is the figure that sizes the slice.
 
-The top has 2,777 flops. The route table holds 256 x 5 = 1,280 of them, and
+The top has 2,773 flops. The route table holds 256 x 5 = 1,280 of them, and
 the 34 error counters of 16 bits hold 544. Its cells take a small part of
 the area left between the slices and the macros, so the top is sized by its
 wires and not by its cells.
 
-Crosspoint depth moves the size most. Each word of ``XP_DEPTH`` adds 172
+Crosspoint depth moves the size most. Each word of ``XP_DEPTH`` adds 180
 storage flops to a slice and, measured between depths 16 and 12, about 600
-cells, so the design spans about 79,100 cells at a depth of 12 and about
-107,900 at 24 (estimate).
+cells, so the design spans about 80,000 cells at a depth of 12 and about
+108,800 at 24 (estimate).
