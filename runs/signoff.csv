@@ -10,15 +10,15 @@ xbar_slice,bench_port_words_per_cycle,1
 xbar_slice,bench_scrub_idle_corrected,8
 xbar_slice,bench_starvation_wait_packets,9
 xbar_slice,bench_sustained_words_per_cycle,3.1963
-xbar_slice,cell_area_um2,190445
-xbar_slice,core_area_um2,389511
-xbar_slice,die_area_um2,412341
+xbar_slice,cell_area_um2,194062
+xbar_slice,core_area_um2,398167
+xbar_slice,die_area_um2,421052
 xbar_slice,excepted_endpoints,0
-xbar_slice,exceptions,4
-xbar_slice,hold_slack_ns,0.043546
+xbar_slice,exceptions,3
+xbar_slice,hold_slack_ns,0.025954
 xbar_slice,period_ns,12.121
-xbar_slice,power_mw,11.5192
-xbar_slice,setup_slack_ns,0.109456
-xbar_slice,synth_cells,16004
-xbar_slice,timed_endpoints,15576
-xbar_slice,wire_length_um,1.03729e+06
+xbar_slice,power_mw,11.6617
+xbar_slice,setup_slack_ns,0.084846
+xbar_slice,synth_cells,16200
+xbar_slice,timed_endpoints,19362
+xbar_slice,wire_length_um,1.07021e+06
