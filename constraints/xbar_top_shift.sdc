@@ -29,9 +29,7 @@ set_max_transition 1.5 [current_design]
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
-# Tester budget: the apb ports and chain 18 on pclk, every other port on clk.
-# The scan enable is one of the latter, so its paths to the APB side's flops
-# cross to pclk and keep the crossings' bound below.
+# tester budget: the apb ports and chain 18 on pclk, every other port on clk
 set apb_inputs [get_ports {apb_addr* apb_sel apb_enable apb_write apb_wdata* scan_in[18]}]
 set apb_outputs [get_ports {apb_rdata* apb_ready apb_slverr scan_out[18]}]
 set core_inputs {}
@@ -74,3 +72,9 @@ set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 12.121
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# The scan enable takes the tester's budget on clk, and also reaches the APB
+# side's flops. Both clocks are the tester's shift clock in this mode, so
+# those paths have one shift period instead of the crossings' bound, which
+# counts from the clock arrival at clk's reference register.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk] 50.0
