@@ -1048,3 +1048,13 @@ pictures, reduced the same way.
      - 
      - 
      - *Testbench: end marks upset in stored queue entries*
+   * - make signoff, packet boundaries and port budgets (both levels)
+     - 2e2bee5, top sign-off at 395b57c
+     - slice signed off; top through its ECO and sign-off
+     - slice +0.085; top -0.509
+     - top -1.378
+     - slice +0.026
+     - 0
+     - 0
+     - 
+     - *Packet boundaries and port budgets: both levels laid out again*

@@ -18,64 +18,44 @@ the notes for chip integration in `doc/integration.rst`.
 
 ## Targets and results
 
-The layout figures come from two sources, and each row names its own:
+The layout, bench and size figures come from one `make signoff` from an
+empty `build/` on the RTL and constraints of 2e2bee5 (run record *Packet
+boundaries and port budgets: both levels laid out again*): the slice signed
+off in it; the top's sign-off and `make handoff` ran again on the shift
+constraints of 395b57c, and the own checks (`make floorplan-check
+simchecks stachecks idle-power`) ran in it on those constraints. The model
+figures are those of e715928 (run record *Reference model: uniform
+workload below 3.6 words per cycle*).
 
-* the current RTL (top clock gates, registered settings, the arbiters'
-  two-edge lock view): the slice by `make` from an empty `build/` on a
-  clean clone of 5e8d29b, whose slice inputs are those of the current
-  commit, signed off, and again at 8 threads from a clean clone of
-  100b05a with the same routed database (run records *Slice of the
-  current RTL by make from an empty build/* and *Top: the scrubber's
-  reads, slice output buffers and the reset bound in shift*); the top of
-  run i1, by `make` from its floorplan on the flow of 2bfa048 (whose
-  stages up to the ECO behave as the current flow's) and taken through
-  the ECO of 5e71789 (the current ECO) with `make eco-top`'s recipe (variant `f`
-  of run record *Top: the slices' clock lines, serial buffers and slow
-  nets in the ECO*), judged by a whole `signoff run` and by `make
-  stachecks`, `make simchecks` and `make idle-power` on that run's
-  netlist and parasitics;
-* the RTL before those changes, for the checks that have not run on the
-  current RTL's layout since: `make signoff`'s steps at 8c91374 on an
-  empty `build/` (run record *Make signoff on the current flow*).
-
-The bench, model and size figures are those of the current RTL: `make
-test` at 5bb89c3 (run record *Top clock gates and registered settings in
-the RTL*), the model at e715928 (run record *Reference model: uniform
-workload below 3.6 words per cycle*) and the synthesis at ec8a9f8.
-
-* The slice of the current RTL signs off: `SIGNOFF PASS`, 27 checks
-  passed, from `make` on an empty `build/` (and earlier at 4fd7e1c's ECO,
-  whose figures are in `runs/signoff.csv`; the record check holds the new
-  run within 2% of them).
-* The top of the current RTL, run i1, routed and through the current
-  ECO: `SIGNOFF OPEN`, 27 checks passed, DRC, LVS, routing, slew and
+* The slice signs off: `SIGNOFF PASS`, 27 checks passed, its figures in
+  `runs/signoff.csv`.
+* The top: `SIGNOFF OPEN`, 27 checks passed, DRC, LVS, routing, slew and
   capacitance, hold and the clocks' items among them. Open, each with its
-  figure in `signoff/pending`: setup at ss (0.251 ns on the slices'
-  `active` lines into the top's gate controller), antennas (384 nets),
-  flat setup and recovery in func, throughput, the die outline and the record, which
-  waits for the top to sign off (run record *Top: the slices' clock lines,
-  serial buffers and slow nets in the ECO*).
+  figure in `signoff/pending`: setup at ss (0.509 ns on the slices'
+  `active` lines into the top's gate controller), antennas (379 nets),
+  flat setup in func, throughput, the die outline and the record, which
+  waits for the top to sign off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.125 ns; top -0.251 ns on 5 endpoints, the slices' `active` lines into the top's gate controller; flat -0.646 ns in func (recovery -0.021 ns), +8.278 ns in shift (run i1 after the current ECO, variant `f`; -0.615 and -1.014 ns after 2bfa048's) | sign-off and `make flat-timing` |
-| hold at ff | no negative slack | slice +0.041 ns; top +0.029 ns; flat +0.029 ns in func and shift (run i1 after the current ECO) | sign-off and `make flat-timing` |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.085 ns; top -0.509 ns on 8 endpoints, the slices' `active` lines into the top's gate controller; flat -0.549 ns in func (recovery +0.094 ns), +8.491 ns in shift with `scan_en` timed | sign-off and `make flat-timing` |
+| hold at ff | no negative slack | slice +0.026 ns; top +0.046 ns; flat +0.032 ns in func and shift | sign-off and `make flat-timing` |
 | sustained throughput, uniform workload | at least 3.6 words per cycle | 3.20 (bench, one 4,000-cycle window at seed 1); 3.35 (reference model, 100,000 cycles at seed 1, which follows the RTL word for word on the bench's traffic) | bench and model runs of the record *Reference model: uniform workload below 3.6 words per cycle* |
 | each port, permutation | 1.0 word per cycle | 1.0 | bench |
 | idle first word in to first word out | at most 15 cycles | 12 | bench |
 | credit loop | at most 12 cycles | 8 | bench |
-| size | estimate about 66,000 cells; plan 79,108 (the specification's cell budget, from the measured synthesis) | 79,108 synthesized at `XP_DEPTH` 12 (slice 16,004, top 15,092) at ec8a9f8 | the flow's synthesis |
-| partition starting utilization | 50% | slice 40% (1601.2 x 257.5 um): at 50% no global route on met1 to met4 ended clean, the best with 154 overflow | `make floorplan-check` (43.1% with the repairs) |
-| die | outline at 50% utilization: 3,306.4 x 1,652.8 um | 3,306.4 x 1,776.1 um, since the slice stands at 40% | sign-off |
+| size | estimate about 66,000 cells; plan 80,020 (the specification's cell budget, from the measured synthesis) | 80,020 synthesized at `XP_DEPTH` 12 (slice 16,200, top 15,220) at 2e2bee5 | the flow's synthesis |
+| partition starting utilization | 50% | slice 40% (1601.2 x 263.0 um): at 50% no global route on met1 to met4 ended clean, the best with 154 overflow | `make floorplan-check` |
+| die | outline at 50% utilization: 3,306.4 x 1,652.8 um | 3,306.4 x 1,787.0 um, since the slice stands at 40% | sign-off |
 | channels between partitions | at most 35 um | 34.7 um widest | `make floorplan-check` |
-| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | at ss 5.341 to 5.901 ns, skew 0.560 ns; at ff 1.976 to 2.205 ns, skew 0.228 ns (run i1 after the current ECO; 5.440 to 6.123 ns and 0.683 ns after 2bfa048's) | `make clock-report`, sign-off |
-| slice clock latency, SDC against flat | within 0.3 ns | ss -0.078 to -0.093 ns, ff -0.165 to -0.174 ns (run i1 after the current ECO) | `make latency-check` |
-| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.012%; top 0.267% (run i1 after the current ECO) | sign-off |
-| idle standard-cell power | at most 15% of full load | 0.086 (idle 8.38 mW, busy 97.94 mW; run i1 after the current ECO); 0.215 at 8c91374, before the gates | `make idle-power` |
-| hold buffers | under 8% of cell area | slice 0.25% (45 buffers); top 0.18% (49) (run i1 after the current ECO) | `make hold-area` |
-| DRC, LVS, antennas | clean | slice clean; top DRC and LVS clean, 384 nets over the antenna ratio (run i1 after the current ECO; 377 after 2bfa048's, 751 on d140843's flow) | sign-off |
-| slew and capacitance | the kit's and the SDC's limits | slice met; top met (run i1 after the current ECO; 18 slew pins after 2bfa048's) | sign-off |
-| scan shift, four-state reset | every chain flushes, no unknown control output | the slice's four chains and the top's 19 chains (15,789 flops, slices included) flush on their sign-off netlists (run i1 after the current ECO); the reset check passes on the current RTL | `make reset-check scan-flush` |
+| clock insertion, skew (flat) | 6.0 ns, 0.7 ns | at ss 5.277 to 5.931 ns, skew 0.655 ns; at ff skew 0.269 ns | `make clock-report`, sign-off |
+| slice clock latency, SDC against flat | within 0.3 ns | ss -0.014 to -0.217 ns, ff -0.142 to -0.216 ns | `make latency-check` |
+| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.010%; top 0.169% | sign-off |
+| idle standard-cell power | at most 15% of full load | 0.084 (idle 8.34 mW, busy 99.02 mW) | `make idle-power` |
+| hold buffers | under 8% of cell area | slice 0.20% (35 buffers); top 0.18% (48) | `make hold-area` |
+| DRC, LVS, antennas | clean | slice clean; top DRC and LVS clean, 379 nets over the antenna ratio | sign-off |
+| slew and capacitance | the kit's and the SDC's limits | slice met; top met | sign-off |
+| scan shift, four-state reset | every chain flushes, no unknown control output | the slice's four chains and the top's 19 chains (16,205 flops, slices included) flush on their sign-off netlists; the reset check passes | `make reset-check scan-flush` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 28 of 30 and 18 of 20 | sign-off |
 
@@ -83,11 +63,10 @@ workload below 3.6 words per cycle*) and the synthesis at ec8a9f8.
 
 ![routed top](runs/images/xbar_top_routed_gated.png)
 
-The routed slice is the signed-off slice of the current RTL (run record
-*Slice of the gated RTL through sign-off*), the routed top that of run i1
-after the current ECO (run record *Top: the slices' clock lines, serial
-buffers and slow nets in the ECO*), both the flow's final pictures; `runs/images/xbar_top_routed.png` is the routed top of the RTL
-before the clock gates (8c91374).
+The routed slice and top are those of the `make signoff` of 2e2bee5 (run
+record *Packet boundaries and port budgets: both levels laid out again*),
+both the flow's final pictures; `runs/images/xbar_top_routed.png` is the
+routed top of the RTL before the clock gates (8c91374).
 
 ## State
 
@@ -98,7 +77,7 @@ passing on RTL and on both levels' synthesized netlists from random starts),
 coverage in CI, scan replacement and stitching by location, the slice of
 the current RTL, signed off, both levels through clock trees, routing and
 GDS by `make`, and the project's own checks, which `make signoff` runs
-after the command (last whole run at 8c91374).
+after the command (last whole run at 2e2bee5).
 
 The RTL was frozen at 2f2fcd9. It has changed since only for reasons
 from a report, a review or a failing target (run record *Top clock gates
@@ -143,33 +122,24 @@ behind six gates* and *Slice of the gated RTL through sign-off*):
 
 Open, each with its figure in `signoff/pending`:
 
-* The top of the current RTL, run i1, after the current ECO (clock trim
-  with the scrubber's reads and the gate controller's registers on stages
-  of their own and the slices' late lines shortened, serial buffers off
-  the setup misses, buffers on the nets over 1.35 ns of slew, and repairs,
-  130 cells changed): setup misses by 0.251 ns at ss on the slices'
-  `active` lines into the top's gate controller, whose logic stands 480 um
-  west of the slices' pins on the way to the APB side and the scrubber
-  (about 2,100 um from `u_slice0`'s pin to the register) against the
-  2.18 ns that the slice's budget leaves. A fence that put the gate
-  controller's registers into the route table's fence placed them at its
-  edges and was worse at global route (-0.94 ns against -0.32). DRC, LVS,
-  routing, slew and capacitance are clean; no port is unbuffered.
-* 384 nets over the antenna ratio at the top (377 after 2bfa048's ECO, 751
-  on d140843's flow): receivers and diodes from a trial global route at
-  the end of the clock tree stage clear most of them on that route, and
-  the repairs after the trial add cells that it does not see. The ECO's
-  antenna steps, which judge the routed wires, are written but not in
-  `make eco-top`'s recipe: on run i1 the step took about 2 h 20 min at
-  5 threads, and its first round's route had not ended 100 minutes later.
-* Flat, after the ECO: func setup -0.646 ns at ss (the same `active`
-  lines) and recovery -0.021 ns into `u_slice1`'s crosspoint pointers
-  from its reset register (+0.006 ns on variant `c`); on such long paths
-  through a slice flat timing reads 0.3 to 0.4 ns worse than the top's
-  sign-off on the slice's views, a gap not yet isolated (run i1 after the
-  current ECO, `make stachecks`). The clock report passes (every pin within 6.0 ns, skew 0.560 ns
-  at ss), and so do shift setup, the slices' clock latency, hold, hold
-  buffers, scan flush and idle power (0.086).
+* The top's setup misses by 0.509 ns at ss on 8 endpoints, the slices'
+  `active` lines into the top's gate controller, whose logic stands between
+  the slices' pins and the APB side and the scrubber, against the 2.18 ns
+  that the slice's budget leaves (-0.395 ns before the ECO). A fence that
+  put the gate controller's registers into the route table's fence was
+  worse at global route (record *Top: the slices' clock lines, serial
+  buffers and slow nets in the ECO*). DRC, LVS, routing, slew and
+  capacitance are clean; no port is unbuffered.
+* 379 nets over the antenna ratio at the top: receivers and diodes from a
+  trial global route at the end of the clock tree stage clear most of them
+  on that route, and the repairs after the trial add cells that it does not
+  see. The ECO's antenna steps, which judge the routed wires, are written
+  but not in `make eco-top`'s recipe: on run i1 the step took about 2 h
+  20 min at 5 threads.
+* Flat: func setup -0.549 ns at ss on the same `active` lines. Recovery
+  (+0.094 ns), shift setup with `scan_en` timed (+8.491 ns), hold, the
+  clock report (every pin within 6.0 ns, skew 0.655 ns at ss), the slices'
+  clock latency, hold buffers, scan flush and idle power (0.084) pass.
 * The slice starts at 40% utilization against the specification's 50%,
   so the die is taller than the outline that 50% gives. Three attempts at
   50% (units fenced by data flow, padding of the crosspoints' storage with
