@@ -789,17 +789,15 @@ Not signed off
 --------------
 
 The following are open. Each stands in ``signoff/pending``, with its
-figure from the whole sign-off of the current RTL's top after the
-current ECO, on the route of run i1 (run record *Top: the slices' clock
-lines, serial buffers and slow nets in the ECO*), unless the row names
-another. The slice of the current RTL signs off, from ``make`` on an
-empty ``build/`` too (run record *Slice of the current RTL by make from
-an empty build/*). The top's DRC, LVS and routing checks, slew and
-capacitance, the clock pins' slew, the flat clock report (every pin
-within 6.0 ns, skew 0.560 ns at ss), the slices' clock latency, hold,
-hold buffers, the scan flush and idle power (0.086 of full load) pass on
-that route; flat setup in shift passes since the resets' bound in shift
-is one shift period less the tester's budget.
+figure from ``make signoff`` of 2e2bee5 and the top's sign-off again on
+the shift constraints of 395b57c (run record *Packet boundaries and port
+budgets: both levels laid out again*), unless the row names another. The
+slice signs off in that run. The top's DRC, LVS and routing checks, slew
+and capacitance, the clock pins' slew, the flat clock report (every pin
+within 6.0 ns, skew 0.655 ns at ss), the slices' clock latency, hold,
+flat recovery (+0.094 ns), flat shift setup with ``scan_en`` timed
+(+8.491 ns), hold buffers, the scan flush and idle power (0.084 of full
+load) pass.
 
 .. list-table::
    :header-rows: 1
@@ -808,28 +806,19 @@ is one shift period less the tester's budget.
      - figure
      - cause
    * - setup at the top, ss
-     - -0.251 ns on 5 of 7,595 endpoints; flat -0.646 ns in func
+     - -0.509 ns on 8 of 7,659 endpoints; flat -0.549 ns in func
      - the slices' ``active`` lines into the top's gate controller, 2.18 ns
        of the cycle after the slice's budget, the capture register's setup
-       time and uncertainty: the gate controller's logic stands west of
-       the slices' pins, about 2,100 um from ``u_slice0``'s pin to
-       ``u_top_activity.regs_enable``
-   * - flat recovery, ss
-     - -0.021 ns into ``u_slice1``'s crosspoint pointers
-     - the slice's reset register's path, 3.6 ns at the top and about
-       7 ns inside the slice; flat timing reads such long paths through a
-       slice 0.3 to 0.4 ns worse than the top's sign-off on the slice's
-       views (``clk`` to ``active`` 11.684 ns flat against 11.293 ns on
-       the slow view), a difference not yet isolated
+       time and uncertainty: the gate controller's logic stands between the
+       slices' pins and the APB side and the scrubber
    * - antennas at the top
-     - 384 nets over the ratio (377 after 2bfa048's ECO, 751 on
-       d140843's flow)
+     - 379 nets over the ratio
      - receivers and diodes come from a trial global route before the
        repairs; the ECO's antenna steps, which judge the routed wires, are
        not in ``make eco-top``'s recipe, since on run i1 the step alone
        took about 2 h 20 min at 5 threads
    * - slice starting utilization
-     - 40% against 50%; die 3,306.4 x 1,776.1 um against 3,306.4 x
+     - 40% against 50%; die 3,306.4 x 1,787.0 um against 3,306.4 x
        1,652.8 um
      - at 50% no global route on met1 to met4 ended clean, the best with
        154 overflow (run record *Slice closure: the slice at 50%*)
