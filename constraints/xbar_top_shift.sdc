@@ -76,5 +76,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # The scan enable takes the tester's budget on clk, and also reaches the APB
 # side's flops. Both clocks are the tester's shift clock in this mode, so
 # those paths have one shift period instead of the crossings' bound, which
-# counts from the clock arrival at clk's reference register.
-set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk] 50.0
+# counts from the clock arrival at clk's reference register. The chains are
+# stitched in the layout, so before it scan_en reaches no flop.
+if {[llength [get_pins -quiet -hierarchical */SCD]]} {
+    set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk] 50.0
+}
