@@ -27,7 +27,12 @@ Changes
   register: the handoff read-back gave -7.485 ns at
   ``u_apb.u_ack_sync.first``, and the first sign-off of the top -7.489 ns
   on 85 endpoints. They now have one shift period, since both clocks are the
-  tester's shift clock in this mode.
+  tester's shift clock in this mode. That bound is set only where the
+  netlist has scan flops, since CI's early sign-off of the top reads the
+  synthesized netlist, in which it matched no path and failed the
+  exceptions check; on the handoff netlist it still gives
+  ``u_apb.u_ack_sync.first`` 49.242 ns required, +36.265 ns (an OpenSTA
+  session with ideal clocks).
 * The slice's fourth ECO round stopped on RSZ-0074 (``_0658_``, ten times
   after it had been routed again). Setup repair now keeps such a net as it
   is after its second failure (``FLW-0975``), as ``repair_design`` already
