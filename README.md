@@ -94,6 +94,13 @@ and registered settings in the RTL*):
   timer now counts only the slice's own activity;
 * the arbiters see another output's lock two edges after it, as the
   specification states, for the throughput target.
+* a queue entry carries two more copies of the end flag, and every packet
+  boundary after the ingress takes the vote of the three, and a fault-map
+  mark cuts the ingress's open packet even while its lane pauses, for two
+  defects found against the interface's error and fault map rules (2e2bee5,
+  run record *Packet boundaries and port budgets: both levels laid out
+  again*); the same change gave the slices' lock pins a budget of their own
+  and timed `scan_en` in the shift mode.
 
 The bench (twelve runs, and a probe of the top's gates from inside, `make
 gate-probe`), coverage and mutants pass on the current RTL (`make test`).
