@@ -10,8 +10,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
 # Shift mode holds the test mode high, so every clock gate is open and the
 # reset synchronizers are bypassed. The scan enable is a tester input like
-# the chains, so that its fall before a capture edge and its rise after it
-# are timed.
+# the chains, so that its fall before a capture edge (setup) and its rise
+# after it (hold) are timed at every scan flop, on clk and on pclk.
 set_case_analysis 1 [get_ports scan_mode]
 
 # on-chip variation, and 10% on the queue macros, whose Liberty is typical only
@@ -67,17 +67,28 @@ set_max_delay -ignore_clock_latency -from $reset_ports 40.0
 set_false_path -hold -from $reset_ports
 
 # No chain mixes the clocks, and functional paths between them cross as in
-# functional mode, bounded by one period of the functional clk.
+# functional mode, bounded by one period of the functional clk, with no hold
+# check. Towards pclk, hold is left out only at the APB side's data pins, not
+# at their scan enable pins, which the scan enable reaches from a port on
+# clk (below).
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 12.121
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 12.121
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set apb_data_pins {}
+foreach pin [all_registers -clock pclk -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "SCE"} {
+        lappend apb_data_pins $pin
+    }
+}
+set_false_path -hold -from [get_clocks clk] -to $apb_data_pins
 
 # The scan enable takes the tester's budget on clk, and also reaches the APB
 # side's flops. Both clocks are the tester's shift clock in this mode, so
-# those paths have one shift period instead of the crossings' bound, which
-# counts from the clock arrival at clk's reference register. The chains are
-# stitched in the layout, so before it scan_en reaches no flop.
+# its setup to them has one shift period instead of the crossings' bound,
+# which counts from the clock arrival at clk's reference register, and its
+# hold to them is timed from its 0.0 ns minimum on clk, as at every other
+# flop. The chains are stitched in the layout, so before it scan_en reaches
+# no flop.
 if {[llength [get_pins -quiet -hierarchical */SCD]]} {
     set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk] 50.0
 }

@@ -120,6 +120,10 @@ stachecks-selftest:
 	@echo "flat timing with an uncertainty that no path meets"
 	@$(call refuses,$(call flat_inputs,slow) FLAT_MODE=func FLAT_SDC=tests/cases/flat_uncertainty.sdc \
 		FLAT_REPORT=$(SELFTEST_DIR)/uncertainty.rpt $(STA_SESSION) scripts/flat_timing.tcl,$(SELFTEST_DIR)/uncertainty.log,FAIL: negative slack)
+	@echo "flat timing in shift mode with the scan enable's hold to the pclk flops left out"
+	@sed -f tests/cases/shift_scan_enable_hold.sed constraints/xbar_top_shift.sdc > $(SELFTEST_DIR)/shift_scan_enable_hold.sdc
+	@$(call refuses,$(call flat_inputs,fast) FLAT_MODE=shift FLAT_SDC=$(SELFTEST_DIR)/shift_scan_enable_hold.sdc \
+		FLAT_REPORT=$(SELFTEST_DIR)/scan_enable_hold.rpt $(STA_SESSION) scripts/flat_timing.tcl,$(SELFTEST_DIR)/scan_enable_hold.log,no hold path from scan_en to pclk)
 	@echo "clock report with a delay chain spliced into one macro clock pin"
 	@python3 tests/cases/clock_delay_chain.py $(FLAT_TOP_NETLIST) $(FLAT_TOP_PARASITICS)/$(spef_slow).spef \
 		$(SELFTEST_DIR)/top_delay_chain.v $(SELFTEST_DIR)/top_delay_chain.spef u_qmem0.u_a/u_macro/clk0

@@ -30,11 +30,34 @@ foreach side {max min} {
     }
 }
 
+# In shift mode the scan enable is a tester input on clk that reaches the
+# scan flops of both clocks: its setup and hold to each must be timed.
+set scan_enable_lines {}
+if {$mode eq "shift"} {
+    sta::redirect_string_begin
+    foreach clock {clk pclk} {
+        foreach {check side} {setup max hold min} {
+            set found [find_timing_paths -path_delay $side -from [get_ports scan_en] -to [get_clocks $clock]]
+            if {![llength $found]} {
+                sta::redirect_string_end
+                error "no $check path from scan_en to $clock is timed in $mode at $corner"
+            }
+            set worst [get_property [lindex $found 0] slack]
+            lappend scan_enable_lines [format "scan_en to %s %s: worst slack %.3f ns" $clock $check $worst]
+            report_checks -path_delay $side -from [get_ports scan_en] -to [get_clocks $clock] -format full_clock_expanded -digits 3
+        }
+    }
+    append paths "\n" [sta::redirect_string_end]
+}
+
 set report [require_setting FLAT_REPORT]
 file mkdir [file dirname $report]
 set channel [open $report w]
 puts $channel "flat timing of xbar_top with its four slices, $mode mode, $corner corner"
 puts $channel [format "setup WNS %s ns, TNS %s ns; hold WNS %s ns, TNS %s ns" {*}[lrange $figures 2 end]]
+foreach line $scan_enable_lines {
+    puts $channel $line
+}
 puts $channel ""
 puts $channel $paths
 close $channel
@@ -43,6 +66,9 @@ puts $channel $figures
 close $channel
 
 puts [format "flat timing %s %s: setup WNS %s ns, TNS %s ns; hold WNS %s ns, TNS %s ns" {*}$figures]
+foreach line $scan_enable_lines {
+    puts $line
+}
 if {[dict get $slack setup] < 0 || [dict get $slack hold] < 0} {
     puts "FAIL: negative slack in $mode at $corner, paths in $report"
     exit 1
