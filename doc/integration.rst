@@ -172,8 +172,9 @@ on the queue macros).
      - 10.0, 0.0
    * - scan enable
      - ``scan_en``
-     - ``clk``, 50 ns, and within 12.121 ns of the port to the ``pclk``
-       flops, as every path between the clocks
+     - ``clk``, 50 ns, at the flops of both clocks: setup within one shift
+       period of the port at the ``pclk`` flops, hold from the 0.0 ns
+       minimum at all
      - 10.0, 0.0
      -
    * - test mode
@@ -500,8 +501,12 @@ reset ports drive the flops directly, so ``rst_n`` and ``presetn`` must be
 held high while the chains shift. Each chain shifts on its own domain's
 clock at 20 MHz, and no chain mixes clocks. A capture takes ``scan_en``
 low with ``scan_mode`` still high. The constraints time the functional and
-the shift mode only. The shift mode times ``scan_en`` as a tester input, so
-its fall before a capture edge and its rise after it are checked at 50 ns.
+the shift mode only. The shift mode times ``scan_en`` as a tester input on
+``clk``, 10.0 ns at most and 0.0 ns at least after the tester's edge, at the
+scan enable pin of every scan flop on both clocks: its fall before a capture
+edge as setup, at 50 ns, and its rise after it as hold, from its 0.0 ns
+minimum. Between the two clocks' functional paths the shift mode checks no
+hold, as the functional mode.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -525,30 +530,26 @@ its fall before a capture edge and its rise after it are checked at 50 ns.
    * - ``scan_in``, ``scan_out`` bits
      - chains
      - clock
-     - flops, current RTL at placement
-     - flops, last full build
+     - flops, ``make signoff`` of 2e2bee5
    * - 0 to 15
      - four in each slice, slice ``s`` on bits ``4s`` to ``4s+3``
      - ``clk``
-     - 814 in each
-     - 812, 812, 812 and 810
+     - 840, 840, 840 and 838
    * - 16, 17
      - top core chains, west and east halves
      - ``clk``
-     - 1,340 and 1,340
-     - 1,310 and 1,309
+     - 1,344 and 1,344
    * - 18
      - APB chain
      - ``pclk``
      - 85
-     - 85
 
-The current RTL's lengths come from the placed levels of the run record
-*New-user trial: from a clone to the test and the placed pictures*, 15,789
-flops in all. The last full build's 15,688 flops all flushed through their
-chains (``make scan-flush``, run record *Make signoff on the current
-flow*), and its shift mode met setup flat at ss with +0.527 ns. Its hold
-at ff shares the lane input's -0.040 ns listed below.
+All 16,205 flops of that build flushed through their chains (``make
+scan-flush``, run record *Packet boundaries and port budgets: both levels
+laid out again*). Its shift mode met setup flat at ss with +8.491 ns and
+hold at ff with +0.032 ns; flat at ff, ``scan_en`` met hold with
++1.916 ns at chain 18's flops and with +0.519 ns at the ``clk`` flops (run
+record *Scan enable: hold at the APB side's scan flops*).
 
 Hand-off views
 --------------
@@ -789,15 +790,17 @@ Not signed off
 --------------
 
 The following are open. Each stands in ``signoff/pending``, with its
-figure from ``make signoff`` of 2e2bee5 and the top's sign-off again on
-the shift constraints of 395b57c (run record *Packet boundaries and port
-budgets: both levels laid out again*), unless the row names another. The
-slice signs off in that run. The top's DRC, LVS and routing checks, slew
-and capacitance, the clock pins' slew, the flat clock report (every pin
-within 6.0 ns, skew 0.655 ns at ss), the slices' clock latency, hold,
-flat recovery (+0.094 ns), flat shift setup with ``scan_en`` timed
-(+8.491 ns), hold buffers, the scan flush and idle power (0.084 of full
-load) pass.
+figure from ``make signoff`` of 2e2bee5, with the top's sign-off, ``make
+handoff`` and flat timing again on the shift constraints of 78ce203 (run
+records *Packet boundaries and port budgets: both levels laid out again*
+and *Scan enable: hold at the APB side's scan flops*), unless the row
+names another. The slice signs off in that run. The top's DRC, LVS and
+routing checks, slew and capacitance, the clock pins' slew, the flat clock
+report (every pin within 6.0 ns, skew 0.655 ns at ss), the slices' clock
+latency, hold, flat recovery (+0.094 ns), flat shift setup with
+``scan_en`` timed (+8.491 ns), the hold of ``scan_en`` at the ``pclk``
+scan flops (+1.916 ns flat at ff), hold buffers, the scan flush and idle
+power (0.084 of full load) pass.
 
 .. list-table::
    :header-rows: 1

@@ -1058,3 +1058,13 @@ pictures, reduced the same way.
      - 0
      - 
      - *Packet boundaries and port budgets: both levels laid out again*
+   * - top sign-off and flat timing, scan enable's hold at the APB side's scan flops
+     - 78ce203, layout of 2e2bee5
+     - top sign-off, handoff, flat timing
+     - top -0.509
+     - 
+     - top +0.046; ``scan_en`` to chain 18 +1.916 flat
+     - 
+     - 0
+     - 
+     - *Scan enable: hold at the APB side's scan flops*

@@ -21,9 +21,11 @@ the notes for chip integration in `doc/integration.rst`.
 The layout, bench and size figures come from one `make signoff` from an
 empty `build/` on the RTL and constraints of 2e2bee5 (run record *Packet
 boundaries and port budgets: both levels laid out again*): the slice signed
-off in it; the top's sign-off and `make handoff` ran again on the shift
-constraints of 395b57c, and the own checks (`make floorplan-check
-simchecks stachecks idle-power`) ran in it on those constraints. The model
+off in it, and the own checks (`make floorplan-check simchecks stachecks
+idle-power`) ran in it. The top's sign-off, `make handoff` and `make
+flat-timing` ran again on the shift constraints of 78ce203, which time the
+hold of `scan_en` at the APB side's scan flops (run record *Scan enable:
+hold at the APB side's scan flops*). The model
 figures are those of e715928 (run record *Reference model: uniform
 workload below 3.6 words per cycle*).
 
@@ -39,7 +41,7 @@ workload below 3.6 words per cycle*).
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.085 ns; top -0.509 ns on 8 endpoints, the slices' `active` lines into the top's gate controller; flat -0.549 ns in func (recovery +0.094 ns), +8.491 ns in shift with `scan_en` timed | sign-off and `make flat-timing` |
-| hold at ff | no negative slack | slice +0.026 ns; top +0.046 ns; flat +0.032 ns in func and shift | sign-off and `make flat-timing` |
+| hold at ff | no negative slack | slice +0.026 ns; top +0.046 ns; flat +0.032 ns in func and shift; `scan_en` to the `pclk` scan flops in shift timed in both, +1.916 ns flat | sign-off and `make flat-timing` |
 | sustained throughput, uniform workload | at least 3.6 words per cycle | 3.20 (bench, one 4,000-cycle window at seed 1); 3.35 (reference model, 100,000 cycles at seed 1, which follows the RTL word for word on the bench's traffic) | bench and model runs of the record *Reference model: uniform workload below 3.6 words per cycle* |
 | each port, permutation | 1.0 word per cycle | 1.0 | bench |
 | idle first word in to first word out | at most 15 cycles | 12 | bench |
