@@ -148,7 +148,9 @@ eco-slice: $(SLICE_ECO)/6_final.gds
 # (SLICE_VIEW_SOURCE=3_3_place_gp). The routed slice's abstract gets the
 # antenna figures of its pins as the top's hand-off abstract does
 # (flow/common/views.py): the gate area of the cells behind each input and
-# the diffusion area of its diodes, and of the driver behind each output.
+# the diffusion area of its diodes, and of the driver behind each output,
+# each counted only where the slice's wiring joins it to the pin on the
+# pin's layer or below; an input with no gate so joined takes 0.06 um2.
 # From global placement, which has neither, each input gets the gate area
 # that the queue macros' pins get, and each input but the clock the
 # diffusion area of the diode that stands beside it
@@ -262,21 +264,18 @@ $(eval $(call back_end,xbar_top,$(TOP)))
 # of slew that the resizer leaves (flow/xbar_top/eco_repairs.tcl); the trim
 # also shortens a slice's line that the extraction finds late, and gives
 # the gate controller's registers their own late stages (run record Top:
-# the slices' clock lines, serial buffers and slow nets in the ECO). The
-# antenna steps of the top's ECO (ECO_ANTENNA_DIODES, and
-# ECO_ANTENNA_ROUNDS above 0) stay out of this recipe: on run i1's route
-# the first step and its route ended clean, and the first round stopped on
-# a Tcl error after the check (run record Top: the scrubber's reads, slice
-# output buffers and the reset bound in shift); with that pin left as it
-# is, the step took about 2 h 20 min at 5 threads on i1's route, and its
-# first round's route had not ended 100 minutes later (the record above).
+# the slices' clock lines, serial buffers and slow nets in the ECO). Its
+# antenna step (ECO_ANTENNA_DIODES) puts receivers and diodes on the pins
+# that the check finds on the detailed route's own wires, in the same
+# incremental route as the repairs, and two rounds (ECO_ANTENNA_ROUNDS)
+# repair what the new wiring breaks, each with other cells locked.
 TOP_ECO := build/xbar_top/results/sky130hd/xbar_top/eco
 top_libs = $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice_$(1).lib
 build/xbar_top/stamp/eco: FORCE | $(TOP)/6_final.gds
 	$(call stamp,build/xbar_top/stamp/final flow/common/eco.tcl flow/xbar_top/route.tcl flow/xbar_top/clock_balance.tcl flow/xbar_top/antenna_diodes.tcl flow/xbar_top/antenna_eco.tcl flow/xbar_top/eco_repairs.tcl flow/xbar_top/rows.tcl flow/common/extract.tcl constraints/xbar_top_func.sdc $(SLICE_VIEWS)/xbar_slice_slow.lib $(SLICE_VIEWS)/xbar_slice_fast.lib)
 
 $(TOP_ECO)/6_final.gds: build/xbar_top/stamp/eco
-	$(call eco_round,xbar_top,$(TOP),$(TOP_ECO),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical),ECO_ANTENNA_ROUNDS=0 ECO_REROUTE=changed ECO_CLOCK_TRIM=1 ECO_REPAIRS=1 ECO_MAX_WIRE=2500 SCAN_PINS_FREE=1 SLICE_SLOW_LIB=$(SLICE_VIEWS)/xbar_slice_slow.lib SLICE_SDC=constraints/xbar_slice_func.sdc)
+	$(call eco_round,xbar_top,$(TOP),$(TOP_ECO),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical),ECO_ANTENNA_DIODES=1 ECO_ANTENNA_ROUNDS=2 ECO_REROUTE=changed ECO_CLOCK_TRIM=1 ECO_REPAIRS=1 ECO_MAX_WIRE=2500 SCAN_PINS_FREE=1 SLICE_SLOW_LIB=$(SLICE_VIEWS)/xbar_slice_slow.lib SLICE_SDC=constraints/xbar_slice_func.sdc)
 	$(call orfs,xbar_top) FLOW_VARIANT=eco do-6_report do-gds
 	$(call extract,$(@D),$(call top_libs,typical))
 

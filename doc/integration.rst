@@ -611,10 +611,16 @@ on its net inside the block, as the cells' LEF gives them. An input has
 ``ANTENNAGATEAREA``, the sum of the gate areas of its loads, which is the
 port buffer's input where the port has a buffer. An output has
 ``ANTENNADIFFAREA``, the diffusion area of the cell that drives it, and a
-gate area as well where its net also feeds cells inside the block. The
-areas are read from the routed database in the slow corner's session. The
-unused write data inputs (``apb_wdata[21:16]``) reach no gate and carry no
-area.
+gate area as well where its net also feeds cells inside the block. A cell
+counts only where the block's own wiring joins it to the pin on the pin's
+layer or below. A driver or diode that the wiring reaches only over a
+higher metal protects none of the outside wire on the pin's layer while
+that layer is etched, and a gate reached that way takes no share of its
+charge. An input with no gate joined so is given 0.06 um2, the stand-in
+that the queue macros' inputs get, and an output with no driver joined so
+declares no diffusion. The areas are read from the routed database in the
+slow corner's session. The unused write data inputs
+(``apb_wdata[21:16]``) reach no gate and carry the stand-in.
 
 The slice's LEF carries the same figures from the routed slice
 (``flow/common/views.py``), and the top's flow reads them. There an
@@ -622,9 +628,7 @@ input's gate area is declared less the share of the side-area limit that
 the slice's own wire on the pin's net already takes on its worst layer,
 as the antenna check of the slice alone reports it, since OpenROAD's
 antenna check reads no metal area of a block's pin: the wire outside may
-take only the rest. On the slice of the make run of 5e8d29b the 345 inputs
-have 0.058 to 0.213 um2 (median 0.192), ``rx_data[31]`` the least, whose
-own wire takes 70% of its limit.
+take only the rest.
 
 The handed-off SDCs stand alone and need no script of the project. Each
 mode's constraints are read in an OpenROAD session on the routed database
