@@ -179,13 +179,18 @@ else
 	test -n "$(DIODE_AREA)"
 	awk '/^ *PIN /{pin = $$2} pin != "" && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; if (pin != "clk") print "      ANTENNADIFFAREA $(DIODE_AREA) ;"; pin = ""; next} /DIRECTION/{pin = ""} {print}' $@ > $@.new
 	mv $@.new $@
+	echo '# written by the Makefile: no routed wire behind the pins of this abstract' > $(SLICE_VIEWS)/xbar_slice_pin_wire.txt
 endif
+
+# the side area of the slice's own wire behind each output pin, layer by
+# layer, written with the abstract (flow/common/views.py)
+$(SLICE_VIEWS)/xbar_slice_pin_wire.txt: $(SLICE_VIEWS)/xbar_slice.lef ;
 
 # top
 TOP := $(call results,xbar_top)
 TOP_CONFIG := flow/xbar_top/setup.tcl flow/xbar_top/fences.tcl $(wildcard flow/xbar_top/scan.tcl) flow/common/scan_stitch.tcl \
 	flow/xbar_top/reset.tcl flow/xbar_top/ports.tcl flow/xbar_top/rows.tcl flow/xbar_top/macro_pins.tcl
-TOP_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice.lef
+TOP_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice.lef $(SLICE_VIEWS)/xbar_slice_pin_wire.txt
 
 build/xbar_top/stamp/synth: FORCE | $(TOP_VIEWS)
 	$(call stamp,$(rtl_xbar_top) constraints/xbar_top_func.sdc $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice_slow.lib,$(call synth_settings,xbar_top))

@@ -58,97 +58,106 @@ def pin_shapes(iterm):
     return [(level, box.xMin(), box.yMin(), box.xMax(), box.yMax()) for level in levels]
 
 
-def joined_iterms(bterm, net):
-    """The cells' pins that the net's own wire joins to the block pin on the
-    pin's layer or below, as they stand when that layer is etched; None for
-    a net with no wire."""
-    wire = net.getWire()
-    if wire is None:
-        return None
-    pin_boxes = []
-    for bpin in bterm.getBPins():
-        for box in bpin.getBoxes():
-            pin_boxes.append((box.getTechLayer().getRoutingLevel(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    top = max(box[0] for box in pin_boxes)
+class PinWire:
+    """The level's own wiring on a pin's net, as nodes (x, y, routing level),
+    segments and vias, read back layer by layer as it stands when each
+    layer is etched."""
 
-    parent = {}
-
-    def find(node):
-        parent.setdefault(node, node)
-        while parent[node] != node:
-            parent[node] = parent[parent[node]]
-            node = parent[node]
-        return node
-
-    def join(first, second):
-        if max(first[2], second[2]) <= top:
-            parent[find(first)] = find(second)
-        else:
-            find(first)
-            find(second)
-
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    by_id = {}
-    segments = []
-    current = None
-    level = None
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            break
-        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.VWIRE):
-            level = decoder.getLayer().getRoutingLevel()
-            current = None
-        elif opcode in (odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
-            level = decoder.getLayer().getRoutingLevel()
-            nodes = by_id[decoder.getJunctionValue()]
-            current = next((node for node in nodes if node[2] == level), None)
-            if current is None:
-                current = (nodes[0][0], nodes[0][1], level)
-                join(current, nodes[0])
-        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
-            node = (point[0], point[1], level)
-            find(node)
-            if current is not None and current[2] == level:
-                join(current, node)
-                segments.append((current, node))
-            current = node
-            by_id[decoder.getJunctionId()] = [node]
-        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-            level = decoder.getLayer().getRoutingLevel()
-            node = (current[0], current[1], level)
-            join(current, node)
-            by_id[decoder.getJunctionId()] = [node, current]
-            current = node
-
-    # The router writes each segment as a path of its own, and a segment's
-    # end can meet another segment away from its ends.
-    for first, second in segments:
-        x0, x1 = sorted((first[0], second[0]))
-        y0, y1 = sorted((first[1], second[1]))
-        for node in list(parent):
-            if node[2] == first[2] and x0 <= node[0] <= x1 and y0 <= node[1] <= y1:
-                join(node, first)
-
-    roots = set()
-    for node in parent:
-        x, y, node_level = node
-        for box_level, x0, y0, x1, y1 in pin_boxes:
-            if node_level == box_level and x0 <= x <= x1 and y0 <= y <= y1:
-                roots.add(find(node))
-    joined = []
-    for iterm in net.getITerms():
-        shapes = pin_shapes(iterm)
-        for node in parent:
-            x, y, node_level = node
-            if node_level <= top and find(node) in roots and any(
-                    node_level == box_level and x0 <= x <= x1 and y0 <= y <= y1
-                    for box_level, x0, y0, x1, y1 in shapes):
-                joined.append(iterm)
+    def __init__(self, bterm, net):
+        self.net = net
+        self.pin_boxes = []
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                self.pin_boxes.append((box.getTechLayer().getRoutingLevel(),
+                                       box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        self.pin_level = max(box[0] for box in self.pin_boxes)
+        self.segments = []
+        self.vias = []
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        by_id = {}
+        current = None
+        level = None
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
                 break
-    return joined
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.VWIRE):
+                level = decoder.getLayer().getRoutingLevel()
+                current = None
+            elif opcode in (odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+                level = decoder.getLayer().getRoutingLevel()
+                nodes = by_id[decoder.getJunctionValue()]
+                current = next((node for node in nodes if node[2] == level), None)
+                if current is None:
+                    current = (nodes[0][0], nodes[0][1], level)
+                    self.vias.append((current, nodes[0]))
+            elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+                node = (point[0], point[1], level)
+                if current is not None and current[2] == level:
+                    self.segments.append((current, node))
+                elif current is None:
+                    self.segments.append((node, node))
+                current = node
+                by_id[decoder.getJunctionId()] = [node]
+            elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+                level = decoder.getLayer().getRoutingLevel()
+                node = (current[0], current[1], level)
+                self.vias.append((current, node))
+                by_id[decoder.getJunctionId()] = [node, current]
+                current = node
+        self.nodes = {node for pair in self.segments + self.vias for node in pair}
+        self.shapes = {iterm: pin_shapes(iterm) for iterm in net.getITerms()}
+
+    def components(self, top):
+        """find() over the wiring on layers up to routing level top."""
+        parent = {node: node for node in self.nodes}
+
+        def find(node):
+            while parent[node] != node:
+                parent[node] = parent[parent[node]]
+                node = parent[node]
+            return node
+
+        for first, second in self.vias + self.segments:
+            if max(first[2], second[2]) <= top:
+                parent[find(first)] = find(second)
+        # The router writes each segment as a path of its own, and a
+        # segment's end can meet another segment away from its ends.
+        for first, second in self.segments:
+            if first[2] > top or first == second:
+                continue
+            x0, x1 = sorted((first[0], second[0]))
+            y0, y1 = sorted((first[1], second[1]))
+            for node in self.nodes:
+                if node[2] == first[2] and x0 <= node[0] <= x1 and y0 <= node[1] <= y1:
+                    parent[find(node)] = find(first)
+        return find
+
+    def joined(self, top):
+        """The pin's own components on layers up to top, and the cells' pins
+        that they reach."""
+        find = self.components(top)
+        roots = {find(node) for node in self.nodes
+                 if any(node[2] == level and x0 <= node[0] <= x1 and y0 <= node[1] <= y1
+                        for level, x0, y0, x1, y1 in self.pin_boxes if level <= top)}
+        iterms = [iterm for iterm, shapes in self.shapes.items()
+                  if any(find(node) in roots and node[2] == level and x0 <= node[0] <= x1 and y0 <= node[1] <= y1
+                         for node in self.nodes for level, x0, y0, x1, y1 in shapes)]
+        return find, roots, iterms
+
+    def side_area(self, level, thickness, dbu):
+        """The side area in um2 of the wire on one layer that the pin's own
+        components reach through that layer and those below it."""
+        find, roots, iterms = self.joined(level)
+        length = sum(abs(first[0] - second[0]) + abs(first[1] - second[1])
+                     for first, second in self.segments if first[2] == level and find(first) in roots)
+        return 2 * thickness * length / dbu, iterms
+
+
+def diffusion_area(iterms):
+    return sum(max([area for area, layer in iterm.getMTerm().getDiffArea()], default=0.0) for iterm in iterms)
 
 
 # Pins with no gate or diffusion of their own that joins them on their
@@ -156,6 +165,26 @@ def joined_iterms(bterm, net):
 STAND_IN_GATE = 0.06
 
 if os.environ["VIEW_CORNER"] == "slow":
+    # layer thicknesses from the technology LEF, which odb's Python does not
+    # return
+    layer_thickness = {}
+    technology_lef = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/sky130hd/lef/sky130_fd_sc_hd.tlef")
+    with open(technology_lef) as file:
+        layer_name = None
+        for line in file:
+            words = line.split()
+            if words[:1] == ["LAYER"] and len(words) == 2:
+                layer_name = words[1]
+            elif words[:1] == ["THICKNESS"] and layer_name:
+                layer_thickness[layer_name] = float(words[1])
+    tech_layers = [layer for layer in design.getBlock().getDataBase().getTech().getLayers()
+                   if layer.getRoutingLevel() > 0]
+    missing = [layer.getName() for layer in tech_layers if layer.getName() not in layer_thickness]
+    if missing:
+        raise SystemExit(f"views.py: no thickness in {technology_lef} for {' '.join(missing)}")
+    dbu = design.getBlock().getDbUnitsPerMicron()
+    pin_wire = []
+
     figures = {}
     inner = []
     unjoined = []
@@ -171,17 +200,27 @@ if os.environ["VIEW_CORNER"] == "slow":
         # wire on the pin's layer, and a gate reached so takes no share of
         # its charge there.
         iterms = list(net.getITerms()) if net else []
-        joined = joined_iterms(bterm, net) if iterms else []
-        if joined is None:
-            joined = iterms
+        wire = PinWire(bterm, net) if iterms and net.getWire() else None
+        joined = wire.joined(wire.pin_level)[2] if wire else iterms
         if len(joined) < len(iterms):
             unjoined.append(bterm.getName())
         for iterm in joined:
             mterm = iterm.getMTerm()
             if mterm.hasDefaultAntennaModel():
                 gate += max([area for area, layer in mterm.getDefaultAntennaModel().getGateArea()], default=0.0)
-            diffusion += max([area for area, layer in mterm.getDiffArea()], default=0.0)
+        diffusion = diffusion_area(joined)
         figures[bterm.getName()] = (bterm.getIoType(), gate, diffusion)
+
+        # Behind an output, the level's own wire joins the outside wire on
+        # each layer, and the outside gates share its charge, which the
+        # abstract cannot state. Each layer's joined side area and the
+        # diffusion joined at that layer go to a table beside the
+        # abstract; the top puts a receiver at the pins that need one.
+        if bterm.getIoType() == "OUTPUT" and wire:
+            for layer in tech_layers:
+                area, reached = wire.side_area(layer.getRoutingLevel(), layer_thickness[layer.getName()], dbu)
+                if area > 0:
+                    pin_wire.append((bterm.getName(), layer.getName(), area, diffusion_area(reached)))
         # The level's own wire behind an input adds to the top's wire on
         # the same layer at the same gate, and OpenROAD's antenna check
         # reads no partial metal area of a block's pin. The gate area is
@@ -218,6 +257,14 @@ if os.environ["VIEW_CORNER"] == "slow":
                 pin = None
     with open(lef, "w") as file:
         file.writelines(lines)
+
+    table = os.path.join(os.environ["VIEW_DIR"], f"{level}_pin_wire.txt")
+    with open(table, "w") as file:
+        file.write("# written by flow/common/views.py: the side area (um2) of the block's own wire\n"
+                   "# that each output pin's net joins to the pin on each layer, and the\n"
+                   "# diffusion area (um2) joined to the pin on that layer or below\n")
+        for name, layer_name, area, diffusion in pin_wire:
+            file.write(f"{name} {layer_name} {area:.2f} {diffusion:.4f}\n")
 
     inputs = [name for name, (direction, gate, diffusion) in figures.items() if direction == "INPUT"]
     outputs = [name for name, (direction, gate, diffusion) in figures.items() if direction == "OUTPUT"]

@@ -11,6 +11,7 @@ export SCAN_PINS_FREE = 1
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 SLICE_VIEWS = build/xbar_slice/views
 export ADDITIONAL_LEFS = build/sram/$(SRAM).lef $(SLICE_VIEWS)/xbar_slice.lef
+export SLICE_PIN_WIRE = $(SLICE_VIEWS)/xbar_slice_pin_wire.txt
 export ADDITIONAL_LIBS = build/sram/$(SRAM).lib $(SLICE_VIEWS)/xbar_slice_slow.lib
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds \
 	build/xbar_slice/results/sky130hd/xbar_slice/eco/6_final.gds

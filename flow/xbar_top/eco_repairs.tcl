@@ -92,7 +92,7 @@ proc serial_buffer {inst dbu} {
     # the buffers that the flow places by script at ports and macro and
     # slice pins and the antenna receivers stay
     if {![regexp {__buf_\d+$} [[$inst getMaster] getName]] || [$inst isFixed] || [$inst isDoNotTouch]
-        || [regexp {^(eco_slice|slice|read|port)_buffer} [$inst getName]] || [string match *antenna_* [$inst getName]]} {
+        || [regexp {^(eco_slice|slice|read|port)_(buffer|receiver)} [$inst getName]] || [string match *antenna_* [$inst getName]]} {
         return 0
     }
     set output [$inst findITerm X]

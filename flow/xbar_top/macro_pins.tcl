@@ -18,11 +18,40 @@
 # from 400 um (96 pins on the global placement of ce129c2's flow), 24 pins
 # of nets reaching 200 to 400 um still missed it on that flow's signoff run
 # (u_slice3/report_count[1] into the station, 1.749 ns).
+#
+# A receiver, a buf_8 with a diode at its input, at each slice output whose
+# own wire inside the slice would put a register's D pin (0.126 um2 of gate)
+# within 30% of the side-area limit on some layer, with the diffusion that
+# the slice joins to the pin on that layer. The top's gates share that wire
+# in the GDS, and the slice's abstract cannot state it: on the GDS of
+# ba1d8f4, place8867/A read 5,694 against 2,778 on met3 behind
+# u_slice0/voq_wr_data[9], which has 902 um2 of met3 of its own. The table
+# comes with the slice's views (flow/common/views.py); a buf_8's 0.7425 um2
+# with its diode takes up to about 1,440 um2 within the margin.
 # pin_buffer and pin_reach come from rows.tcl, which ports.tcl sources.
+source flow/xbar_top/antenna_diodes.tcl
+set receiver_pins {}
+set stream [open $::env(SLICE_PIN_WIRE)]
+while {[gets $stream line] >= 0} {
+    if {[string match #* $line]} {
+        continue
+    }
+    if {[llength $line] != 4} {
+        close $stream
+        utl::error FLW 978 "macro pins: unread line in $::env(SLICE_PIN_WIRE): $line"
+    }
+    lassign $line pin layer area diffusion
+    if {$area > 0.7 * 0.126 * [side_area_limit $diffusion]} {
+        dict set receiver_pins $pin 1
+    }
+}
+close $stream
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set read_buffers 0
 set slice_buffers 0
+set slice_receivers 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni {sky130_sram_2kbyte_1rw1r_32x512_8 xbar_slice}} {
@@ -36,7 +65,14 @@ foreach inst [$block getInsts] {
         }
         set name [string map {[ _ ] "" . _ / _} [$inst getName]_$pin]
         if {$master eq "xbar_slice"} {
-            if {[$iterm isOutputSignal] && [pin_reach $iterm] > 200 * $dbu} {
+            if {[$iterm isOutputSignal] && [dict exists $receiver_pins $pin]} {
+                pin_buffer $iterm slice_receiver_$name sky130_fd_sc_hd__buf_8
+                lassign [$iterm getAvgXY] found x y
+                antenna_diode $net $x $y slice_receiver_diode_$name
+                # kept at full size, since the repairs would size it for delay
+                [$block findInst slice_receiver_$name] setDoNotTouch 1
+                incr slice_receivers
+            } elseif {[$iterm isOutputSignal] && [pin_reach $iterm] > 200 * $dbu} {
                 pin_buffer $iterm slice_buffer_$name
                 incr slice_buffers
             }
@@ -46,5 +82,5 @@ foreach inst [$block getInsts] {
         }
     }
 }
-utl::info FLW 977 "macro pins: $read_buffers read data buffers at the queue macros' port 0, $slice_buffers buffers at far-reaching slice outputs"
+utl::info FLW 977 "macro pins: $read_buffers read data buffers at the queue macros' port 0, $slice_receivers receivers at slice outputs with long wires inside, $slice_buffers buffers at other far-reaching slice outputs"
 global_connect
