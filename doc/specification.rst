@@ -1008,7 +1008,16 @@ since neither the flow's repairs nor the resizer's repairs in the ECO
 buffer a net that a block's pin drives (run record *Top: antennas by
 class, the slice's antenna figures, and the top's open classes*); the
 top's ECO adds one at any other slice output whose net it finds over
-1.35 ns of slew on the extraction. Macro ``a`` of a pair stands on the outside
+1.35 ns of slew on the extraction. A slice output whose own wire inside
+the slice would take a register's ``D`` pin (0.126 um2 of gate) past 70%
+of its side-area limit on some layer, with the diffusion that the slice
+joins to the pin there, drives its loads through a receiver instead, a
+``buf_8`` with a diode at its input, kept at that size. The top's cells on
+the pin's net share that wire in the GDS, and no antenna figure of the
+abstract that OpenROAD reads can state it. The slice's views list that
+wire layer by layer for each output (``xbar_slice_pin_wire.txt``); on the
+slice of 1521360 it is largest behind ``voq_wr_data[37]`` (904 um2 of
+met3), and 61 outputs of each slice take a receiver. Macro ``a`` of a pair stands on the outside
 and macro ``b`` next to the spine. The macros keep R0, MX, MY or R180, so that
 their met4 supply rings stay vertical.
 
@@ -1046,9 +1055,16 @@ clock has an antenna diode (``diode_2``) beside it on its own net. The
 slice's abstract gives each pin the antenna figures of the routed slice
 behind it: an input's gate area, less the share of the side-area limit
 that the slice's own wire on that net already takes, and the diffusion of
-its diodes; an output's diffusion. The top's antenna check reads no metal
-area of a block's pin, so the top's wire into an input may take only the
-rest of the pin's limit.
+its diodes; an output's diffusion. A cell counts only where the slice's
+wiring joins it to the pin on the pin's layer or below, since one reached
+over a higher metal is not yet joined while the pin's layer is etched. An
+input with no gate so joined carries the stand-in gate area of 0.06 um2,
+and an output with no driver so joined declares no diffusion. On the
+slice of 1521360, 143 of the 355 inputs take the stand-in and 82 of the
+231 outputs declare no diffusion, since the router often leaves a pin's
+layer for the one above within a few microns of the pin. The top's
+antenna check reads no metal area of a block's pin, so the top's wire into
+an input may take only the rest of the pin's limit.
 
 The slice is placed mirrored so that its overhang always faces the spine and
 its inner edge the macros.

@@ -52,6 +52,7 @@ set dbu [$block getDbUnitsPerMicron]
 set read_buffers 0
 set slice_buffers 0
 set slice_receivers 0
+set receivers {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni {sky130_sram_2kbyte_1rw1r_32x512_8 xbar_slice}} {
@@ -69,8 +70,7 @@ foreach inst [$block getInsts] {
                 pin_buffer $iterm slice_receiver_$name sky130_fd_sc_hd__buf_8
                 lassign [$iterm getAvgXY] found x y
                 antenna_diode $net $x $y slice_receiver_diode_$name
-                # kept at full size, since the repairs would size it for delay
-                [$block findInst slice_receiver_$name] setDoNotTouch 1
+                lappend receivers [$block findInst slice_receiver_$name]
                 incr slice_receivers
             } elseif {[$iterm isOutputSignal] && [pin_reach $iterm] > 200 * $dbu} {
                 pin_buffer $iterm slice_buffer_$name
@@ -84,3 +84,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 977 "macro pins: $read_buffers read data buffers at the queue macros' port 0, $slice_receivers receivers at slice outputs with long wires inside, $slice_buffers buffers at other far-reaching slice outputs"
 global_connect
+
+# Receivers keep their size, since the repairs would size them for delay.
+# global_connect skips a cell once it is marked, so the mark comes last.
+foreach receiver $receivers {
+    $receiver setDoNotTouch 1
+}
