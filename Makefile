@@ -272,15 +272,18 @@ $(eval $(call back_end,xbar_top,$(TOP)))
 # the slices' clock lines, serial buffers and slow nets in the ECO). Its
 # antenna step (ECO_ANTENNA_DIODES) puts receivers and diodes on the pins
 # that the check finds on the detailed route's own wires, in the same
-# incremental route as the repairs, and two rounds (ECO_ANTENNA_ROUNDS)
-# repair what the new wiring breaks, each with other cells locked.
+# incremental route as the repairs. The rounds that would repair what the
+# new wiring breaks (ECO_ANTENNA_ROUNDS) stay out: on run i1's route the
+# first round's route had not ended 100 minutes after it began at 5 threads
+# (run record Top: the slices' clock lines, serial buffers and slow nets in
+# the ECO).
 TOP_ECO := build/xbar_top/results/sky130hd/xbar_top/eco
 top_libs = $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice_$(1).lib
 build/xbar_top/stamp/eco: FORCE | $(TOP)/6_final.gds
 	$(call stamp,build/xbar_top/stamp/final flow/common/eco.tcl flow/xbar_top/route.tcl flow/xbar_top/clock_balance.tcl flow/xbar_top/antenna_diodes.tcl flow/xbar_top/antenna_eco.tcl flow/xbar_top/eco_repairs.tcl flow/xbar_top/rows.tcl flow/common/extract.tcl constraints/xbar_top_func.sdc $(SLICE_VIEWS)/xbar_slice_slow.lib $(SLICE_VIEWS)/xbar_slice_fast.lib)
 
 $(TOP_ECO)/6_final.gds: build/xbar_top/stamp/eco
-	$(call eco_round,xbar_top,$(TOP),$(TOP_ECO),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical),ECO_ANTENNA_DIODES=1 ECO_ANTENNA_ROUNDS=2 ECO_REROUTE=changed ECO_CLOCK_TRIM=1 ECO_REPAIRS=1 ECO_MAX_WIRE=2500 SCAN_PINS_FREE=1 SLICE_SLOW_LIB=$(SLICE_VIEWS)/xbar_slice_slow.lib SLICE_SDC=constraints/xbar_slice_func.sdc)
+	$(call eco_round,xbar_top,$(TOP),$(TOP_ECO),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical),ECO_ANTENNA_DIODES=1 ECO_ANTENNA_ROUNDS=0 ECO_REROUTE=changed ECO_CLOCK_TRIM=1 ECO_REPAIRS=1 ECO_MAX_WIRE=2500 SCAN_PINS_FREE=1 SLICE_SLOW_LIB=$(SLICE_VIEWS)/xbar_slice_slow.lib SLICE_SDC=constraints/xbar_slice_func.sdc)
 	$(call orfs,xbar_top) FLOW_VARIANT=eco do-6_report do-gds
 	$(call extract,$(@D),$(call top_libs,typical))
 
