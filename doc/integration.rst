@@ -819,11 +819,13 @@ power (0.084 of full load) pass.
        time and uncertainty: the gate controller's logic stands between the
        slices' pins and the APB side and the scrubber
    * - antennas at the top
-     - 379 nets over the ratio
-     - receivers and diodes come from a trial global route before the
-       repairs; the ECO's antenna steps, which judge the routed wires, are
-       not in ``make eco-top``'s recipe, since on run i1 the step alone
-       took about 2 h 20 min at 5 threads
+     - 198 nets over the ratio (415 before the ECO's antenna step)
+     - pins with less than 1 ns of setup slack take a diode, which cannot
+       bring a long wire under, and the ECO's rounds are not in ``make
+       eco-top``; the slice's own wire behind its outputs, which no
+       abstract figure can state, is met by receivers at the top (run
+       record *Antennas: block pins joined on their own layer, and
+       receivers at slice outputs*)
    * - slice starting utilization
      - 40% against 50%; die 3,306.4 x 1,787.0 um against 3,306.4 x
        1,652.8 um

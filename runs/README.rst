@@ -1068,3 +1068,13 @@ pictures, reduced the same way.
      - 0
      - 
      - *Scan enable: hold at the APB side's scan flops*
+   * - both levels from an empty ``build/``: abstract figures by the joining layer, receivers at slice outputs, the ECO's antenna step
+     - this record's commits
+     - slice sign-off; top ECO and sign-off
+     - slice +0.085; top -0.361
+     - 
+     - slice +0.026; top +0.052
+     - 0
+     - 0
+     - 
+     - *Antennas: block pins joined on their own layer, and receivers at slice outputs*

@@ -25,13 +25,24 @@ off in it, and the own checks (`make floorplan-check simchecks stachecks
 idle-power`) ran in it. The top's sign-off, `make handoff` and `make
 flat-timing` ran again on the shift constraints of 78ce203, which time the
 hold of `scan_en` at the APB side's scan flops (run record *Scan enable:
-hold at the APB side's scan flops*). The model
+hold at the APB side's scan flops*). The flow's antenna work that
+followed (abstract figures by the joining layer, receivers at slice
+outputs, the ECO's antenna step) laid both levels out again from an empty
+`build/`: the slice signed off again with the same figures (28 checks
+passed). The top of that flow ended `SIGNOFF FAIL` with 26 checks passed:
+198 nets over the antenna ratio, setup -0.361 ns on 19 endpoints, and two
+new misses, one net over the slew and capacitance limits behind an ECO
+receiver and output setup -0.899 ns at `scan_out[15]`, both now listed in
+`signoff/pending`. The own checks and `make handoff` were not run on that
+layout, so their figures below are those of the earlier layout (run
+record *Antennas: block pins joined on their own layer, and receivers at
+slice outputs*). The model
 figures are those of e715928 (run record *Reference model: uniform
 workload below 3.6 words per cycle*).
 
 * The slice signs off: `SIGNOFF PASS`, 27 checks passed, its figures in
   `runs/signoff.csv`.
-* The top: `SIGNOFF OPEN`, 27 checks passed, DRC, LVS, routing, slew and
+* The top at 78ce203, on the earlier layout: `SIGNOFF OPEN`, 27 checks passed, DRC, LVS, routing, slew and
   capacitance, hold and the clocks' items among them. Open, each with its
   figure in `signoff/pending`: setup at ss (0.509 ns on the slices'
   `active` lines into the top's gate controller), antennas (379 nets),
@@ -40,8 +51,8 @@ workload below 3.6 words per cycle*).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.085 ns; top -0.509 ns on 8 endpoints, the slices' `active` lines into the top's gate controller; flat -0.549 ns in func (recovery +0.094 ns), +8.491 ns in shift with `scan_en` timed | sign-off and `make flat-timing` |
-| hold at ff | no negative slack | slice +0.026 ns; top +0.046 ns; flat +0.032 ns in func and shift; `scan_en` to the `pclk` scan flops in shift timed in both, +1.916 ns flat | sign-off and `make flat-timing` |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.085 ns; top -0.361 ns on 19 endpoints on the current flow's layout (output setup -0.899 ns at `scan_out[15]`), -0.509 ns on 8 endpoints at 78ce203, the slices' `active` lines into the top's gate controller; flat -0.549 ns in func (recovery +0.094 ns), +8.491 ns in shift with `scan_en` timed | sign-off and `make flat-timing` |
+| hold at ff | no negative slack | slice +0.026 ns; top +0.052 ns on the current flow's layout, +0.046 ns at 78ce203; flat +0.032 ns in func and shift; `scan_en` to the `pclk` scan flops in shift timed in both, +1.916 ns flat | sign-off and `make flat-timing` |
 | sustained throughput, uniform workload | at least 3.6 words per cycle | 3.20 (bench, one 4,000-cycle window at seed 1); 3.35 (reference model, 100,000 cycles at seed 1, which follows the RTL word for word on the bench's traffic) | bench and model runs of the record *Reference model: uniform workload below 3.6 words per cycle* |
 | each port, permutation | 1.0 word per cycle | 1.0 | bench |
 | idle first word in to first word out | at most 15 cycles | 12 | bench |
@@ -55,8 +66,8 @@ workload below 3.6 words per cycle*).
 | static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.010%; top 0.169% | sign-off |
 | idle standard-cell power | at most 15% of full load | 0.084 (idle 8.34 mW, busy 99.02 mW) | `make idle-power` |
 | hold buffers | under 8% of cell area | slice 0.20% (35 buffers); top 0.18% (48) | `make hold-area` |
-| DRC, LVS, antennas | clean | slice clean; top DRC and LVS clean, 379 nets over the antenna ratio | sign-off |
-| slew and capacitance | the kit's and the SDC's limits | slice met; top met | sign-off |
+| DRC, LVS, antennas | clean | slice clean; top DRC and LVS clean, 198 nets over the antenna ratio on the current flow's layout (379 at 78ce203 on the earlier layout) | sign-off; record *Antennas: block pins joined on their own layer, and receivers at slice outputs* |
+| slew and capacitance | the kit's and the SDC's limits | slice met; top met at 78ce203, one net over both on the current flow's layout | sign-off |
 | scan shift, four-state reset | every chain flushes, no unknown control output | the slice's four chains and the top's 19 chains (16,205 flops, slices included) flush on their sign-off netlists; the reset check passes | `make reset-check scan-flush` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 28 of 30 and 18 of 20 | sign-off |
@@ -139,12 +150,21 @@ Open, each with its figure in `signoff/pending`:
   worse at global route (record *Top: the slices' clock lines, serial
   buffers and slow nets in the ECO*). DRC, LVS, routing, slew and
   capacitance are clean; no port is unbuffered.
-* 379 nets over the antenna ratio at the top: receivers and diodes from a
-  trial global route at the end of the clock tree stage clear most of them
-  on that route, and the repairs after the trial add cells that it does not
-  see. The ECO's antenna steps, which judge the routed wires, are written
-  but not in `make eco-top`'s recipe: on run i1 the step took about 2 h
-  20 min at 5 threads.
+* Antennas at the top: 379 nets over the ratio at the last whole sign-off
+  (78ce203), and the GDS of ba1d8f4 breaks the rule on further nets across
+  a slice's edge, which the check did not see. The slice's abstract had
+  declared the cells behind a pin however its wiring joined them, and no
+  figure of an abstract that OpenROAD reads can state the slice's own
+  wire behind an output, which the top's gates on that net share. The
+  abstracts now count a cell only where the wiring joins it to the pin on
+  the pin's layer or below (0.06 um2 for an input with none), the slice's
+  views list the wire behind each output, and the top puts a receiver
+  (`buf_8` with a diode) at the 61 outputs of each slice whose wire needs
+  one; `make eco-top` takes the ECO's antenna step. On this flow the top
+has 198 nets over the ratio (415 before the ECO's step), most at top cells
+with little setup slack, which take a diode only; the ECO's antenna
+rounds stay out of `make eco-top`, since on an earlier route one round
+took longer than a session.
 * Flat: func setup -0.549 ns at ss on the same `active` lines. Recovery
   (+0.094 ns), shift setup with `scan_en` timed (+8.491 ns), hold, the
   clock report (every pin within 6.0 ns, skew 0.655 ns at ss), the slices'
