@@ -21,10 +21,10 @@ trunk and an H behind six gates*, run ``f`` of 9984dcc's flow on b046752's
 placement) is ``xbar_top_grt_gated.png``, drawn the same way from that
 database. The routed slice of the gated RTL (round 4 of its ECO,
 ``xbar_slice_routed.png``, record *Slice of the gated RTL through
-sign-off*) and the routed top of run i1 after the ECO of variant ``f``
-(``xbar_top_routed_gated.png``, record *Top: the slices' clock lines,
-serial buffers and slow nets in the ECO*) come from their flow's final
-pictures, reduced the same way.
+sign-off*) and the routed top after ``make eco-top`` on the flow of
+b838e8a (``xbar_top_routed_gated.png``, record *Antennas: block pins
+joined on their own layer, and receivers at slice outputs*) come from
+their flow's final pictures, reduced the same way.
 
 .. list-table::
    :header-rows: 1
@@ -1069,7 +1069,7 @@ pictures, reduced the same way.
      - 
      - *Scan enable: hold at the APB side's scan flops*
    * - both levels from an empty ``build/``: abstract figures by the joining layer, receivers at slice outputs, the ECO's antenna step
-     - this record's commits
+     - b838e8a
      - slice sign-off; top ECO and sign-off
      - slice +0.085; top -0.361
      - 

@@ -2,7 +2,8 @@ Antennas: block pins joined on their own layer, and receivers at slice outputs
 =============================================================================
 
 Runs: both levels from an empty ``build/`` on the flow of this record's
-commits (1521360 to the one that adds this record): the slice by ``make`` through its views
+commits (1521360 to b838e8a, whose flow made every layout figure here; the
+record itself landed in the commit after): the slice by ``make`` through its views
 (8 threads), its whole ``signoff run``, the top by ``make gds-top`` and
 ``make eco-top`` (10 threads), then the top's whole ``signoff run``. One-off
 OpenROAD sessions read the routed slice's wiring and the routed top's
@@ -127,6 +128,9 @@ DRC, LVS, routing, IR drop        clean                       clean
 Both new misses stand in ``signoff/pending``. The own checks (flat timing,
 clock report, power, scan flush) and ``make handoff`` were not run on this
 layout, and neither were the ECO's antenna rounds.
+
+The routed picture ``images/xbar_top_routed_gated.png`` is this ECO
+result's final picture, reduced as the run table's notes say.
 
 What was not run
 ----------------

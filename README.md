@@ -28,7 +28,8 @@ hold of `scan_en` at the APB side's scan flops (run record *Scan enable:
 hold at the APB side's scan flops*). The flow's antenna work that
 followed (abstract figures by the joining layer, receivers at slice
 outputs, the ECO's antenna step) laid both levels out again from an empty
-`build/`: the slice signed off again with the same figures (28 checks
+`build/` on the flow of b838e8a, each level signed off with a whole
+`signoff run`: the slice signed off again with the same figures (28 checks
 passed). The top of that flow ended `SIGNOFF FAIL` with 26 checks passed:
 198 nets over the antenna ratio, setup -0.361 ns on 19 endpoints, and two
 new misses, one net over the slew and capacitance limits behind an ECO
@@ -51,8 +52,8 @@ workload below 3.6 words per cycle*).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.085 ns; top -0.361 ns on 19 endpoints on the current flow's layout (output setup -0.899 ns at `scan_out[15]`), -0.509 ns on 8 endpoints at 78ce203, the slices' `active` lines into the top's gate controller; flat -0.549 ns in func (recovery +0.094 ns), +8.491 ns in shift with `scan_en` timed | sign-off and `make flat-timing` |
-| hold at ff | no negative slack | slice +0.026 ns; top +0.052 ns on the current flow's layout, +0.046 ns at 78ce203; flat +0.032 ns in func and shift; `scan_en` to the `pclk` scan flops in shift timed in both, +1.916 ns flat | sign-off and `make flat-timing` |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 12.121 ns | slice +0.085 ns; top -0.361 ns on 19 endpoints on the layout of b838e8a's flow (output setup -0.899 ns at `scan_out[15]`), -0.509 ns on 8 endpoints at 78ce203, the slices' `active` lines into the top's gate controller; flat -0.549 ns in func (recovery +0.094 ns), +8.491 ns in shift with `scan_en` timed | sign-off and `make flat-timing` |
+| hold at ff | no negative slack | slice +0.026 ns; top +0.052 ns on the layout of b838e8a's flow, +0.046 ns at 78ce203; flat +0.032 ns in func and shift; `scan_en` to the `pclk` scan flops in shift timed in both, +1.916 ns flat | sign-off and `make flat-timing` |
 | sustained throughput, uniform workload | at least 3.6 words per cycle | 3.20 (bench, one 4,000-cycle window at seed 1); 3.35 (reference model, 100,000 cycles at seed 1, which follows the RTL word for word on the bench's traffic) | bench and model runs of the record *Reference model: uniform workload below 3.6 words per cycle* |
 | each port, permutation | 1.0 word per cycle | 1.0 | bench |
 | idle first word in to first word out | at most 15 cycles | 12 | bench |
@@ -66,8 +67,8 @@ workload below 3.6 words per cycle*).
 | static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 0.010%; top 0.169% | sign-off |
 | idle standard-cell power | at most 15% of full load | 0.084 (idle 8.34 mW, busy 99.02 mW) | `make idle-power` |
 | hold buffers | under 8% of cell area | slice 0.20% (35 buffers); top 0.18% (48) | `make hold-area` |
-| DRC, LVS, antennas | clean | slice clean; top DRC and LVS clean, 198 nets over the antenna ratio on the current flow's layout (379 at 78ce203 on the earlier layout) | sign-off; record *Antennas: block pins joined on their own layer, and receivers at slice outputs* |
-| slew and capacitance | the kit's and the SDC's limits | slice met; top met at 78ce203, one net over both on the current flow's layout | sign-off |
+| DRC, LVS, antennas | clean | slice clean; top DRC and LVS clean, 198 nets over the antenna ratio on the layout of b838e8a's flow (379 at 78ce203 on the earlier layout) | sign-off; record *Antennas: block pins joined on their own layer, and receivers at slice outputs* |
+| slew and capacitance | the kit's and the SDC's limits | slice met; top met at 78ce203, one net over both on the layout of b838e8a's flow | sign-off |
 | scan shift, four-state reset | every chain flushes, no unknown control output | the slice's four chains and the top's 19 chains (16,205 flops, slices included) flush on their sign-off netlists; the reset check passes | `make reset-check scan-flush` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, slice 28 of 30 and 18 of 20 | sign-off |
