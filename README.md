@@ -166,6 +166,11 @@ has 198 nets over the ratio (415 before the ECO's step), most at top cells
 with little setup slack, which take a diode only; the ECO's antenna
 rounds stay out of `make eco-top`, since on an earlier route one round
 took longer than a session.
+* Two misses new on the layout of b838e8a's flow: one net over the slew
+  and capacitance limits at every corner (`wire11021` into an ECO antenna
+  receiver, 288.8 fF at ss against 81.49), since the ECO's repairs time
+  the nets that it makes without wires; and output setup -0.899 ns at
+  `scan_out[15]` in func, behind the receiver at `u_slice3/scan_out[3]`.
 * Flat: func setup -0.549 ns at ss on the same `active` lines. Recovery
   (+0.094 ns), shift setup with `scan_en` timed (+8.491 ns), hold, the
   clock report (every pin within 6.0 ns, skew 0.655 ns at ss), the slices'
