@@ -824,7 +824,7 @@ pass.
        its wire after the ECO's antenna step had put a receiver on it, and
        left a ``buf_1`` (``wire11021``) driving the routed wire; a second
        ECO round on the routed wires buffered it, but its detailed route
-       ended its detailed route with 8 violations after 30 passes
+       ended with 8 violations after 30 passes
    * - antennas at the top
      - 198 nets over the ratio by sign-off's check, 188 by the GDS antenna
        check (``make gds-antenna``), all of them also in sign-off's list;
