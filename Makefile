@@ -277,22 +277,55 @@ $(eval $(call back_end,xbar_top,$(TOP)))
 # that the check finds on the detailed route's own wires, in the same
 # incremental route as the repairs.
 # The ECO's repairs time the nets that its own antenna step and repairs
-# make without wires. A round on the last one's extraction repairs them on
-# their routed wires (ECO_SETUP_REPAIR 0 repairs slew, capacitance and hold
-# alone), and a second antenna step there can put banks of diodes at pins
-# that a receiver would not serve (ECO_DIODE_BANK). Neither is in make
-# eco-top: a second round with both, on the first round's route, ended its
-# detailed route with 8 violations after 30 passes, about four hours and
-# 20 minutes at 10 threads (run record Top: ECO rounds on routed
-# wires, diode banks and pin metal).
+# make or change without wires (the resizer warns EST-0027): the first
+# round's repair put a buf_1 in front of an antenna receiver on
+# u_slice3/scan_out[3]'s net, which drove 288.8 fF of routed wire at
+# 5.354 ns of slew, so that scan_out[15] missed its 4.8 ns budget (run
+# record Top: ECO rounds on routed wires, diode banks and pin metal).
+# Rounds of repairs alone can follow the first (TOP_ECO_ROUNDS above 1),
+# each on the extraction of the round before: slew, capacitance and hold
+# (ECO_SETUP_REPAIR 0) and the nets over 1.35 ns of slew, with no antenna
+# step and no clock trim. They go on until a round finds nothing to repair
+# (FLW-0944), so that every net that a round made or changed is repaired
+# on its routed wire, and the database that round read is the ECO's
+# result; if the last round still changes cells, the recipe fails. Until
+# those rounds have run to their end and the result has been signed off,
+# make eco-top runs the first round alone (run record Top: repair rounds
+# on the ECO's routed wires). A second antenna step with banks of diodes
+# (ECO_DIODE_BANK) is not among the rounds: on the first round's route its
+# detailed route ended with 8 violations after 30 passes.
 TOP_ECO := build/xbar_top/results/sky130hd/xbar_top/eco
+TOP_ECO_ROUNDS ?= 1
 top_eco_settings := ECO_ANTENNA_ROUNDS=0 ECO_REROUTE=changed ECO_REPAIRS=1 ECO_MAX_WIRE=2500 SCAN_PINS_FREE=1 SLICE_SLOW_LIB=$(SLICE_VIEWS)/xbar_slice_slow.lib SLICE_SDC=constraints/xbar_slice_func.sdc
 top_libs = $(SRAM_LIB) $(SLICE_VIEWS)/xbar_slice_$(1).lib
-build/xbar_top/stamp/eco: FORCE | $(TOP)/6_final.gds
-	$(call stamp,build/xbar_top/stamp/final flow/common/eco.tcl flow/xbar_top/route.tcl flow/xbar_top/clock_balance.tcl flow/xbar_top/antenna_diodes.tcl flow/xbar_top/antenna_eco.tcl flow/xbar_top/eco_repairs.tcl flow/xbar_top/rows.tcl flow/common/extract.tcl constraints/xbar_top_func.sdc $(SLICE_VIEWS)/xbar_slice_slow.lib $(SLICE_VIEWS)/xbar_slice_fast.lib)
+build/xbar_top/stamp/eco1: FORCE | $(TOP)/6_final.gds
+	$(call stamp,build/xbar_top/stamp/final flow/common/eco.tcl flow/xbar_top/route.tcl flow/xbar_top/clock_balance.tcl flow/xbar_top/antenna_diodes.tcl flow/xbar_top/antenna_eco.tcl flow/xbar_top/eco_repairs.tcl flow/xbar_top/rows.tcl flow/common/extract.tcl constraints/xbar_top_func.sdc $(SLICE_VIEWS)/xbar_slice_slow.lib $(SLICE_VIEWS)/xbar_slice_fast.lib,$(top_eco_settings))
+
+$(TOP_ECO)1/6_1_fill.odb: build/xbar_top/stamp/eco1
+	$(call eco_round,xbar_top,$(TOP),$(TOP_ECO)1,$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical),ECO_ANTENNA_DIODES=1 ECO_CLOCK_TRIM=1 $(top_eco_settings))
+
+build/xbar_top/stamp/eco: FORCE | $(TOP_ECO)1/6_1_fill.odb
+	$(call stamp,build/xbar_top/stamp/eco1,repair rounds to $(TOP_ECO_ROUNDS))
 
 $(TOP_ECO)/6_final.gds: build/xbar_top/stamp/eco
-	$(call eco_round,xbar_top,$(TOP),$(TOP_ECO),$(call top_libs,slow),$(call top_libs,fast),$(call top_libs,typical),ECO_ANTENNA_DIODES=1 ECO_CLOCK_TRIM=1 $(top_eco_settings))
+	result=$(if $(filter 1,$(TOP_ECO_ROUNDS)),$(TOP_ECO)1); in=$(TOP_ECO)1; \
+	for round in $$(seq 2 $(TOP_ECO_ROUNDS)); do \
+		out=$(TOP_ECO)$$round; mkdir -p $$out; \
+		for rc in max min; do \
+			EXTRACT_DB=$$in/6_1_fill.odb EXTRACT_RC=$$rc EXTRACT_SPEF=$$in/6_final_$$rc.spef EXTRACT_LIBS="$(call top_libs,typical)" \
+				openroad -exit -no_init flow/common/extract.tcl > $$in/extract_$$rc.log; \
+		done; \
+		ECO_IN=$$in ECO_OUT=$$out LEVEL=xbar_top LEVEL_SDC=constraints/xbar_top_func.sdc \
+			ECO_SLOW_LIBS="$(call top_libs,slow)" ECO_FAST_LIBS="$(call top_libs,fast)" \
+			ECO_ANTENNA_DIODES=0 ECO_CLOCK_TRIM=0 ECO_SETUP_REPAIR=0 $(top_eco_settings) \
+			openroad -exit -no_init -threads $(TOP_CORES) flow/common/eco.tcl > build/xbar_top/eco_eco$$round.log; \
+		grep 'FLW-0942' build/xbar_top/eco_eco$$round.log || true; \
+		if grep -q 'FLW-0944' build/xbar_top/eco_eco$$round.log; then result=$$in; break; fi; \
+		in=$$out; \
+	done; \
+	if [ -z "$$result" ]; then echo "eco-top: round $(TOP_ECO_ROUNDS) still changed cells"; exit 1; fi; \
+	echo "eco-top: the ECO's result is $$result"; \
+	mkdir -p $(TOP_ECO); cp $$result/6_1_fill.odb $$result/6_1_fill.sdc $(TOP_ECO)/
 	$(call orfs,xbar_top) FLOW_VARIANT=eco do-6_report do-gds
 	$(PYTHON_EXE) scripts/pin_metal.py $@ xbar_top
 	$(call extract,$(@D),$(call top_libs,typical))

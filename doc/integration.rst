@@ -822,9 +822,9 @@ pass.
        at ss, over the limits at every corner
      - the ECO's repairs timed the net of ``u_slice3/scan_out[3]`` without
        its wire after the ECO's antenna step had put a receiver on it, and
-       left a ``buf_1`` (``wire11021``) driving the routed wire; a second
-       ECO round on the routed wires buffered it, but its detailed route
-       ended with 8 violations after 30 passes
+       left a ``buf_1`` (``wire11021``) driving the routed wire; rounds
+       of repairs alone on the routed wires, until one finds nothing to
+       repair (``TOP_ECO_ROUNDS``), mend it and have not yet ended
    * - antennas at the top
      - 198 nets over the ratio by sign-off's check, 188 by the GDS antenna
        check (``make gds-antenna``), all of them also in sign-off's list;

@@ -1297,8 +1297,11 @@ clock lines, serial buffers and slow nets in the ECO*). The
 changed nets are routed again incrementally, with every pin's access
 points computed first, and the top's sign-off reads the ECO's result. The
 round times the nets that its antenna step and repairs make without
-wires; a later round on its extraction (``ECO_SETUP_REPAIR`` 0 for slew,
-capacitance and hold alone) is not part of ``make eco-top``. Each level's final GDS has its pin
+wires. Rounds of repairs alone can follow it (``TOP_ECO_ROUNDS`` above 1),
+each on the extraction of the one before, with ``ECO_SETUP_REPAIR`` 0 for
+slew, capacitance and hold alone, until a round finds nothing to repair;
+``make eco-top`` runs the first round alone until they have ended on a
+layout. Each level's final GDS has its pin
 shapes drawn on their metal as well (``scripts/pin_metal.py``), since the
 streamed DEF pins stand on the pin purpose only, which is no mask layer,
 and a parent's route can meet a block's wiring only on such a shape. The

@@ -1087,3 +1087,13 @@ reduced the same way.
      - 0
      - 
      - *Top: ECO rounds on routed wires, diode banks and pin metal*
+   * - both levels from an empty ``build/`` again; ``make eco-top`` with repair rounds on the routed wires (``TOP_ECO_ROUNDS`` 4)
+     - 6d668da (build), this record's commit (rounds)
+     - slice sign-off; top's ECO round 1 in detailed route when the session ended
+     - slice +0.085; top at global route -0.37
+     - 
+     - slice +0.026
+     - 0
+     - slice 0
+     - 
+     - *Top: repair rounds on the ECO's routed wires*

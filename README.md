@@ -25,7 +25,12 @@ final GDS with their pin shapes drawn on their metal (run records
 *Antennas: block pins joined on their own layer, and receivers at slice
 outputs* and *Top: ECO rounds on routed wires, diode banks and pin
 metal*). On that layout each level's whole `signoff run`, `make handoff`
-and the own checks ran at b29b05e. The RTL and the bench are those of
+and the own checks ran at b29b05e. `make` at the current commit builds the same layout, since `make
+eco-top` runs the first round alone. Built again from an empty `build/`
+on 6d668da's flow, the slice's `signoff run` gave the same figures and the
+top's stages up to the ECO's first round's route the same counts (record *Top: repair
+rounds on the ECO's routed wires*); the top's sign-off did not run on that
+build. The RTL and the bench are those of
 2e2bee5, and the model figures those of e715928 (run record *Reference
 model: uniform workload below 3.6 words per cycle*).
 
@@ -142,13 +147,12 @@ Open, each with its figure in `signoff/pending`:
   setup -0.899 ns at `scan_out[15]`, both on `u_slice3/scan_out[3]`'s
   net: the ECO's repairs time the nets that its antenna step changes
   without wires, and put a `buf_1` (`wire11021`) in front of the step's
-  receiver there, which drives 288.8 fF of routed wire. A second ECO round
-  on the first round's extraction repairs such nets on their routed wires
-  (`ECO_SETUP_REPAIR`, `ECO_DIODE_BANK` in `flow/common/eco.tcl`); its
-  trial read that net at 5.35 ns and buffered it, but its detailed route
-  ended with 8 violations after 30 passes (about four hours and 20
-  minutes), so `make eco-top` keeps one round
-  (record *Top: ECO rounds on routed wires, diode banks and pin metal*).
+  receiver there, which drives 288.8 fF of routed wire. Rounds of repairs
+  alone on the last round's extraction, until one finds nothing to repair,
+  mend that for every net the ECO makes or changes (`make eco-top
+  TOP_ECO_ROUNDS=4`). They have not yet run to their end, so `make
+  eco-top` runs the first round alone (record *Top: repair rounds on the
+  ECO's routed wires*).
 * Antennas at the top: 198 nets over the ratio by sign-off's check and
   188 by the GDS antenna check, every one of which sign-off also finds;
   the worst is `_0114_` into `u_top_activity.qmem_enable[0]`, 5,321
@@ -215,23 +219,26 @@ minutes at one thread.
 | `make images` | the layout pictures of both placed levels, `build/LEVEL/placed.png`; the top is placed on the routed slice's views, so this first takes the slice through its whole flow (about two hours), while `make build/xbar_slice/placed.png` draws the slice alone and `make SLICE_VIEW_SOURCE=3_3_place_gp images` places the top on the views of the slice's global placement, as CI does (on the same clone, 11 minutes at three threads after the slice's picture) |
 | `make model` | the Murphi models of the credit protocol (needs the `rumur` package) |
 
-Two ECO options are not part of `make eco-top`. The in-session antenna
-rounds of `flow/xbar_top/antenna_eco.tcl` (`ECO_ANTENNA_ROUNDS`) last ran
-on 5e71789's flow, in variant d of the record *Top: the slices' clock
-lines, serial buffers and slow nets in the ECO*, and were stopped in their
-first route. A second and third ECO round on the routed wires
-(`ECO_DIODE_BANK`, `ECO_SETUP_REPAIR`) ran at a6afa19, whose Makefile
-holds their recipe; its second round's detailed route ended with 8
-violations after 30 passes (record *Top: ECO rounds on routed wires, diode banks
-and pin metal*).
+Three ECO options are not part of `make eco-top`. The repair rounds that
+follow the first round (`TOP_ECO_ROUNDS`, above 1) are the mend of the
+open electrical and `scan_out[15]` items and have not yet ended on a
+layout. The in-session antenna rounds of `flow/xbar_top/antenna_eco.tcl`
+(`ECO_ANTENNA_ROUNDS`) last ran on 5e71789's flow, in variant d of the
+record *Top: the slices' clock lines, serial buffers and slow nets in the
+ECO*, and were stopped in their first route. A second antenna step with
+banks of diodes (`ECO_DIODE_BANK`) ran at a6afa19, whose Makefile holds
+its recipe, and its detailed route ended with 8 violations after 30
+passes (record *Top: ECO rounds on routed wires, diode banks and pin
+metal*).
 
 `build/` may be a link to a folder elsewhere; every stage is redone when the
 content of its inputs changes. The slice's flow runs at 8 threads
 (`NUM_CORES`) and the top's flow and ECO at 10 (`TOP_CORES`); a run repeats
-exactly at a fixed thread count. From an empty `build/`, the slice took 96
-minutes to its views at 8 threads (42 of them in detailed routing) and its
-`signoff run` 12 minutes (run record *Top: the scrubber's reads, slice
-output buffers and the reset bound in shift*); the top took 80 minutes
-from its floorplan to its GDS on the same record's flow. `make signoff`
+exactly at a fixed thread count. From an empty `build/` at 6d668da, the
+slice took 1 h 48 min to its views at 8 threads, with its four ECO rounds,
+and the top 1 h 43 min from synthesis to its flow's GDS and about two hours
+more in the ECO's first round at 10 threads (record *Top: repair rounds on
+the ECO's routed wires*); the slice's `signoff run` took 10 minutes.
+`make signoff`
 runs the slice's `signoff run`, then the top's, which reads the slice's
 report, then the own checks side by side.
