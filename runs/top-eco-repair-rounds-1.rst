@@ -62,8 +62,9 @@ top, ECO round 1                           unfinished    488 antenna pins,
 =========================================  ============  ===============
 
 Round 1's detailed route stood at 177 violations after its 14th
-optimization pass, 1 h 40 min after the round began, when the session
-ended; the same round at b838e8a ended clean after 19 passes.
+optimization pass, 1 h 40 min after the round began, and at 2 in its
+25th pass four hours after it began, when the session closed; the
+same round at b838e8a ended clean after 19 passes.
 
 The slice's sign-off figures and the top's counts are those of the
 records *Antennas: block pins joined on their own layer, and receivers at
