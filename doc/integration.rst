@@ -831,8 +831,9 @@ pass.
        worst ``_0114_`` at ``u_top_activity.qmem_enable[0]``, 5,321 against
        400 on met3
      - pins with less than 1 ns of setup slack take one diode, which cannot
-       bring a long wire under; the banks of diodes for them are in the
-       same unfinished second round
+       bring a long wire under; banks of diodes for them
+       (``ECO_DIODE_BANK``) ran only in a second ECO round at a6afa19,
+       whose detailed route did not end clean
    * - slice starting utilization
      - 40% against 50%; die 3,306.4 x 1,787.0 um against 3,306.4 x
        1,652.8 um

@@ -157,8 +157,9 @@ Open, each with its figure in `signoff/pending`:
   188 by the GDS antenna check, every one of which sign-off also finds;
   the worst is `_0114_` into `u_top_activity.qmem_enable[0]`, 5,321
   against 400 on met3. Most are top cells with less than 1 ns of setup
-  slack, which took one diode; a bank of diodes for such pins is in the
-  second round above. The slices' pins were joined to the top's wiring
+  slack, which took one diode; banks of diodes for such pins
+  (`ECO_DIODE_BANK`) ran only in a second ECO round at a6afa19, whose
+  detailed route ended with 8 violations after 30 passes. The slices' pins were joined to the top's wiring
   only on pin-purpose shapes at about 1,940 pins, which no mask layer
   carries; each level's final GDS now draws its pin shapes on their metal
   (`scripts/pin_metal.py`), and the kit's pin-shape check passes on both.
