@@ -1088,7 +1088,7 @@ reduced the same way.
      - 
      - *Top: ECO rounds on routed wires, diode banks and pin metal*
    * - both levels from an empty ``build/`` again; ``make eco-top`` with repair rounds on the routed wires (``TOP_ECO_ROUNDS`` 4)
-     - 6d668da (build), this record's commit (rounds)
+     - 6d668da (build), c5973a2 (rounds)
      - slice sign-off; top's ECO round 1 in detailed route when the session ended
      - slice +0.085; top at global route -0.37
      - 
@@ -1097,3 +1097,13 @@ reduced the same way.
      - slice 0
      - 
      - *Top: repair rounds on the ECO's routed wires*
+   * - both levels from an empty ``build/`` a second time; ``make eco-top TOP_ECO_ROUNDS=4`` as one command
+     - b3bf3d5
+     - slice sign-off; top's ECO round 1 in detailed route at the record's commit
+     - slice +0.085; top at global route -0.37
+     - 
+     - slice +0.026
+     - 0
+     - slice 0
+     - 
+     - *Top: repair rounds on the ECO's routed wires, second build*

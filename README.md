@@ -25,11 +25,15 @@ final GDS with their pin shapes drawn on their metal (run records
 *Antennas: block pins joined on their own layer, and receivers at slice
 outputs* and *Top: ECO rounds on routed wires, diode banks and pin
 metal*). On that layout each level's whole `signoff run`, `make handoff`
-and the own checks ran at b29b05e. `make` at the current commit builds the same layout, since `make
-eco-top` runs the first round alone. Built again from an empty `build/`
-on 6d668da's flow, the slice's `signoff run` gave the same figures and the
-top's stages up to the ECO's first round's route the same counts (record *Top: repair
-rounds on the ECO's routed wires*); the top's sign-off did not run on that
+and the own checks ran at b29b05e. `make` at the current commit runs the
+same flow, since `make eco-top` runs the first round alone. Built again
+from an empty `build/` twice since, on 6d668da's flow and on b3bf3d5's
+(the same flow), the slice's `signoff run` gave the same figures and the
+top's stages up to the ECO's first round's route the same counts, but the
+top's detailed route took a different number of passes on each build, so
+a new build's wires need not be those signed off (records *Top: repair
+rounds on the ECO's routed wires* and *Top: repair rounds on the ECO's
+routed wires, second build*); the top's sign-off did not run on either
 build. The RTL and the bench are those of
 2e2bee5, and the model figures those of e715928 (run record *Reference
 model: uniform workload below 3.6 words per cycle*).
@@ -150,9 +154,10 @@ Open, each with its figure in `signoff/pending`:
   receiver there, which drives 288.8 fF of routed wire. Rounds of repairs
   alone on the last round's extraction, until one finds nothing to repair,
   mend that for every net the ECO makes or changes (`make eco-top
-  TOP_ECO_ROUNDS=4`). They have not yet run to their end, so `make
-  eco-top` runs the first round alone (record *Top: repair rounds on the
-  ECO's routed wires*).
+  TOP_ECO_ROUNDS=4`). On two builds from an empty `build/` they did not
+  start within the session, since the first round's detailed route had
+  not ended, so `make eco-top` runs the first round alone (records *Top:
+  repair rounds on the ECO's routed wires* and its second build).
 * Antennas at the top: 198 nets over the ratio by sign-off's check and
   188 by the GDS antenna check, every one of which sign-off also finds;
   the worst is `_0114_` into `u_top_activity.qmem_enable[0]`, 5,321
@@ -234,12 +239,17 @@ metal*).
 
 `build/` may be a link to a folder elsewhere; every stage is redone when the
 content of its inputs changes. The slice's flow runs at 8 threads
-(`NUM_CORES`) and the top's flow and ECO at 10 (`TOP_CORES`); a run repeats
-exactly at a fixed thread count. From an empty `build/` at 6d668da, the
-slice took 1 h 48 min to its views at 8 threads, with its four ECO rounds,
-and the top 1 h 43 min from synthesis to its flow's GDS and about two hours
-more in the ECO's first round at 10 threads (record *Top: repair rounds on
-the ECO's routed wires*); the slice's `signoff run` took 10 minutes.
+(`NUM_CORES`) and the top's flow and ECO at 10 (`TOP_CORES`), each pinned.
+The slice's routed database was the same byte for byte at 4 and 8
+threads on one machine, and its sign-off figures the same on each build;
+the top's detailed route did not repeat its passes between the builds of
+6d668da and b3bf3d5, on different machines. From an empty
+`build/` the slice took 1 h 46 to 1 h 48 min to its views at 8 threads,
+with its four ECO rounds, and the top 1 h 43 to 1 h 48 min from synthesis
+to its flow's GDS; the ECO's first round took 1 h 55 min at b838e8a and
+had not ended after four hours on the build of 6d668da (records *Top:
+repair rounds on the ECO's routed wires* and its second build); the
+slice's `signoff run` took 10 minutes.
 `make signoff`
 runs the slice's `signoff run`, then the top's, which reads the slice's
 report, then the own checks side by side.
