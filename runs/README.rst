@@ -1099,7 +1099,7 @@ reduced the same way.
      - *Top: repair rounds on the ECO's routed wires*
    * - both levels from an empty ``build/`` a second time; ``make eco-top TOP_ECO_ROUNDS=4`` as one command
      - b3bf3d5
-     - slice sign-off; top's ECO round 1 in detailed route at the record's commit
+     - slice sign-off; top's ECO round 1 ended with 2 shorts, round 2 stopped (ODB-0370)
      - slice +0.085; top at global route -0.37
      - 
      - slice +0.026

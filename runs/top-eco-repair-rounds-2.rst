@@ -69,15 +69,50 @@ iteration  violations   ended
 =========  ===========  =========
 
 The first build's round 1 stood at 177 violations after its 14th pass,
-1 h 40 min in; this one, at 181 after iteration 12, 1 h 35 min in, is on
-a like course. Round 1 went on after this record's commit; the repair
-rounds wait for it.
+1 h 40 min in; this one stood at 181 after iteration 12, 1 h 35 min in.
+It ended at the router's limit of 30 iterations with 2 met2 shorts
+(``u_station.xi_code[70]`` against ``[72]`` at (1598.2, 1502.4) um, and
+``net7734`` against ``net7727`` at (1755.5, 1502.4) um), after 3 h 12 min
+of detailed route, so this build's round 1 is not clean, where that of
+b838e8a was.
+
+Round 2
+-------
+
+``make``'s round 2 stopped at once with ``ODB-0370``:
+``buffer_slow_nets`` (``flow/xbar_top/eco_repairs.tcl``) read
+``u_slice2/ev_discard[3]`` at 1.36 ns on round 1's wires and tried to move
+the input of that pin's slice receiver, which is kept (dont_touch). The
+receiver is already that pin's buffer; the recipe has to leave such a net
+as it is. The fix is not in the tree.
+
+A scratch copy of the flow with that fix ran round 2 outside ``make``: it
+read ``net11020``, the net of ``wire11021``, at 5.05 ns and ``net10688`` at
+1.38 ns, put a ``buf_8`` in front of the far loads of each, and found
+nothing else to repair (3 cells). Its detailed route began at 56,674
+violations after iteration 0, against 57,712 for round 1's 809 cells and
+68,907 for a6afa19's second round; it was stopped.
+
+Cause of the long ECO routes
+----------------------------
+
+Every net keeps its global route's guides in the database. The router's
+track assignment lays wires along all of them over the existing wires;
+its first three iterations, in incremental mode, keep both, and the later
+ones route most of the top again, for hours, whatever the size of the
+change. A scratch test on round 1's result, with the guides removed
+(``clearGuides``) from every net that keeps its wire and one net's wire
+removed, ended iteration 0 at 110 violations in 40 s, then stopped on
+``DRT-1231`` (no access point on ``u_station.xi_code[149]``'s
+``RESET_B``), the case that ``eco.tcl`` meets by routing that cell's nets
+again. With the guides of every net removed, the router stops at once
+(``DRT-0626``). No whole ECO round has run with the guides removed.
 
 What was not run
 ----------------
 
-The repair rounds, the top's ``signoff run``, ``make flat-timing``,
-``make handoff`` and the own checks on the mend's result did not run by
-this record's commit: round 1 had not ended. The electrical, output setup
+The repair rounds did not end, and the top's ``signoff run``, ``make
+flat-timing``, ``make handoff`` and the own checks did not run on any
+result of the mend. The electrical, output setup
 and flat timing items stay open with the figures of b29b05e's layout,
 which ``make eco-top`` (one round) still builds.

@@ -155,9 +155,12 @@ Open, each with its figure in `signoff/pending`:
   alone on the last round's extraction, until one finds nothing to repair,
   mend that for every net the ECO makes or changes (`make eco-top
   TOP_ECO_ROUNDS=4`). On two builds from an empty `build/` they did not
-  start within the session, since the first round's detailed route had
-  not ended, so `make eco-top` runs the first round alone (records *Top:
-  repair rounds on the ECO's routed wires* and its second build).
+  end: on the second, round 1's route ended with 2 shorts and round 2
+  stopped on a kept slice receiver (`ODB-0370`, a fault of the recipe not
+  yet fixed), and every ECO route on the top begins near 57,000
+  violations, since each net keeps its global-route guides. So `make
+  eco-top` runs the first round alone (records *Top: repair rounds on the
+  ECO's routed wires* and its second build).
 * Antennas at the top: 198 nets over the ratio by sign-off's check and
   188 by the GDS antenna check, every one of which sign-off also finds;
   the worst is `_0114_` into `u_top_activity.qmem_enable[0]`, 5,321
@@ -246,8 +249,9 @@ the top's detailed route did not repeat its passes between the builds of
 6d668da and b3bf3d5, on different machines. From an empty
 `build/` the slice took 1 h 46 to 1 h 48 min to its views at 8 threads,
 with its four ECO rounds, and the top 1 h 43 to 1 h 48 min from synthesis
-to its flow's GDS; the ECO's first round took 1 h 55 min at b838e8a and
-had not ended after four hours on the build of 6d668da (records *Top:
+to its flow's GDS; the ECO's first round took 1 h 55 min at b838e8a, had
+not ended after four hours on the build of 6d668da, and took 3 h 18 min
+on that of b3bf3d5 (records *Top:
 repair rounds on the ECO's routed wires* and its second build); the
 slice's `signoff run` took 10 minutes.
 `make signoff`
